@@ -3,13 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module sse_sram_2048x39 (
-  input  logic           clk,
-  input  logic           scan_en,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [10:0]  addr,
-  input  logic [38:0] wdata,
-  output logic [38:0] rdata
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [10:0]   addr,
+  input  logic [38:0]   wdata,
+  output logic [38:0]   rdata
 );
 
   // Chip enable is held low during shift so that no macro toggles

@@ -3,13 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module sse_sram_256x256 (
-  input  logic           clk,
-  input  logic           scan_en,
-  input  logic           ce,
-  input  logic           we,
-  input  logic [7:0]  addr,
-  input  logic [255:0] wdata,
-  output logic [255:0] rdata
+  input  logic          clk,
+  input  logic          scan_en,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [7:0]    addr,
+  input  logic [255:0]  wdata,
+  output logic [255:0]  rdata
 );
 
   // Chip enable is held low during shift so that no macro toggles
