@@ -1,0 +1,123 @@
+{
+  "top": "sse",
+  "files": [
+    "rtl/sse_pkg.sv",
+    "rtl/sse.sv",
+    "rtl/sse_ahb.sv",
+    "rtl/sse_angle_buffer.sv",
+    "rtl/sse_cdc.sv",
+    "rtl/sse_clock_gate.sv",
+    "rtl/sse_clock_mux.sv",
+    "rtl/sse_clock_root.sv",
+    "rtl/sse_cordic.sv",
+    "rtl/sse_crossbar.sv",
+    "rtl/sse_lane.sv",
+    "rtl/sse_measurement_store.sv",
+    "rtl/sse_reset_sync.sv",
+    "rtl/sse_result_buffer.sv",
+    "rtl/sse_solver.sv",
+    "rtl/sse_solver_divider.sv",
+    "rtl/sse_solver_mac.sv",
+    "rtl/sse_sram_2048x39.sv",
+    "rtl/sse_sram_256x128.sv",
+    "rtl/sse_sram_256x256.sv",
+    "rtl/sse_sram_256x64.sv",
+    "rtl/sse_stream_out.sv",
+    "rtl/sse_sync.sv",
+    "rtl/sse_unwrap.sv",
+    "rtl/sse_writer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.901,
+      "target_ns": 0.901
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "shift_clk0",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "shift_clk1",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "shift_clk2",
+      "period_ns": null,
+      "target_ns": 10.0
+    },
+    {
+      "port": "shift_clk3",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "sse_tb",
+    "files": [
+      "tb/sse_tb_ahb.sv",
+      "tb/sse_tb_source.sv",
+      "tb/sse_tb_sink.sv",
+      "tb/sse_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+29",
+      "+test=backpressure",
+      "+test=long_solve",
+      "+test=pairs",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sse_model",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_2048x39",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "strip_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
