@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands for the make flow
+# ----------------------------------------------------------------------------
+
+# Synthesis, a Tcl script with its arguments
+SYNTH       := gatesyn
+SYNTH_RUN   := $(SYNTH) tools/synth.tcl
+
+# Place and route, an OpenROAD Tcl script run to its end
+PNR         := laypnr
+PNR_RUN     := $(PNR) -exit
+
+# Simulation and equivalence
+SIM         := poppy
+EQUIV       := eqcheck
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
