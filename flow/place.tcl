@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------------------
+# place.tcl : timing-driven placement, repair and legalization
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/load.tcl
+
+read_def $::env(FLOORPLAN_DEF)
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $place_threads
+
+# Clock wires are estimated on M7, where the trunk will run
+set_wire_rc -clock -layer M7
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_def $::env(RESULTS)/sse.def
+write_db  $::env(RESULTS)/sse.odb

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_2048x39 fakeram7_256x256}
+
+# ----------------------------------------------------------------------------
+# Libraries, slow corner
+# ----------------------------------------------------------------------------
+
+set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach macro $macro_masters {
+  lappend slow_libs $lib_dir/$macro.lib
+}
+
+# Cells that repair may not add: no scan twin for DFFHQx4, and xp cells
+# crowd M1 pin access
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site             asap7sc7p5t
+set utilization      0.63
+set aspect_ratio     1.5
+set core_margin      2.16
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+
+# Macro keep-outs: halo around every macro, and the channel between the two
+# macros of a facing pair, whose logic sits in it. Channel rows are only 10 um
+# wide, so they rely on tap cells as end caps and on channels.tcl.
+set macro_halo       1.0
+set channel_width    12.0
+set macro_grid_y     2.16
+set mouth_depth      8.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# layer   width   pitch   offset
+set grid_m5 {0.120   5.40   1.00}
+set grid_m6 {0.288   5.40   1.50}
+set grid_m7 {0.544  10.80   3.00}
+set grid_m8 {1.600  10.00   2.50}
+set grid_m9 {1.600  10.00   2.50}
+
+# Via arrays between stacked straps at the cut pitches the rule deck accepts
+set cut_pitch_m6_m7  0.078
+set cut_pitch_m8_m9  0.114
+
+# Supply mesh resistance per um from the extraction rules; the platform's
+# RC script leaves M8 and M9 at zero, which stops grid analysis
+set mesh_rc          {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps over the block, VSS offset from VDD in x and y
+set bump_pitch       50.0
+set bump_vss_offset  25.0
+set bump_pad_width   20.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set ahb_window           {45.0  125.0}
+set map_window           {140.0 220.0}
+set corner_window        40.0
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set signal_layers        M1-M7
+set signal_layer_bottom  M2
+set signal_layer_top     M7
+set clock_layer_bottom   M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density        0.70
+set place_threads        [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
