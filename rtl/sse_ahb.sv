@@ -242,8 +242,12 @@ module sse_ahb
   // A write to another line restarts the staging with that word
   always_ff @(posedge clk) begin
     if (stage_pending) begin
-      staged_line                    <= data_line;
-      staged_data[stage_word*32 +: 32] <= hwdata;
+      staged_line <= data_line;
+      for (int word = 0; word < 8; word++) begin
+        if (stage_word == word[2:0]) begin
+          staged_data[word*32 +: 32] <= hwdata;
+        end
+      end
     end else if (state == KERNEL_CHECK && line_complete) begin
       staged_data[255:224] <= hwdata;
     end

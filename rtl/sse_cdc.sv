@@ -255,9 +255,13 @@ module sse_cdc
       pair_b     <= PAIR_B_RESET;
       pair_scale <= PAIR_SCALE_RESET;
     end else if (register_write && request_index[4]) begin
-      pair_a[request_index[3:0]*3 +: 3]      <= request_wdata[2:0];
-      pair_b[request_index[3:0]*3 +: 3]      <= request_wdata[6:4];
-      pair_scale[request_index[3:0]*10 +: 10] <= request_wdata[25:16];
+      for (int entry = 0; entry < PAIRS; entry++) begin
+        if (request_index[3:0] == entry[3:0]) begin
+          pair_a[entry*3 +: 3]      <= request_wdata[2:0];
+          pair_b[entry*3 +: 3]      <= request_wdata[6:4];
+          pair_scale[entry*10 +: 10] <= request_wdata[25:16];
+        end
+      end
     end
   end
 
@@ -306,9 +310,13 @@ module sse_cdc
   always_comb begin
     read_value = 32'd0;
     if (request_index[4]) begin
-      read_value[2:0]   = pair_a[request_index[3:0]*3 +: 3];
-      read_value[6:4]   = pair_b[request_index[3:0]*3 +: 3];
-      read_value[25:16] = pair_scale[request_index[3:0]*10 +: 10];
+      for (int entry = 0; entry < PAIRS; entry++) begin
+        if (request_index[3:0] == entry[3:0]) begin
+          read_value[2:0]   = pair_a[entry*3 +: 3];
+          read_value[6:4]   = pair_b[entry*3 +: 3];
+          read_value[25:16] = pair_scale[entry*10 +: 10];
+        end
+      end
     end else begin
       case (request_index)
         INDEX_CTRL:          read_value[0]     = run;
