@@ -46,14 +46,17 @@ module sse_crossbar
   // --------------------------------------------------------------------------
 
   // min((x + 8) >>> 4, 2047) computed as (x >>> 4) + x[3], so bits 2:0 of x
-  // are not needed; the sum leaves 12 bits only for x >= 32760 and saturates
+  // are not needed. Only x >= 32760 saturates; that test is taken from the
+  // input bits so that it runs beside the increment instead of after it.
   function automatic logic [11:0] round12(input logic [15:3] value);
-    logic [12:0] sum;
-    sum = {value[15], value[15:4]} + 13'(value[3]);
-    if (~sum[12] & sum[11]) begin
+    logic [11:0] sum;
+    logic        saturate;
+    sum      = value[15:4] + 12'(value[3]);
+    saturate = ~value[15] & (&value[14:3]);
+    if (saturate) begin
       round12 = 12'h7ff;
     end else begin
-      round12 = sum[11:0];
+      round12 = sum;
     end
   endfunction
 
@@ -309,6 +312,19 @@ module sse_crossbar
   end
 
   // --------------------------------------------------------------------------
+  // Rounded angle words
+  // --------------------------------------------------------------------------
+
+  // Each angle word is rounded once, ahead of the lane selects, so the
+  // transport and operand registers carry 96-bit rounded words and the
+  // operand stage is a plain copy.
+  logic [95:0] angle_word [8];
+
+  for (genvar a = 0; a < 8; a++) begin : g_round
+    assign angle_word[a] = round_word(rd_data[128*a +: 128]);
+  end
+
+  // --------------------------------------------------------------------------
   // Transport registers
   // --------------------------------------------------------------------------
 
@@ -320,8 +336,8 @@ module sse_crossbar
   assign load_first  = active & (phase[1:0] == 2'd2);
   assign load_second = active & (phase[1:0] == 2'd3);
 
-  logic [127:0] transport_a [LANES];
-  logic [127:0] transport_b [LANES];
+  logic [95:0] transport_a [LANES];
+  logic [95:0] transport_b [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_transport
     logic load;
@@ -330,8 +346,8 @@ module sse_crossbar
 
     always_ff @(posedge clk) begin
       if (load) begin
-        transport_a[l] <= rd_data[128*round_angle_a[l] +: 128];
-        transport_b[l] <= rd_data[128*round_angle_b[l] +: 128];
+        transport_a[l] <= angle_word[round_angle_a[l]];
+        transport_b[l] <= angle_word[round_angle_b[l]];
       end
     end
   end
@@ -353,8 +369,8 @@ module sse_crossbar
   for (genvar l = 0; l < LANES; l++) begin : g_operand
     always_ff @(posedge clk) begin
       if (operand_load) begin
-        lane_op_a[96*l +: 96] <= round_word(transport_a[l]);
-        lane_op_b[96*l +: 96] <= round_word(transport_b[l]);
+        lane_op_a[96*l +: 96] <= transport_a[l];
+        lane_op_b[96*l +: 96] <= transport_b[l];
       end
     end
   end

@@ -254,6 +254,7 @@ module sse_solver (
   logic [4:0]  gather_tap;
   logic        read_now;
   logic        bubble;
+  logic        bubble_next;
   logic        gather_now;
   logic        item_last_tap;
   logic        item_last_pair;
@@ -267,7 +268,7 @@ module sse_solver (
   assign normal_mode      = (pass == P_NORMAL);
   assign tap_count        = normal_mode ? normal_count : forward_count;
   assign read_now         = (phase == S_FIRST) && (step < 6'(rows)) && !slot[8];
-  assign bubble           = read_now && (slot[5:4] == 2'b11);
+  assign bubble_next      = read_now && (slot[5:4] == 2'b11);
   assign gather_now       = ((phase == S_FIRST) && gather_busy && !bubble)
                          || ((phase == S_ISSUE) && normal_mode);
   assign item_last_tap    = (gather_tap == tap_count - 5'd1);
@@ -281,9 +282,10 @@ module sse_solver (
   // Measurement reader and transposer
   // --------------------------------------------------------------------------
 
-  logic              read_valid [1:3];
-  logic [2:0]        read_ring  [1:3];
-  logic [7:0]        read_slot  [1:3];
+  logic              read_valid [1:4];
+  logic [2:0]        read_ring  [1:4];
+  logic [7:0]        read_slot  [1:4];
+  logic [38:0]       read_data;
   logic signed [15:0] phase_word;
   logic [15:0]       transposer [0:2][0:15];
   logic              ring_write;
@@ -296,15 +298,34 @@ module sse_solver (
     rd_slot <= {step[4:0], slot[7:0]};
   end
 
+  // The store's read data comes straight from its macros, so it is
+  // registered here before any logic.
+  always_ff @(posedge clk) begin
+    read_data <= rd_data;
+  end
+
+  // A column-3 read issued in cycle c writes the ring in cycle c+5, so the
+  // gather leaves cycle c+1 empty for it. The empty cycle of a row's last
+  // read can fall into the next step.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bubble <= 1'b0;
+    end else begin
+      bubble <= bubble_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid[1] <= 1'b0;
       read_valid[2] <= 1'b0;
       read_valid[3] <= 1'b0;
+      read_valid[4] <= 1'b0;
     end else begin
       read_valid[1] <= read_now;
       read_valid[2] <= read_valid[1];
       read_valid[3] <= read_valid[2];
+      read_valid[4] <= read_valid[3];
     end
     read_ring[1] <= step_ring;
     read_slot[1] <= slot[7:0];
@@ -312,23 +333,25 @@ module sse_solver (
     read_slot[2] <= read_slot[1];
     read_ring[3] <= read_ring[2];
     read_slot[3] <= read_slot[2];
+    read_ring[4] <= read_ring[3];
+    read_slot[4] <= read_slot[3];
   end
 
   // Phases below the magnitude threshold enter as zero
-  assign phase_word = (rd_data[38:20] >= threshold) ? 16'($signed(rd_data[19:0]) >>> 4) : 16'sd0;
+  assign phase_word = (read_data[38:20] >= threshold) ? 16'($signed(read_data[19:0]) >>> 4) : 16'sd0;
 
   // A patch column that is a multiple of four plus three completes a ring word
-  assign ring_write = read_valid[3] && (read_slot[3][5:4] == 2'b11);
-  assign ring_even  = !read_slot[3][6];
-  assign ring_addr  = {read_ring[3], 5'd0} + {3'd0, read_slot[3][3:0], read_slot[3][7]};
+  assign ring_write = read_valid[4] && (read_slot[4][5:4] == 2'b11);
+  assign ring_even  = !read_slot[4][6];
+  assign ring_addr  = {read_ring[4], 5'd0} + {3'd0, read_slot[4][3:0], read_slot[4][7]};
   assign ring_word  = {phase_word,
-                       transposer[2][read_slot[3][3:0]],
-                       transposer[1][read_slot[3][3:0]],
-                       transposer[0][read_slot[3][3:0]]};
+                       transposer[2][read_slot[4][3:0]],
+                       transposer[1][read_slot[4][3:0]],
+                       transposer[0][read_slot[4][3:0]]};
 
   always_ff @(posedge clk) begin
-    if (read_valid[3] && !ring_write) begin
-      transposer[read_slot[3][5:4]][read_slot[3][3:0]] <= phase_word;
+    if (read_valid[4] && !ring_write) begin
+      transposer[read_slot[4][5:4]][read_slot[4][3:0]] <= phase_word;
     end
   end
 
@@ -828,6 +851,24 @@ module sse_solver (
   );
 
   // --------------------------------------------------------------------------
+  // Solve settings
+  // --------------------------------------------------------------------------
+
+  // The settings load in every idle cycle, so the values of the start cycle
+  // are the ones kept. Their enable is the kernel_idle flop alone, which
+  // keeps frame_ready and the state decode off this fan-out.
+  always_ff @(posedge clk) begin
+    if (kernel_idle) begin
+      rows            <= frame_rows;
+      words           <= {frame_rows, 2'b00};
+      iteration_limit <= iterations;
+      forward_count   <= (forward_taps == 5'd0) ? 5'd1 : forward_taps;
+      normal_count    <= (normal_taps == 5'd0) ? 5'd1 : normal_taps;
+      threshold       <= mag_threshold;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequencer
   // --------------------------------------------------------------------------
 
@@ -930,12 +971,6 @@ module sse_solver (
             frame_taken     <= 1'b1;
             busy            <= 1'b1;
             kernel_idle     <= 1'b0;
-            rows            <= frame_rows;
-            words           <= {frame_rows, 2'b00};
-            iteration_limit <= iterations;
-            forward_count   <= (forward_taps == 5'd0) ? 5'd1 : forward_taps;
-            normal_count    <= (normal_taps == 5'd0) ? 5'd1 : normal_taps;
-            threshold       <= mag_threshold;
             iteration       <= 8'd0;
             x_written       <= 1'b0;
             next_pass       <= P_FIRST;

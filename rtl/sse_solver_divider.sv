@@ -22,6 +22,8 @@ module sse_solver_divider (
   logic [4:0]  step;
   logic [39:0] numerator_held;
   logic [39:0] denominator_held;
+  logic [2:0]  numerator_bytes;
+  logic [2:0]  denominator_bytes;
   logic [5:0]  numerator_shift;
   logic [5:0]  denominator_shift;
   logic [40:0] remainder;
@@ -29,11 +31,20 @@ module sse_solver_divider (
   logic [15:0] bits;
   logic [40:0] difference;
 
-  function automatic logic [5:0] bit_length(input logic [39:0] value);
-    bit_length = '0;
-    for (int i = 0; i < 40; i++) begin
+  function automatic logic [2:0] leading_zero_bytes(input logic [39:0] value);
+    leading_zero_bytes = 3'd4;
+    for (int b = 1; b <= 4; b++) begin
+      if (value[8*b +: 8] != 8'd0) begin
+        leading_zero_bytes = 3'(4 - b);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] leading_zeros(input logic [7:0] value);
+    leading_zeros = 4'd8;
+    for (int i = 0; i < 8; i++) begin
       if (value[i]) begin
-        bit_length = 6'(i + 1);
+        leading_zeros = 4'(7 - i);
       end
     end
   endfunction
@@ -54,21 +65,29 @@ module sse_solver_divider (
   // Operands, normalized to bit 39
   assign difference = remainder - {1'b0, divisor};
 
+  // The normalizing shift is split into whole bytes and the last 0..8 bits,
+  // one cycle each, to keep a 40-bit barrel shift out of a single cycle. A
+  // zero operand still ends with a shift of 40.
   always_ff @(posedge clk) begin
     if (start) begin
       numerator_held   <= numerator;
       denominator_held <= denominator;
+    end else if (step == STEP_COUNT) begin
+      numerator_held   <= numerator_held << {leading_zero_bytes(numerator_held), 3'b000};
+      denominator_held <= denominator_held << {leading_zero_bytes(denominator_held), 3'b000};
     end
 
     if (step == STEP_COUNT) begin
-      numerator_shift   <= 6'd40 - bit_length(numerator_held);
-      denominator_shift <= 6'd40 - bit_length(denominator_held);
+      numerator_bytes   <= leading_zero_bytes(numerator_held);
+      denominator_bytes <= leading_zero_bytes(denominator_held);
     end
 
     if (step == STEP_ALIGN) begin
-      remainder <= {1'b0, numerator_held << numerator_shift};
-      divisor   <= denominator_held << denominator_shift;
-      bits      <= '0;
+      numerator_shift   <= {numerator_bytes, 3'b000} + 6'(leading_zeros(numerator_held[39:32]));
+      denominator_shift <= {denominator_bytes, 3'b000} + 6'(leading_zeros(denominator_held[39:32]));
+      remainder         <= {1'b0, numerator_held << leading_zeros(numerator_held[39:32])};
+      divisor           <= denominator_held << leading_zeros(denominator_held[39:32]);
+      bits              <= '0;
     end
 
     // Restoring division, one quotient bit a cycle

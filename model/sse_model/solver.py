@@ -163,27 +163,32 @@ def divide(numerator, denominator):
 # ----------------------------------------------------------------------------
 
 
-def step_cycles(reader, gather_items):
+def step_cycles(reader, gather_items, bubble_in):
+    """Cycles of one first-pass step and whether its last read's empty
+    gather cycle falls into the next step."""
     if not reader and not gather_items:
-        return 1
+        return 1, False
     cycle = 0
     issued = 0
+    bubble = bubble_in
     while True:
         read_slot = reader and cycle < ROW_SLOTS
-        bubble = read_slot and ((cycle >> 4) & 3) == 3
         if not bubble and issued < gather_items:
             issued += 1
+        bubble = read_slot and ((cycle >> 4) & 3) == 3
         cycle += 1
         if (not reader or cycle >= ROW_SLOTS) and issued >= gather_items:
-            return cycle
+            return cycle, bubble
 
 
 def first_pass_cycles(rows, forward_taps):
     total = 0
+    bubble = False
     for step in range(rows + ROW_LAG):
         reader = step < rows
         items = 64 * forward_taps if step >= ROW_LAG else 0
-        total += step_cycles(reader, items)
+        cycles, bubble = step_cycles(reader, items, bubble)
+        total += cycles
     return LAUNCH_CYCLES + total + GATHER_DRAIN
 
 

@@ -103,12 +103,15 @@ module sse_solver_tb;
   // --------------------------------------------------------------------------
 
   logic [38:0] store_stage;
+  logic        store_valid;
   int          next_slot;
   int          slots_read;
 
+  // Junk outside the read data cycle, as the macro gives with ce low
   always @(posedge clk) begin
     store_stage <= meas[rd_slot];
-    rd_data     <= store_stage;
+    store_valid <= rd_en;
+    rd_data     <= store_valid ? store_stage : 39'({$urandom, $urandom});
     if (rd_en) begin
       if (int'(rd_slot) != next_slot) begin
         $display("ERROR slot order: read %0d, expected %0d", rd_slot, next_slot);
@@ -116,6 +119,19 @@ module sse_solver_tb;
       end
       next_slot  <= next_slot + 1;
       slots_read <= slots_read + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring write slot
+  // --------------------------------------------------------------------------
+
+  // The ring write takes the vector port ahead of a gather read, so a gather
+  // read in the same cycle would be lost
+  always @(posedge clk) begin
+    if (u_dut.ring_write && u_dut.addr_valid) begin
+      $display("ERROR ring write and gather read in one cycle at %0t", $time);
+      errors++;
     end
   end
 
