@@ -149,6 +149,9 @@ module sse
   logic writer_busy;
   logic result_busy;
   logic solver_busy;
+  logic cordic_busy;
+  logic unwrap_busy;
+  logic store_busy;
   logic cordic_valid;
   logic meas_valid;
   logic frame_ready;
@@ -159,9 +162,9 @@ module sse
 
   assign units_busy = writer_busy
                     | result_busy
-                    | cordic_valid
-                    | meas_valid
-                    | frame_ready
+                    | cordic_busy
+                    | unwrap_busy
+                    | store_busy
                     | map_valid;
 
   sse_cdc u_cdc (
@@ -380,7 +383,8 @@ module sse
     .out_item       (cordic_item),
     .out_strip      (cordic_strip),
     .out_frame_last (cordic_frame_last),
-    .out_ready      (cordic_ready)
+    .out_ready      (cordic_ready),
+    .busy           (cordic_busy)
   );
 
   logic [38:0] meas_data;
@@ -403,7 +407,8 @@ module sse
     .meas_data       (meas_data),
     .meas_slot       (meas_slot),
     .meas_frame_last (meas_frame_last),
-    .meas_ready      (meas_ready)
+    .meas_ready      (meas_ready),
+    .busy            (unwrap_busy)
   );
 
   logic [5:0]  frame_rows;
@@ -427,7 +432,8 @@ module sse
     .frame_taken     (frame_taken),
     .rd_en           (store_rd_en),
     .rd_slot         (store_rd_slot),
-    .rd_data         (store_rd_data)
+    .rd_data         (store_rd_data),
+    .busy            (store_busy)
   );
 
   // --------------------------------------------------------------------------

@@ -19,7 +19,9 @@ module sse_cordic (
   output logic [7:0]  out_item,
   output logic [4:0]  out_strip,
   output logic        out_frame_last,
-  input  logic        out_ready
+  input  logic        out_ready,
+
+  output logic        busy
 );
 
   localparam int ITERATIONS    = 16;
@@ -261,5 +263,8 @@ module sse_cordic (
   assign out_item       = item_entry[read_pointer];
   assign out_strip      = strip_entry[read_pointer];
   assign out_frame_last = last_entry[read_pointer];
+
+  // Every accepted item holds a queue entry until it leaves
+  assign busy = (allocated != '0);
 
 endmodule

@@ -24,7 +24,9 @@ module sse_measurement_store (
 
   input  logic        rd_en,
   input  logic [12:0] rd_slot,
-  output logic [38:0] rd_data
+  output logic [38:0] rd_data,
+
+  output logic        busy
 );
 
   localparam int MACROS = 4;
@@ -120,6 +122,23 @@ module sse_measurement_store (
 
   assign frame_ready = (older_state == FRAME_WAITING);
   assign frame_rows  = older_rows;
+
+  // --------------------------------------------------------------------------
+  // Busy
+  // --------------------------------------------------------------------------
+
+  // A frame is open from its first write to its last one
+  logic frame_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_open <= 1'b0;
+    end else if (issue_write) begin
+      frame_open <= ~hold_last;
+    end
+  end
+
+  assign busy = hold_valid | frame_open | (older_state != FRAME_EMPTY);
 
   // --------------------------------------------------------------------------
   // Macro inputs

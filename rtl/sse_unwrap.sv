@@ -20,7 +20,9 @@ module sse_unwrap (
   output logic [38:0]  meas_data,
   output logic [12:0]  meas_slot,
   output logic         meas_frame_last,
-  input  logic         meas_ready
+  input  logic         meas_ready,
+
+  output logic         busy
 );
 
   // --------------------------------------------------------------------------
@@ -138,5 +140,7 @@ module sse_unwrap (
       meas_valid    <= move_output | (meas_valid & ~meas_ready);
     end
   end
+
+  assign busy = input_valid | product_valid | meas_valid;
 
 endmodule

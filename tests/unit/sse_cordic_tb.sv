@@ -61,6 +61,8 @@ module sse_cordic_tb;
   logic [12:0] meas_slot;
   logic        meas_frame_last;
   logic        meas_ready;
+  logic        cordic_busy;
+  logic        unwrap_busy;
 
   sse_cordic u_cordic (
     .clk            (clk),
@@ -77,7 +79,8 @@ module sse_cordic_tb;
     .out_item       (cordic_item),
     .out_strip      (cordic_strip),
     .out_frame_last (cordic_frame_last),
-    .out_ready      (cordic_ready)
+    .out_ready      (cordic_ready),
+    .busy           (cordic_busy)
   );
 
   sse_unwrap u_unwrap (
@@ -95,7 +98,8 @@ module sse_cordic_tb;
     .meas_data       (meas_data),
     .meas_slot       (meas_slot),
     .meas_frame_last (meas_frame_last),
-    .meas_ready      (meas_ready)
+    .meas_ready      (meas_ready),
+    .busy            (unwrap_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -183,6 +187,34 @@ module sse_cordic_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Busy
+  // --------------------------------------------------------------------------
+
+  // Each unit is busy exactly while it holds an item that it has accepted
+  // and not yet handed on
+  int cordic_items;
+  int unwrap_items;
+  int busy_cycles;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      cordic_items <= 0;
+      unwrap_items <= 0;
+    end else begin
+      if (cordic_busy !== (cordic_items != 0) || unwrap_busy !== (unwrap_items != 0)) begin
+        errors <= errors + 1;
+        $display("MISMATCH busy at cycle %0d: cordic %b with %0d items, unwrap %b with %0d items",
+                 cycle, cordic_busy, cordic_items, unwrap_busy, unwrap_items);
+      end
+      if (cordic_busy && unwrap_busy) begin
+        busy_cycles <= busy_cycles + 1;
+      end
+      cordic_items <= cordic_items + int'(in_valid && in_ready) - int'(cordic_valid && cordic_ready);
+      unwrap_items <= unwrap_items + int'(cordic_valid && cordic_ready) - int'(meas_valid && meas_ready);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -230,8 +262,14 @@ module sse_cordic_tb;
       $fatal(1, "no vectors in %s", CASES);
     end
 
+    busy_cycles = 0;
     run_pass(0);
     run_pass(1);
+    $display("FIGURE busy_cycles %0d", busy_cycles);
+    if (busy_cycles == 0) begin
+      errors = errors + 1;
+      $display("MISMATCH busy was never seen");
+    end
 
     passed = (errors == 0) ? 1 : 0;
     failed = (errors == 0) ? 0 : 1;

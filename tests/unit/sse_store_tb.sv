@@ -28,6 +28,7 @@ module sse_store_tb;
   logic        rd_en;
   logic [12:0] rd_slot;
   logic [38:0] rd_data;
+  logic        busy;
 
   sse_measurement_store u_store (
     .clk             (clk),
@@ -44,7 +45,8 @@ module sse_store_tb;
     .frame_taken     (frame_taken),
     .rd_en           (rd_en),
     .rd_slot         (rd_slot),
-    .rd_data         (rd_data)
+    .rd_data         (rd_data),
+    .busy            (busy)
   );
 
   // --------------------------------------------------------------------------
@@ -127,6 +129,34 @@ module sse_store_tb;
         $display("MISMATCH read: data %h, expected %h (frame %0d slot %0d)", rd_data,
                  read_expected[1], read_expected[1][38:26], read_expected[1][25:13]);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Busy
+  // --------------------------------------------------------------------------
+
+  // Every slot is read exactly once, so the store holds something exactly
+  // while more measurements have been accepted than read
+  int held;
+  int busy_errors;
+  int idle_cycles;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      held <= 0;
+    end else begin
+      if (busy !== (held != 0)) begin
+        busy_errors <= busy_errors + 1;
+        errors      <= errors + 1;
+        if (busy_errors < 5) begin
+          $display("MISMATCH busy %b with %0d measurements held at cycle %0d", busy, held, cycle);
+        end
+      end
+      if (!busy) begin
+        idle_cycles <= idle_cycles + 1;
+      end
+      held <= held + int'(meas_valid && meas_ready) - int'(rd_en);
     end
   end
 
@@ -235,6 +265,8 @@ module sse_store_tb;
     cycle         = 0;
     read_pending  = '0;
     read_frame    = 0;
+    busy_errors   = 0;
+    idle_cycles   = 0;
 
     run_case(1, 8, 6, 200, 3000);
     run_case(10, 3, 3, 100, 2000);
@@ -243,6 +275,11 @@ module sse_store_tb;
     if (collisions == 0) begin
       errors = errors + 1;
       $display("MISMATCH no read and write met on one macro");
+    end
+    $display("FIGURE busy_idle_cycles %0d", idle_cycles);
+    if (idle_cycles == 0) begin
+      errors = errors + 1;
+      $display("MISMATCH busy never fell");
     end
 
     $display("sse_store_tb: %0d reads checked, %0d mismatches", reads_checked, errors);
