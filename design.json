@@ -109,8 +109,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
   },
   "goal": {
     "figure": "strip_lane_cycles",

@@ -1,0 +1,258 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : findings of the plan's design review
+.. ----------------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+1 Method
+========
+
+The plan was reviewed against the block's requirements before design work, by
+reading and by arithmetic alone. Concrete cases were worked through the plan
+step by step and its budgets were recomputed. Three kinds of failure were
+looked for:
+
+* ordinary operation at the stated rates and sizes,
+* limits, errors and mode changes (lane counts at the ends of the range, short
+  frames, back-pressure, resets, test modes),
+* budgets (area, pins, timing across boundaries and corners, clock insertion,
+  power and IR drop).
+
+Only faults that could be shown with a failing case were recorded. Each one
+has been fixed in the specification, and the last column names the test or
+run that covers it. A row reads "open" until that test or run exists and
+passes.
+
+2 Findings
+==========
+
+The table lists every finding with its failing case, its severity and the fix
+now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the specification
+     - Test or run
+   * - DR-1
+     - Rounds confined to one strip take ceil(256/LANES) x 64 cycles, which
+       is 1,664 cycles at 10 lanes against the required 1,638.4 and 1,856 at
+       9 lanes against 1,820.4.
+     - serious
+     - Work items are issued as one continuous stream across strip and frame
+       boundaries, and a bank is released when its last item has been read.
+       The mean strip interval is 16,384/LANES for every LANES from 3 to 10.
+       A round whose next strip is not ready runs with its last lanes idle.
+     - ``make model-check`` (schedule model, LANES 3 to 10); crossbar unit
+       bench at LANES 3 to 10; bench ``test=workload``: ``strip_cycles``
+       2,048 x ``lanes`` 8 = 16,384
+
+   * - DR-2
+     - A word read once and stepped one sample a cycle puts sample 3 in the
+       operand register 6 to 7 cycles after its address, against the limit
+       of 5.
+     - serious
+     - Each lane has word-wide operand registers that hold four samples and
+       are loaded at most 5 cycles after the address. The lane steps through
+       the samples itself.
+     - crossbar unit bench assertion on every sample, worst latency 5 cycles
+       at LANES 3 to 10
+
+   * - DR-3
+     - At 10 lanes, round 1 has lanes on patch 0 and patch 1, and one read
+       register per angle cannot serve both patches.
+     - serious
+     - The per-lane word registers of DR-2 and a read schedule of at most two
+       reads every four cycles per angle SRAM, from either bank.
+     - crossbar unit bench shared-angle case at LANES 3 to 10; bench
+       ``test=pairs`` (at 8 lanes a round never spans two patches)
+
+   * - DR-4
+     - A 12-bit complex multiply (25 partial-product rows) with the 40-bit
+       adder and its clear mux in one cycle takes about 790 to 1,060 ps at
+       SS, against a stage budget of 660 to 700 ps.
+     - serious
+     - The products are registered. Only the 40-bit add with its clear mux
+       stays in one cycle, in the lanes and in the solver.
+     - placed timing at SS, run p06 (ideal clocks); sign-off slack open
+
+   * - DR-5
+     - With 105 ps clock-to-QN and 33 ps setup for an RVT scan flop at SS,
+       5% OCV and about 350 ps of unshared clock between groups, a 720 ps
+       logic budget gives -25 to -60 ps of slack.
+     - serious
+     - Stage budget of 660 ps between groups or far regions and 700 ps inside
+       a leaf cluster, with RVT scan flops assumed.
+     - placed timing at SS with scan flip-flops, OCV and uncertainty, run
+       p06: WNS +27.9 ps; sign-off slack open
+
+   * - DR-6
+     - An RVT clock trunk over the 600 um from the southwest corner to the
+       northeast corner gives about 470 ps of insertion delay (LVT about
+       400 ps), against 380 ps.
+     - serious
+     - Insertion budget of 60 + 230 + 50 + 40 ps, SLVT trunk cells counted in
+       the SLVT share, trunk on M7 at double width and spacing, clock wire
+       estimated on M7, clock gates at the leaves.
+     - open (clock tree synthesis not yet run)
+
+   * - DR-7
+     - A 130,000-cell netlist passes the size ceiling of 160,000 but does not
+       fit the memory of one sign-off run, which was exhausted at 150,000
+       cells.
+     - serious
+     - At most 110,000 synthesized cells in the single level. LANES is
+       lowered to meet it, below its range if need be.
+     - synthesis counts 79,894 (p01) and 76,354 (p06) at LANES = 8;
+       ``runs/lanes.rst``
+
+   * - DR-8
+     - Facing macro pairs with 12 um channels leave rows under 14 um wide
+       beside the macros. Such rows get no tap cells, so every cell in the
+       channel fails the 30 um tap rule.
+     - serious
+     - Tap cells as end caps on every row piece, and a tap added by script
+       to any row piece still without one.
+     - early sign-off tap rule on the placed layout, run p05
+
+   * - DR-9
+     - With 1 or 2 strips a frame, or more iterations, frame n+2 rewrites
+       measurement slots before the first pass of frame n+1 has read them,
+       and maps are lost without notice.
+     - serious
+     - Per-slot, per-frame interlock on the measurement store. A long solve
+       stalls the CORDIC and, behind it, the lanes and the input stream.
+     - bench ``test=long_solve``; measurement store unit bench with one strip
+       a frame
+
+   * - DR-10
+     - With K forward taps per pair the first pass takes 2,048 x K cycles and
+       each iteration through the forward operator and its transpose
+       4,096 x K, so K = 16 leaves no iteration in a frame time and K = 64
+       halves the lane rate.
+     - serious
+     - At most 25 forward taps per pair, the normal operator as one
+       precomputed shift-invariant kernel on the grid, and a default
+       iteration count derived from the frame time.
+     - bench ``test=workload``: ``solve_cycles`` 63,226 against
+       ``frame_cycles`` 65,536
+
+   * - DR-11
+     - Fabric flip-flops shift on ``shift_clk0`` through a short corner tree
+       (about 100 ps) while the core flip-flops of group 0 see about 350 ps,
+       which is about 250 ps of skew inside group 0.
+     - serious
+     - The fabric tree is built to the insertion delay of the core group
+       trees, within 30 ps.
+     - open (clock tree synthesis and the shift-group skew script)
+
+   * - DR-12
+     - Referenced to ``shift_clk0``, ``scan_en`` falls at about 4.4 ns,
+       between the edges of groups 1 and 2, so chains 16 to 31 shift once
+       less. No mode times this path.
+     - serious
+     - ``scan_en`` changes only in a dead cycle with no shift clock pulse,
+       and its 4 ns input delay counts from the start of that cycle. Capture
+       mode then times it for every group.
+     - open (scan shift simulation); the protocol is in the interface
+       specification
+
+   * - DR-13
+     - A resynchronized ``hresetn`` keeps the AHB slave in reset for two
+       cycles after the release, so a transfer in the first cycle is lost.
+       ``m_axis_tvalid`` stays high for about 3 cycles after ``rst_n``
+       falls.
+     - serious
+     - ``hresetn`` is the fabric domain's synchronous reset, used directly
+       and timed as an AHB-Lite input, and the core sees it through a fabric
+       register. The stream handshake registers at the pins clear
+       asynchronously on ``rst_n``. AHB accesses to core-side
+       resources during a core reset are answered with ERROR.
+     - bench ``test=reset_core``, ``reset_fabric``, ``reset_both``,
+       ``reset_min`` (two random starts); AHB unit bench reset sweeps
+
+   * - DR-14
+     - A 32-bit AHB write into a 256-bit kernel line overwrites the other
+       seven words, because the kernel SRAM has no write mask.
+     - serious
+     - A 256-bit staging line in the fabric domain, committed whole while the
+       solver is idle. Partial lines, sub-word writes and writes during a
+       solve are answered with ERROR.
+     - bench ``test=ahb``; AHB unit bench
+
+   * - DR-15
+     - A full false path on ``scan_in`` in func leaves an input unbounded
+       (SI has an unconditional check), and false paths on ``test_mode`` and
+       ``scan_en``, which case analysis holds constant, match no path.
+     - serious
+     - Case analysis alone on ``test_mode`` and ``scan_en``. A maximum delay
+       that ignores clock latency, with a hold false path, on ``scan_in`` and
+       ``scan_out``, each with its reason.
+     - early sign-off: sdc and constrained pass; the scan-port bounds match
+       no path until stitching (pending)
+
+   * - DR-16
+     - The next solve clears or updates x while the output stream still reads
+       the previous map from the same single-port SRAM under back-pressure.
+     - serious
+     - The next solve makes no access to the SRAM that holds x (and q) until
+       the last beat of the previous map has been sent.
+     - bench ``test=backpressure``; solver unit bench with the map held
+       across the next solve
+
+   * - DR-17
+     - 32-bit cell values give 72-bit dot products over 512 cells, which do
+       not fit a 40-bit accumulator.
+     - minor
+     - 16-bit signed MAC operands with one shared exponent per vector.
+     - solver unit bench and every bench map against the model, bit for bit
+
+   * - DR-18
+     - A 30 ps SRAM clock lead at SS is about 16 ps at FF. With an SLVT launch
+       flop the SRAM's 50 ps input hold then misses by about 7 ps.
+     - minor
+     - SRAM clock lead of at least 22 ps at FF, RVT registers launching into
+       SRAM inputs, and hold cells at SRAM pins budgeted at about 1.6% of
+       cell area.
+     - open (clock tree synthesis, hold at FF)
+
+   * - DR-19
+     - AHB-Lite pins overlapped the clock and test corner, and slowness
+       stream pins sat over the kernel SRAM.
+     - minor
+     - AHB-Lite pins at x = 45 to 125 um and slowness stream pins at 140 to
+       220 um on the south edge.
+     - ``make check-floorplan`` on the placed layout, run p06
+
+   * - DR-20
+     - With ``test_mode`` held at 1 the timer propagates no edge through an
+       ICG, so the flow would leave gated flip-flops unrepaired in test.
+     - minor
+     - The flow's own SDC leaves ``test_mode`` free, so repair sees the
+       gated flip-flops in both states.
+     - open (sign-off hold in shift and capture); the flow's constraints
+       leave ``test_mode`` free
+
+3 Items found sound
+===================
+
+The following points were checked by the same arithmetic and found to hold:
+
+* the macro area of 43,026 um2 and the 3:2 outline at 63% utilization,
+* the pin count of each edge against its length,
+* the writer's fill rate of one beat a cycle, which fills a bank in 1,024
+  cycles,
+* at most two reads every four cycles per angle SRAM,
+* 32-bit results for sums of 64 products of 12-bit samples,
+* 8,192 measurements in four 2048x39 macros,
+* 256 output beats for a frame of 32 strips,
+* at least 2.5 ns of setup and no hold risk between staggered shift groups,
+* the IR limit of 3% at 1.25 times the power, which is 2.4% at the workload's
+  own power, with an estimated 1.4 to 2.1% at the functional power and far
+  less in shift.

@@ -1,0 +1,403 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, protocols and registers of the estimator
+.. ----------------------------------------------------------------------------
+
+==================================
+Sound-speed estimator interfaces
+==================================
+
+1 Ports
+=======
+
+The block ``sse`` has two functional clock domains. The core domain (``clk``,
+901 ps) carries both AXI4-Stream interfaces, and the fabric domain (``hclk``,
+2.5 ns, asynchronous to the core) carries AHB-Lite and the interrupt. The data
+formats carried by the streams are defined in the specification, section 2.
+
+1.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the following table.
+
+==================  ====  =====  ============  =========================================
+Port                Dir   Width  Clock         Description
+==================  ====  =====  ============  =========================================
+``clk``             in    1                    core clock, 901 ps
+``hclk``            in    1                    fabric clock, 2.5 ns
+``rst_n``           in    1      (async)       core reset, active low
+``hresetn``         in    1      fabric        fabric synchronous reset, active low
+``shift_clk0``      in    1                    scan shift clock of group 0, 10 ns
+``shift_clk1``      in    1                    scan shift clock of group 1
+``shift_clk2``      in    1                    scan shift clock of group 2
+``shift_clk3``      in    1                    scan shift clock of group 3
+``test_mode``       in    1      (static)      1 in shift and capture
+``scan_en``         in    1      shift groups  scan enable
+``scan_in``         in    32     shift groups  chain inputs, chain c in group c/8
+``scan_out``        out   32     shift groups  chain outputs, tied low before stitching
+==================  ====  =====  ============  =========================================
+
+1.2 Beamformer stream
+---------------------
+
+The input stream is an AXI4-Stream slave in the core domain.
+
+==================  ====  =====  =====  =============================================
+Port                Dir   Width  Clock  Description
+==================  ====  =====  =====  =============================================
+``s_axis_tdata``    in    256    core   one pixel of eight angles, angle k at bits
+                                        32k+31 to 32k
+``s_axis_tvalid``   in    1      core   beat valid
+``s_axis_tready``   out   1      core   registered, cleared asynchronously by
+                                        ``rst_n``
+``s_axis_tlast``    in    1      core   last beat of a strip (beat 1023)
+``s_axis_tuser``    in    1      core   first beat of a frame
+==================  ====  =====  =====  =============================================
+
+1.3 Slowness stream
+-------------------
+
+The output stream is an AXI4-Stream master in the core domain.
+
+==================  ====  =====  =====  =============================================
+Port                Dir   Width  Clock  Description
+==================  ====  =====  =====  =============================================
+``m_axis_tdata``    out   64     core   two map cells, cell 2k at bits 31 to 0
+``m_axis_tvalid``   out   1      core   registered, cleared asynchronously by
+                                        ``rst_n``
+``m_axis_tready``   in    1      core   beat accepted
+``m_axis_tlast``    out   1      core   last beat of a map
+==================  ====  =====  =====  =============================================
+
+1.4 AHB-Lite and interrupt
+--------------------------
+
+The register port is an AHB-Lite slave in the fabric domain, with the block
+selected by ``hsel``.
+
+==================  ====  =====  ======  ============================================
+Port                Dir   Width  Clock   Description
+==================  ====  =====  ======  ============================================
+``hsel``            in    1      fabric  slave select
+``haddr``           in    16     fabric  byte address
+``htrans``          in    2      fabric  transfer type
+``hwrite``          in    1      fabric  write
+``hsize``           in    3      fabric  transfer size, word (2) only
+``hwdata``          in    32     fabric  write data
+``hready``          in    1      fabric  previous transfer complete
+``hrdata``          out   32     fabric  read data
+``hreadyout``       out   1      fabric  transfer done
+``hresp``           out   1      fabric  OKAY (0) or ERROR (1)
+``irq``             out   1      fabric  interrupt, level, registered
+==================  ====  =====  ======  ============================================
+
+2 Beamformer stream protocol
+============================
+
+A strip is 1,024 beats sent row by row (row b/128, column b%128 for beat b),
+and a frame is ``FRAME_STRIPS`` strips. ``s_axis_tlast`` must be high on beat
+1023 of every strip and only there. ``s_axis_tuser`` must be high on beat 0 of
+the first strip of every frame and only there. The block accepts a beat in
+every cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
+
+``s_axis_tready`` is low while the core is in reset, while the writer has no
+free bank, and at a frame boundary while ``CTRL.run`` is 0. A new frame starts
+only while ``CTRL.run`` is 1, and a frame in progress is accepted to its end
+after ``CTRL.run`` falls. ``s_axis_tready`` rises no earlier than the first core
+cycle after the synchronized core reset has ended.
+
+The writer frames the stream by counting beats alone. Every beat whose
+``s_axis_tlast`` or ``s_axis_tuser`` differs from the value the count expects
+sets ``STATUS.stream_error``, two cycles after the beat is accepted. The beat is
+stored as counted, and the writer does not realign to the markers, so a
+source that misses a beat shifts every later strip until a core reset. A
+source that stops in mid-frame keeps ``STATUS.busy`` at 1 until it completes
+the frame or the core is reset.
+
+3 Slowness stream protocol
+==========================
+
+Each solve produces one map of 16 cells per strip of its frame, sent in cell
+order as 8 x strips beats (256 for a full frame), two cells a beat, in the
+format of the specification, section 2.12. ``m_axis_tlast`` is high on the
+last beat of each map and only there. A stalled beat holds its data. Maps
+leave in frame order and none is dropped, because back-pressure on
+``m_axis_tready`` stalls the solver and, behind it, the correlator and the
+input stream. ``FRAME_COUNT`` increments once per map, in the cycle after the
+handshake of its last beat.
+
+The first beat of a map is valid 5 cycles after the solve ends, and with
+``m_axis_tready`` high the stream sends one beat a cycle. ``m_axis_tvalid``
+falls in the cycle ``rst_n`` falls, without ``m_axis_tlast`` if a map was in
+progress, and that map is not resumed after the reset.
+
+4 AHB-Lite register port
+========================
+
+4.1 Transfers
+-------------
+
+A register access must be a word access (``hsize`` = 2 and ``haddr[1:0]`` =
+0). The register index is ``haddr[6:2]`` in 0x0000 to 0x007F. ``ID`` is
+answered in the fabric domain with no wait state. Indexes 1 to 7 and 16 to 31
+are core-side registers, which hold ``hreadyout`` low until the core answers
+through the crossing, a four-phase request and acknowledge. Indexes 8 to 15
+and every address outside 0x0000 to 0x007F and the kernel window are unmapped
+and answer OKAY with no wait state, whatever the size, with reads returning 0
+and writes ignored. A sub-word or misaligned access to ``ID`` or to a
+core-side register is answered with ERROR and does not cross.
+
+The wait states of each kind of access are given in the following table, in
+fabric cycles.
+
+==================================================  ===========  =======================================
+Access                                              Wait states  Note
+==================================================  ===========  =======================================
+``ID``, unmapped, kernel words 0 to 6               0
+ERROR decided at the address                        1            sub-word, core in reset, kernel read
+Kernel word 7 refused in the fabric                 2            check cycle, then ERROR
+Core-side register                                  5 to 7       7 only after a metastable sample
+Core-side registers back to back                    about 7.2    per access
+Kernel commit                                       6 to 8       core-side access and the check cycle
+==================================================  ===========  =======================================
+
+4.2 Register map
+----------------
+
+The registers are listed in the following table. Access RW cfg marks a
+configuration register, which is written only while ``STATUS.busy`` is 0.
+
+==============  ==================  ========  ============  ============================================
+Address         Name                Access    Reset         Fields
+==============  ==================  ========  ============  ============================================
+0x0000          ``ID``              RO        0x55E0_0801   [31:16] 0x55E0, [15:8] LANES, [7:0] version
+                                                            0x01
+0x0004          ``CTRL``            RW        0             [0] run
+0x0008          ``STATUS``          RO, W1C   0             [0] busy, [1] frame_done (W1C), [2]
+                                                            stream_error (W1C), [3] solver_busy
+0x000C          ``IRQ_ENABLE``      RW        0             [1] frame_done, [2] stream_error
+0x0010          ``FRAME_STRIPS``    RW cfg    32            [5:0] strips a frame, 1 to 32
+0x0014          ``SOLVE``           RW cfg    0x0019_0909   [7:0] ITERATIONS 0 to 255 (reset 9), [12:8]
+                                                            FORWARD_TAPS 1 to 25 (reset 9), [20:16]
+                                                            NORMAL_TAPS 1 to 25 (reset 25)
+0x0018          ``MAG_THRESHOLD``   RW cfg    0             [18:0] magnitude threshold
+0x001C          ``FRAME_COUNT``     RO        0             [31:0] maps sent since reset, wraps
+0x0040 + 4j     ``PAIR[j]``         RW cfg    see below     [2:0] angle_a, [6:4] angle_b, [25:16] scale,
+                                                            for j = 0 to 15
+0x4000-0x5FFF   ``KERNEL``          WO        none          line = haddr[12:5], word = haddr[4:2]
+==============  ==================  ========  ============  ============================================
+
+The reset value of ``ID`` is given for LANES = 8, and the reset value of
+``ITERATIONS`` is derived for that lane count in the specification, section
+4.9. Unlisted bits read as 0 and ignore writes, and writes to ``ID`` and
+``FRAME_COUNT`` are ignored with OKAY.
+
+The pair table resets to neighbouring angles first, then angles two apart,
+then three apart. The scale of pair j is 256 times the angle distance of pair
+j over that of pair j-1. The reset values are given in the following table.
+
+===========  ===========  ===========  =====
+Pair j       angle_a      angle_b      scale
+===========  ===========  ===========  =====
+0 to 6       j            j + 1        256
+7            0            2            512
+8 to 12      j - 7        j - 5        256
+13           0            3            384
+14           1            4            256
+15           2            5            256
+===========  ===========  ===========  =====
+
+4.3 Fields
+----------
+
+``CTRL.run`` starts the block. While it is 0 the writer starts no new frame,
+and a frame in progress is completed. ``STATUS.busy``
+is 1 while ``CTRL.run`` is 1 or any unit holds work: the writer (a frame in
+progress or a full bank), the result buffer, the CORDIC (any accepted result
+not yet handed on), the unwrap, the measurement store (a held write, a frame
+being written or a frame not yet read), a map held for the output stream, or
+the solver.
+``STATUS.solver_busy`` is 1 from the cycle after a solve starts to the cycle
+after it ends. ``STATUS.frame_done`` is set when a solve ends and its map is
+ready, and ``STATUS.stream_error`` is set by a misplaced marker on the input
+stream. Writing 1 to either W1C bit clears it, and writing 0 has no effect. A
+set event in the same core cycle as a clearing write leaves the bit set.
+
+A write to ``FRAME_STRIPS`` of 0 or above 32 is answered with ERROR and changes
+nothing, and so is a write to ``SOLVE`` with either tap count 0 or above 25.
+Every ``ITERATIONS`` value is accepted, and 0 gives a map of zeros. A
+configuration write while ``STATUS.busy`` is 1 gives the same ERROR.
+
+5 Kernel window and staging line
+================================
+
+The kernel SRAM is written through a 256-bit staging line in the fabric
+domain. A word write at ``haddr`` in 0x4000 to 0x5FFF addresses word
+``haddr[4:2]`` of line ``haddr[12:5]``. The staging line follows these rules:
+
+* A write to words 0 to 6 is answered OKAY with no wait state and lands in the
+  staging line. A word written twice keeps its last value, and a write to a
+  line other than the staged one restarts the staging with that word.
+* A write to word 7 takes one check cycle. If words 0 to 6 of the same line
+  have been written since the staging line was last cleared and the core is
+  not in reset, the line crosses to the core and is committed. The core
+  answers ERROR instead if the solver is not idle in the commit cycle.
+* Every read in the window, every access with ``hsize`` other than word, every
+  incomplete line at word 7, every commit refused by the solver and every
+  access while the core is in reset is answered with ERROR and writes nothing
+  to the kernel.
+* The staging line is cleared by every ERROR in the window, by every commit,
+  by the core reset as seen in the fabric and by ``hresetn``.
+
+Register accesses may be interleaved with the words of a line. The kernel's
+contents are defined in the specification, section 4.1.
+
+6 Interrupt
+===========
+
+``irq`` is high while (``STATUS[2:1]`` and ``IRQ_ENABLE[2:1]``) is nonzero.
+The core registers this level, a two-flop synchronizer carries it into the
+fabric domain, and a fabric register drives the port. ``irq`` therefore
+follows a change of ``STATUS`` or ``IRQ_ENABLE`` after 1 core cycle and 3 to 4
+fabric cycles. ``hresetn`` clears the fabric register, and a core reset
+clears the sticky bits, after which ``irq`` falls with the same latency.
+
+7 Scan ports
+============
+
+The block has 32 scan chains, placement-ordered and of lengths within 5% of
+each other. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and shifts on
+``shift_clk`` of group c/8 (integer division), so chains 0 to 7 shift on
+``shift_clk0``. ASAP7 scan flops have only a QN output, so every flop inverts
+the data it passes on. A bit shifted in reaches ``scan_out[c]`` inverted if
+chain c has an odd number of inversions, which the chain definitions give.
+The chain lengths are (to be set).
+
+In shift, ``test_mode`` and ``scan_en`` are 1 and the four shift clocks run at
+10 ns, each rising 2.5 ns after the previous group's. In capture they pulse
+aligned. The test controller drives and samples every port with a 4 ns budget
+in both modes.
+
+8 Shared resources and ordering
+===============================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource, or states that their order is free.
+
+8.1 Angle buffer banks
+----------------------
+
+The writer fills one bank of each angle while the correlator reads the other.
+A bank returns to the writer only when the last item of its strip has been
+read, so the writer and the correlator never meet on a bank. A strip arriving
+while both banks are held waits with ``s_axis_tready`` low.
+
+8.2 Result buffer banks
+-----------------------
+
+Strip s writes result bank s%2 and the CORDIC drains it. A round that needs a
+bank that is still being drained waits until the CORDIC has read its last
+result.
+
+8.3 Measurement store (DR-9)
+----------------------------
+
+The unwrap may write slot i of frame f+1 only after the solver's first pass of
+frame f has read slot i. The last slot of frame f+1 waits until frame f has
+been read completely. Otherwise the unwrap stalls, and the stall reaches the
+CORDIC, the result buffer, the lanes and the input stream. Every frame's map
+leaves, in order, at any ``FRAME_STRIPS`` and ``ITERATIONS``. A solver read and
+a store write on the same macro in one cycle are resolved in favour of the
+read.
+
+8.4 x vector and output stream (DR-16)
+--------------------------------------
+
+x and the solver's product q share one SRAM, whose port belongs to the output
+stream while a map is held. The next solve makes no access to that SRAM until
+the output stream has sent the last beat of the previous map, although its
+first pass may run meanwhile. A map is therefore never changed while it is
+being sent, however long ``m_axis_tready`` is held low.
+
+8.5 Kernel lines (DR-14)
+------------------------
+
+A commit meets a running solve only in the idle check of section 5. A commit
+while the solver is busy is answered with ERROR, the kernel is unchanged and
+the staging line is cleared, so a solve always reads one consistent kernel. A
+commit in the cycle in which a frame becomes ready is written first and
+delays the start of the solve by one cycle. Kernel reads are not possible from
+AHB.
+
+8.6 Configuration writes while busy
+-----------------------------------
+
+A write to a configuration register (``FRAME_STRIPS``, ``SOLVE``,
+``MAG_THRESHOLD``, ``PAIR[j]``) while ``STATUS.busy`` is 1 is answered with
+ERROR and changes nothing. ``CTRL``, ``IRQ_ENABLE`` and the W1C bits of
+``STATUS`` are always writable, and reads are always allowed. Accesses take
+effect in bus order, so a configuration write followed by a write of
+``CTRL.run`` = 1 applies to the first strip.
+
+8.7 AHB accesses during a core reset (DR-13)
+--------------------------------------------
+
+The fabric domain decides from its synchronized copy of the core reset. While
+that copy shows the core in reset, every access to a core-side register or to
+the kernel window (words 0 to 6 included) is answered with ERROR, and ``ID``
+and unmapped addresses answer as usual. A core-side access pending when the
+reset arrives is ended with ERROR, and it may have taken effect in the core
+just before the reset (section 8.9).
+
+After ``rst_n`` rises, the fabric sees the core out of reset within 2 to 3
+core cycles and 2 to 3 fabric cycles. An access in the first fabric cycle
+after ``rst_n`` rises is always answered with ERROR, and a host that polls
+``STATUS`` receives the first OKAY about 10 to 12 fabric cycles after the
+release. After ``hresetn`` rises, the address phase at the release edge is
+accepted and served.
+
+8.8 Scan enable protocol (DR-12)
+--------------------------------
+
+``scan_en`` changes only in a dead cycle, a 10 ns shift cycle in which no shift
+clock pulses, and its 4 ns delay counts from the start of that cycle. Every
+group then sees ``scan_en`` stable between its last edge before the change and
+its first edge after it. A change of ``scan_en`` outside a dead cycle is
+outside the specification.
+
+8.9 Resets
+----------
+
+No port accepts a transfer while the logic behind it is in reset. The effect
+of each reset at the ports is given in the following table.
+
+=================  ==========================================================================
+Reset              At the ports
+=================  ==========================================================================
+``rst_n`` alone    ``s_axis_tready`` and ``m_axis_tvalid`` fall in the cycle ``rst_n``
+                   falls, unless ``test_mode`` is 1. Every core-side register takes its
+                   reset value, and a map in progress ends without ``m_axis_tlast``. AHB
+                   accesses to core-side registers and the kernel are answered with ERROR
+                   until the fabric sees the reset end, and the staging line is cleared. A
+                   pending core-side access ended with ERROR may have taken effect. A
+                   register write is then undone by the reset, but a committed kernel line
+                   stays written. ``s_axis_tready`` rises no earlier than the first cycle
+                   after the synchronized core reset ends.
+``hresetn`` alone  ``hreadyout`` is high and ``hresp`` is OKAY from the first edge at which
+                   ``hresetn`` is sampled low, ``irq`` is low and the staging line is empty.
+                   The core keeps running on its configuration. A core-side access in
+                   flight is abandoned without an answer, and it takes effect if the core
+                   had already sampled it.
+both               Each domain behaves as for its own reset. The order in which the two
+                   resets end is free.
+=================  ==========================================================================
+
+The minimum lengths, derived in the specification, section 6.7, are given in
+the following table.
+
+===========  =========================  ===========================================
+Reset        Minimum length             Condition
+===========  =========================  ===========================================
+``rst_n``    17 core cycles (15.3 ns)   low, with ``clk`` and ``hclk`` running
+``hresetn``  5 fabric cycles (12.5 ns)  sampled low at 5 rising ``hclk`` edges,
+                                        with ``clk`` running
+===========  =========================  ===========================================

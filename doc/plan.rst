@@ -1,0 +1,1023 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst : sound-speed estimator specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Sound-speed estimator specification
+=====================================
+
+1 Design overview
+=================
+
+1.1 Function
+------------
+
+The block ``sse`` is the sound-speed estimator of an ultrasound scanner ASIC,
+built flat as one level in ASAP7 for a core clock of 1.11 GHz (901 ps). Complex
+images beamformed at eight transmit and steered-receive angles arrive on a
+256-bit AXI4-Stream. Common-midpoint angle pairs are correlated over 8x8-sample
+patches, and each correlation becomes a phase and a magnitude that are unwrapped
+across the programmed pairs. A regularized conjugate-gradient solver inverts the
+frame's phase map into a slowness map of up to 512 cells, which leaves on a
+64-bit AXI4-Stream. A 32-bit AHB-Lite port on its own clock loads the
+configuration and the solver's kernel.
+
+A strip is 8 rows of 128 columns of every angle. A frame is 1 to 32 strips
+(32 by default), which gives 16 patches and 16 pairs per strip and so 8,192
+measurements in a full frame. The solver works on frame n while the correlator
+produces frame n+1.
+
+1.2 Units
+---------
+
+Every unit runs on the core clock except the AHB slave. The modules, one per
+file in ``rtl/``, are listed in the following table.
+
+===================  ===============================  ============================================
+Unit                 Module                           Function
+===================  ===============================  ============================================
+Top                  ``sse``                          ports, clock root, reset synchronizers
+Clock root           ``sse_clock_root``               four group muxes and the fabric mux
+Writer               ``sse_writer``                   stream intake, strip and bank control
+Angle buffer         ``sse_angle_buffer`` (x8)        two banks of one angle, staging, read register
+Crossbar             ``sse_crossbar``                 read schedule, sample selection, rounding
+Lane                 ``sse_lane`` (x LANES)           complex multiply and 40-bit accumulate
+Result buffer        ``sse_result_buffer``            two 256x64 banks of results
+CORDIC               ``sse_cordic``, ``sse_unwrap``   phase, magnitude and unwrap across 16 pairs
+Measurement store    ``sse_measurement_store``        four 2048x39 SRAMs, frame interlock
+Solver               ``sse_solver``                   regularized CG, 4 MACs, divider
+Output               ``sse_stream_out``               64-bit slowness stream
+AHB slave            ``sse_ahb``                      registers, kernel window, interrupt
+Crossing             ``sse_cdc``                      core-side registers, clock crossing
+Wrappers             ``sse_sram_*``, ``sse_sync``,    SRAM macros, clock cells, synchronizers
+                     ``sse_clock_mux``,
+                     ``sse_clock_gate``,
+                     ``sse_reset_sync``
+===================  ===============================  ============================================
+
+Every core module has the input ``clk`` and the input ``rst``, the active-high
+synchronous core reset.
+
+1.3 Sizing parameter
+--------------------
+
+The number of correlator lanes ``LANES`` sets the size of the block. It is 8 as
+planned and may take any value from 3 to 10. It is fixed after the first
+synthesis to the value that brings the synthesized cell count nearest 80,000,
+and it is lowered, below its range if need be, when the count exceeds the
+110,000 cells that one sign-off level holds (DR-7). At 8 lanes the
+synthesized netlist has 76,354 cells. The package ``sse_pkg``
+holds the sizes shared by the units, listed in the following table. The tools
+that run each step of the flow are listed in ``tools/README.rst``.
+
+=================  =====  ====================================
+Parameter          Value  Meaning
+=================  =====  ====================================
+``LANES``          8      correlator lanes, 3 to 10 accepted
+``ANGLES``         8      angles a beat, one angle buffer each
+``PAIRS``          16     entries of the pair table
+``PATCHES``        16     patches a strip
+``STRIP_ROWS``     8      rows a strip
+``STRIP_COLS``     128    columns a strip
+``GRID_COLS``      16     grid columns, one per patch
+``GRID_ROWS_MAX``  32     grid rows, one per strip of a full frame
+=================  =====  ====================================
+
+2 Data formats and arithmetic
+=============================
+
+This section is bit-accurate. The reference model in ``model/`` follows it
+exactly, and the testbench compares the RTL with the model on every output.
+
+2.1 Input beat and strip
+------------------------
+
+A beat carries one pixel of all eight angles. Sample k (0 to 7) at bits
+32k+31 to 32k of ``s_axis_tdata`` belongs to angle k. Its low 16 bits are I and
+its high 16 bits are Q, both signed. Beat b of a strip (0 to 1023) holds row
+b/128 and column b%128, so a strip is sent row by row.
+
+2.2 Angle buffer word
+---------------------
+
+Each angle buffer bank holds one strip of one angle in 256 words of 128 bits.
+The sample of row r and column c is stored at address r*32 + c/4, in slot c%4,
+which occupies bits 32*slot+31 to 32*slot. The writer stages four beats and
+then writes one word into each of the eight SRAMs of the fill bank at once.
+
+2.3 Patches and pairs
+---------------------
+
+Patch p (0 to 15) of a strip covers columns 8p to 8p+7 of all 8 rows. Its
+sample k (0 to 63) lies at row k/8 and column 8p + k%8, which is word
+row*32 + 2p + (k%8)/4. A patch therefore occupies 16 words, which are read in
+the order of k, four samples a word.
+
+The pair table has 16 entries. Entry j holds ``angle_a`` (3 bits), ``angle_b``
+(3 bits) and ``scale`` (10 bits). The scale is the expected ratio of the phase
+of pair j to the phase of pair j-1, unsigned with 8 fraction bits (0 to
+1023/256).
+
+2.4 Work items
+--------------
+
+Work item i of a strip (0 to 255) is the correlation of patch i/16 for pair
+i%16. Items are issued as one continuous stream, numbered
+g = strip_count*256 + i across strips and frames, where strip_count counts
+strips since reset. Round r holds items r*LANES to r*LANES+LANES-1, and lane l
+takes item r*LANES+l. A round takes 64 cycles, one sample per cycle. Section
+3.1 gives the one exception, a short round when the next strip is not ready.
+
+2.5 Rounding to 12 bits
+-----------------------
+
+Every sample component x (16 bits) is rounded before multiplication by
+
+   r12(x) = min((x + 8) >>> 4, 2047)
+
+where >>> is an arithmetic right shift. The result lies in -2048 to 2047. The
+only saturation is at +2048, which x from 32760 to 32767 would reach.
+
+2.6 Correlation
+---------------
+
+Item (p, j) correlates angle ``angle_a`` (samples A) with angle ``angle_b``
+(samples B) of pair j over the 64 samples of patch p, with both rounded to 12
+bits:
+
+   re = sum over k of (aI*bI + aQ*bQ)
+
+   im = sum over k of (aQ*bI - aI*bQ)
+
+so C = sum of A times conj(B). The crossbar rounds the samples and delivers
+operand words of four samples of 24 bits, sample s at bits 24s+23 to 24s with
+I at its low 12 bits and Q at its high 12 bits. A lane has four stages: the
+sample select register, the four 24-bit real products, the complex sum of 25
+bits, and the 40-bit accumulate with its clear mux, which the first sample of
+an item clears, followed by the result register. A product term is at most 2 x 2048 x 2048 = 2^23 in magnitude, and 64 terms
+give at most 2^29. The low 32 bits of each accumulator are therefore the exact
+sum.
+
+2.7 Result word
+---------------
+
+A result is 64 bits, with re at bits 31 to 0 and im at bits 63 to 32, both
+signed. The result buffer has two banks of 256 words. Item i is written at
+address i of bank strip_count%2, where strip_count counts strips over the
+continuous item stream.
+
+2.8 CORDIC
+----------
+
+The CORDIC works in vectoring mode on the signed 32-bit pair (re, im) of each
+result, in item order, and produces the wrapped phase phi and the magnitude
+mag. Its outputs have the formats in the following table.
+
+==========  =====  =====================================================
+Output      Width  Format
+==========  =====  =====================================================
+``phase``   16     signed, units of 2^-16 turn (-32768 is -pi)
+``mag``     19     unsigned, about 1.6468 x abs(C) / 2048
+==========  =====  =====================================================
+
+The steps are exact integer operations:
+
+#. Pre-rotation. If re < 0, then x = -re, y = -im and z = 2^21, otherwise
+   x = re, y = im and z = 0. Then x and y are shifted left by 2 guard bits.
+   The angle z is 22 bits wide in units of 2^-22 turn, so 2^21 is a half
+   turn.
+#. Iterations. For i = 0 to 15, if y >= 0 then x = x + (y >>> i),
+   y = y - (x >>> i) and z = z + a(i), otherwise x = x - (y >>> i),
+   y = y + (x >>> i) and z = z - a(i). Both right sides use the values from
+   before the step, y = 0 counts as y >= 0, and z is kept modulo 2^22. The datapath is 36 bits signed,
+   which x and y never exceed.
+#. Phase. phi = ((z + 32) >> 6) mod 2^16, taken as a 16-bit signed value, so
+   the phase is rounded half up and a half turn reads -32768. A result with
+   re = im = 0 gives phi = 0.
+#. Magnitude. mag = min(x >> 13, 2^19 - 1). The 13-bit shift removes the 2
+   guard bits and 11 more, so mag carries the CORDIC gain of 1.6468 and is
+   about 0.000804 x abs(C). Because abs(C) <= 2^29, mag stays at or below
+   431,689 and never saturates for a correlation, and abs(C) below about
+   1,244 gives mag = 0.
+
+The angle table holds a(i) = round(atan(2^-i) / 2pi x 2^22) for i = 0 to 15:
+524288, 309505, 163534, 83012, 41667, 20854, 10430, 5215, 2608, 1304, 652,
+326, 163, 81, 41 and 20. The stage must accept one result every 64/LANES
+cycles on average (8 at 8 lanes).
+
+2.9 Unwrap
+----------
+
+Phases are unwrapped per patch over the pairs j = 0 to 15 in order, starting
+from u(-1) = 0. For every pair j:
+
+   P(j) = (u(j-1) * scale(j)) >>> 8
+
+   d = P(j) - phi(j)
+
+   k = (d + 32768) >>> 16
+
+   u(j) = sat20(phi(j) + k * 65536)
+
+The shifts are arithmetic, so P(j) is the floor of the product and k is the
+whole number of turns nearest to the prediction. The function sat20 saturates
+to the 20-bit signed range (-524288 to 524287). A pair with scale 0 restarts
+the unwrap (P(j) = 0), and the scale of pair 0 is ignored. The items of a patch
+arrive in pair order, because the result buffer drains items 0 to 255 of a
+strip in order.
+
+2.10 Measurements
+-----------------
+
+A measurement is 39 bits, with u at bits 19 to 0 (signed) and mag at bits 38
+to 20. Its slot in the frame is s*256 + i for item i of strip s of the frame (0
+to strips-1). Measurement SRAM m (0 to 3) holds strips 8m to 8m+7 at address
+(s%8)*256 + i.
+
+2.11 Grid
+---------
+
+Grid row is the strip of the frame (0 to strips-1) and grid column is the patch
+(0 to 15). Cell c = row*16 + column, so a frame of n strips has 16n cells and a
+full frame 512. The 16 measurements of one patch all belong to its cell.
+
+2.12 Slowness map
+-----------------
+
+The map leaves in cell order, two cells a beat. Beat k carries cell 2k at bits
+31 to 0 and cell 2k+1 at bits 63 to 32, and a frame of n strips takes 8n beats
+with ``m_axis_tlast`` on the last. A cell is a 32-bit signed fixed-point value
+with 16 fraction bits:
+
+   out = sat32(floor(m * 2^(e + 16)))
+
+where m is the cell's 16-bit mantissa in x and e the signed exponent of x. For
+e + 16 >= 0 this is a left shift that saturates to the 32-bit signed range, and
+for e + 16 < 0 an arithmetic right shift.
+
+3 Lane schedule and throughput
+==============================
+
+3.1 Schedule
+------------
+
+The correlator takes items in rounds of LANES, one item a lane, and every round
+takes 64 cycles. Rounds run back to back over the item stream, so the last
+round of a strip also takes the first items of the next strip. That strip is
+normally already in the other bank, because the writer fills a bank in 1,024
+cycles and the shortest strip interval is 1,638.4 cycles (10 lanes). A round
+starts when the bank of its first item is full and, if it opens a strip, when
+that strip's result bank is free. A bank is released to the writer by a pulse
+in cycle 62 of the round that holds item 255 of its strip, whose last read is
+in cycle 60.
+
+If the last lanes of a round would run into the next strip while that strip's
+angle bank is not yet full or its result bank not yet free, the round starts
+with those lanes idle, and the next round restarts at item 0 of the next
+strip. Such a short round keeps a strip from waiting for a stream that has
+paused. It never occurs while the stream is always valid and the CORDIC keeps
+up, and never at 4 or 8 lanes, where rounds do not cross strips.
+
+3.2 Strip interval
+------------------
+
+A strip needs 256 items of 64 complex MACs, which is 16,384 MACs. LANES lanes
+perform LANES MACs a cycle, and while the stream keeps up no lane is idle at a
+strip boundary, so n strips take ceil(256n/LANES) rounds of 64 cycles. The mean strip interval is
+therefore
+
+   T(strip) = 64 x 256/LANES = 16,384/LANES cycles
+
+for every LANES from 3 to 10 (2,048 cycles at 8 lanes). Rounds confined to one
+strip would take ceil(256/LANES) x 64 cycles, which exceeds 16,384/LANES
+whenever LANES does not divide 256 (DR-1). Single intervals differ from the
+mean by up to one round (1,600 to 1,664 cycles at 10 lanes), and the schedule
+repeats every LANES/gcd(LANES, 256) strips, so the mean is measured over a
+whole number of such periods. The testbench reports the mean strip interval as
+``strip_cycles`` and the lane count as ``lanes``, and their product must not
+exceed 16,384.
+
+3.3 Throughput
+--------------
+
+The following table gives the rates for each accepted lane count. The strip
+interval and the frame time are in core cycles, and the frame time in
+microseconds is at 901 ps. The stream duty is the share of cycles in which the
+input stream must deliver a beat, and the CORDIC interval is the mean number of
+cycles available per result. The strip-bound column gives the interval that
+rounds confined to one strip would take (DR-1).
+
+=====  ========  ===========  =========  =====  ======  ========
+LANES  Strip     Strip-bound  Frame      Frame  Stream  CORDIC
+       interval  rounds       (cycles)   (us)   duty    interval
+=====  ========  ===========  =========  =====  ======  ========
+3      5,461.3   5,504        174,762.7  157.5  18.75%  21.33
+4      4,096     4,096        131,072    118.1  25.00%  16.00
+5      3,276.8   3,328        104,857.6  94.5   31.25%  12.80
+6      2,730.7   2,752        87,381.3   78.7   37.50%  10.67
+7      2,340.6   2,368        74,898.3   67.5   43.75%  9.14
+8      2,048     2,048        65,536     59.0   50.00%  8.00
+9      1,820.4   1,856        58,254.2   52.5   56.25%  7.11
+10     1,638.4   1,664        52,428.8   47.2   62.50%  6.40
+=====  ========  ===========  =========  =====  ======  ========
+
+Behind the lanes, the CORDIC accepts one result about every 5 cycles (18
+cycles of latency, limited by its 4-entry result queue) and the unwrap and the
+measurement store take one measurement every 2 cycles. A result bank of 256
+items therefore drains in about 1,280 cycles, within the shortest strip
+interval of 1,638.4 cycles.
+
+The rates hold while the input stream keeps up and the output stream is not
+back-pressured. A slower source, a held ``m_axis_tready`` or a solve longer
+than a frame time stalls the correlator without losing data.
+
+3.4 Crossbar reads and latency
+------------------------------
+
+A round holds at most LANES consecutive items, and a patch has 16 items, so a
+round spans at most two patches, possibly in two strips and so two banks
+(DR-3). A round is 16 word periods of four cycles. In slot 0 of period w the
+crossbar reads word w of the round's first patch, in slot 1 word w of its
+second patch if there is one, and slots 2 and 3 are idle. Word w of patch p
+is at address {w[3:1], p[3:0], w[0]}, which is row x 32 + 2p + half. An angle
+is read only if a lane of that patch uses it, so each angle SRAM is read at
+most twice every four cycles, from either bank.
+
+Each lane has word-wide operand registers that hold four samples of each
+operand, and the lane steps through the four samples itself
+(``lane_sample``). A word passes the address register, the SRAM, the read
+register, the transport register and the operand register, and it is in the
+operand register 5 cycles after its address for the first patch and 4 cycles
+after for the second (DR-2). Every sample therefore reaches its lane's operand
+register within five cycles of its address. Each angle's read register is
+rounded to 12 bits once, ahead of the transport registers, and the step from
+the transport register to the operand register is a copy. The result of an item is
+valid 5 cycles after its last sample reaches the lane, and the first result of
+a round 73 cycles after the round starts.
+
+4 Solver
+========
+
+The solver estimates the slowness map x of a frame by regularized conjugate
+gradient on the normal equations N x = b. Both the forward operator, which
+builds b from the measurements, and N are shift-invariant kernels on the grid,
+read from the kernel SRAM. Four MACs carry all of the arithmetic, and one
+divider forms the step lengths. Every vector is held in block floating point.
+The reference model follows this section bit for bit and cycle for cycle.
+
+In this section R is the number of grid rows (``FRAME_STRIPS`` of the frame),
+W = 4R the number of vector words, FT the forward and NT the normal tap count.
+The shift >>> is arithmetic (floor), and a right shift by a negative amount is
+a left shift. top(v) is the bit length of v for v >= 0 and of the complement
+of v for v < 0, so top(0) = top(-1) = 0.
+
+4.1 Kernel layout
+-----------------
+
+The kernel SRAM has 256 lines of 256 bits. Each line holds 8 tap entries of 32
+bits, entry e at bits 32e+31 to 32e. The fields of an entry are given in the
+following table.
+
+=====  =====  ==============================================================
+Bits   Field  Meaning
+=====  =====  ==============================================================
+15:0   coef   coefficient, signed integer
+19:16  dq     column offset, signed, -8 to 7
+22:20  dr     row offset, signed, -4 to 3
+31:23  zero   written as zero, ignored
+=====  =====  ==============================================================
+
+A tap with abs(dr) > 2 contributes zero but still takes its cycle. The forward
+taps of pair j sit in lines 4j to 4j+3 (entries 0 to 31, of which the first FT
+are used). The normal kernel sits in lines 64 to 67 (the first NT entries are
+used). Lines 68 to 255 are stored but unused.
+
+The host folds the per-pair weights into the forward taps and into the normal
+kernel, and the regularization into the normal kernel, before loading them, so
+the solver applies no separate weight. Applying the forward operator and its
+transpose in every iteration would cost 4,096 x FT cycles, which leaves no
+iteration in a frame time at FT = 16 (DR-10), so N is applied as one
+precomputed kernel.
+
+4.2 Right-hand side
+-------------------
+
+When a complete frame waits in the measurement store (``frame_ready``), and
+the solver is idle with no kernel write in that cycle, the solver starts and
+pulses ``frame_taken``. It samples the frame's row count, ``ITERATIONS``, both
+tap counts and ``MAG_THRESHOLD`` at the start. It reads every slot of the
+frame exactly once, in slot order, one slot a cycle.
+
+Each measurement gives the phase term
+
+   u16 = (mag >= MAG_THRESHOLD) ? (u >>> 4) : 0
+
+which drops the 4 low bits of u without rounding, so the phases carry
+exponent 4. The right-hand side is the exact sum
+
+   b[r][c] = sum over pairs j and taps t < FT of coef(t) * u16(j)[r - dr(t)][c - dq(t)]
+
+taken only where 0 <= r - dr < R and 0 <= c - dq < 16, with u16(j)[r][c] the
+phase term of pair j in the cell of row r and column c. This gather is the
+same sum as scattering every measurement through the taps of its pair, with
+contributions outside the grid dropped. Its magnitude stays below 2^39.
+
+4.3 Block floating point
+------------------------
+
+A vector is held as 16-bit signed mantissas m(i) with one exponent e, the
+value of cell i being m(i) x 2^e. A vector word w holds cells 4w to 4w+3, cell
+4w+n at bits 16n+15 to 16n, so a full grid takes 128 words.
+
+The results of a gather (b and q) are exact values V and are stored in group
+form. Each group of four cells (one word) is stored as V >>> (top(g) - 15),
+where top(g) is the largest top over its four cells (0 to 39), and top(g) is
+kept in a table of 128 entries of 6 bits. The vector top T is the largest
+top(g). A read applies a further m >>> min(T - top(g), 15), which gives
+exactly V >>> (T - 15). The stored vector is thus the exact value with the
+smallest right shift (down to a left shift of 15) that fits every cell in 16
+bits, and its exponent grows by T - 15.
+
+From b the solver forms r0 = p0 with exponent 4 + T - 15, written by one
+renormalization pass. The product q = N p is
+
+   q[r][c] = sum over taps t < NT of coef(t) * p[r - dr(t)][c - dq(t)]
+
+with zero outside the grid, exact, and its exponent is e(p) + T - 15. The
+product q stays in group form and is shifted as it is read.
+
+4.4 Dot products
+----------------
+
+A dot product is the sum of m1(i) x m2(i) over all cells, with exponent
+e1 + e2. Each MAC holds a 40-bit partial sum, and the four partials are added
+in 41 bits, because r.r can reach 2^39 (DR-17).
+
+4.5 Divider
+-----------
+
+The divider forms alpha = r.r / p.q and beta = (new r.r) / (old r.r), whose
+operands are positive and below 2^40. With n1 and n2 the bit lengths of the
+numerator and the denominator, both are aligned to 40 bits, N' = num <<
+(40 - n1) and D' = den << (40 - n2), and 16 restoring steps give
+Q = floor(N' x 2^15 / D'). If Q >= 2^15 the mantissa is a = Q >> 1 and k = 14,
+otherwise a = Q and k = 15, so a lies in 2^14 to 2^15 - 1. The exponent of the
+quotient is e(num) - e(den) + n1 - n2 - k. A division takes 20 cycles.
+
+4.6 Vector update
+-----------------
+
+An update computes V(i) = base(i) x 2^eb + c x vec(i) x 2^(ec + ev), with c the
+16-bit mantissa of a scalar (a for x, -a for r, the mantissa of beta for p).
+With et = ec + ev, the common exponent is
+
+   E = max(min(eb, et), eb - 23, et - 8)
+
+or E = et - 8 when the base is zero (the first update of x). The base term is
+base << (eb - E), a left shift of 0 to 23, or base >>> min(E - eb, 15). The
+31-bit product term is (c x vec) << (et - E), a left shift of 0 to 8, or
+(c x vec) >>> min(E - et, 31). V is exact whenever eb - et lies in -8 to 23.
+Outside that window the smaller term is truncated toward minus infinity, and
+abs(V) stays below 2^39. A first pass over the vector finds T, the largest
+top(V(i)), and a second pass stores m(i) = V(i) >>> (T - 15) with the exponent
+E + T - 15.
+
+Internal exponents are 16-bit signed without saturation. Each pass moves an
+exponent by at most about 40, so 255 iterations cannot overflow it.
+
+4.7 Iteration and early stop
+----------------------------
+
+The solve starts with x = 0, r = p = b and rr = r.r. It ends with x = 0 if
+rr = 0 or ``ITERATIONS`` is 0. Otherwise iteration k (1 to I) is:
+
+#. q = N p and pq = p.q, and the solve stops if pq <= 0,
+#. alpha = rr / pq and x = x + alpha p, and the solve stops if k = I,
+#. r = r - alpha q and rr' = r.r, and the solve stops if rr' = 0,
+#. beta = rr' / rr, p = r + beta p and rr = rr'.
+
+A solve that ends before any update of x writes zeros to x with exponent 0.
+The map exponent is the exponent of x clamped to -128 to 127, which changes
+no output value.
+
+4.8 Memories and pipelines
+--------------------------
+
+The five solver SRAMs are used as given in the following table.
+
+=========  ========================================  ====================================
+SRAM       First pass                                Iterations
+=========  ========================================  ====================================
+kernel     forward taps, lines 4j to 4j+3            normal kernel, lines 64 to 67
+even       ring of 6 measurement rows, words 0-191   p words of even index, at w/2
+odd        ring of 6 measurement rows, words 0-191   p words of odd index, at w/2
+residual   b in group form                           r at address w
+solution   (not used)                                x at address w, q at 128 + w
+=========  ========================================  ====================================
+
+The reader takes one slot a cycle and collects the phase terms of four
+columns of one pair into a word, which it writes into a ring of six rows in
+the even and odd SRAMs. The gather of b row r runs while the reader reads row
+r + 3, when rows r - 2 to r + 2 are complete in the ring. Each gather item
+reads the two adjacent words that hold its four source columns and rotates
+them into the four operand registers. The store's read data is registered in
+the solver before it enters the ring. The gather leaves one bubble for every
+word the reader completes, and the ring write uses the SRAM slot of that
+bubble, so the pipeline never stalls. The normal product uses the same gather
+on p.
+
+The gather pipeline has 12 stages from issue (kernel address, kernel access,
+entry select, source address, vector access, operands, multiply as two 16 by
+8 partial products, sum and align, accumulate, group top, normalize, write).
+The 40-bit accumulate with its clear mux stands alone in its cycle (DR-4). A
+vector pass has 9 stages, and a pass of two cycles a word reads on even and
+writes on odd cycles, so no single-port SRAM is asked twice in one cycle.
+Every SRAM input comes straight from a plain flop that is loaded every cycle.
+
+4.9 Cycle counts and default iteration count
+--------------------------------------------
+
+Every pass costs one launch cycle plus its drain. The exact counts are given
+in the following table. The solve length is counted from ``frame_taken`` to
+``frame_done``.
+
+==============================  ===============================================
+Phase                           Cycles
+==============================  ===============================================
+First pass (R >= 3)             781 + (R - 3) x max(256, 64 FT + 64) + 192 FT
+Initialization                  3W + 21 (renormalization and r.r)
+Full iteration                  W x NT + 11W + 139
+Last iteration (ends at x)      W x NT + 4W + 65
+Zero map                        W + 9
+Finish                          1
+==============================  ===============================================
+
+The first pass has R + 3 steps. A step with both reader and gather takes
+max(256, 64 FT + 64) cycles, the first three (reader only) 256 each and the
+last three (gather only) 64 FT each, plus 13 cycles of launch, drain and the
+last bubble. For R < 3, whose steps are fewer, the reference model gives the
+exact count. At R = 32 and FT = 9 the first pass takes 21,069 cycles, and at
+FT = 25 it takes 53,837. Without an early stop and without a
+wait for the map, a solve of I >= 1 iterations takes
+
+   F + 3W + 21 + (I - 1)(W x NT + 11W + 139) + W x NT + 4W + 65 + 1
+
+cycles. At R = 32, FT = 9 and NT = 25 a full iteration takes 4,747 cycles and
+the solve 25,252 + 4,747 (I - 1).
+
+The default iteration count, the reset value of ``ITERATIONS``, is the largest
+I for which a full-frame solve at the reset tap counts fits one frame time,
+so that the correlator never waits. The following table gives it for each
+lane count. At the planned 8 lanes it is 9, and the reset value of ``SOLVE``
+is 0x0019_0909. It must be derived again if LANES changes.
+
+=====  ===========  ======  =====================  ==========
+LANES  Frame time   I       Solve at I (cycles)    Spare
+=====  ===========  ======  =====================  ==========
+3      174,762.7    32      172,409                2,353.7
+4      131,072      23      129,686                1,386
+5      104,857.6    17      101,204                3,653.6
+6      87,381.3     14      86,963                 418.3
+7      74,898.3     11      72,722                 2,176.3
+8      65,536       9       63,228                 2,308
+9      58,254.2     7       53,734                 4,520.2
+10     52,428.8     6       48,987                 3,441.8
+=====  ===========  ======  =====================  ==========
+
+At 8 lanes, 10 iterations would take 67,975 cycles. At FT = 9 the first pass
+reads a row of 256 slots in 640 cycles, 2.5 cycles a slot, well ahead of the 8
+cycles a slot at which the CORDIC refills the store, so the interlock of
+section 5 does not stall the CORDIC at the default settings.
+
+4.10 Hand-off of the map
+------------------------
+
+When the solve ends, the solver raises ``map_valid`` with the row count,
+pulses ``frame_done`` in the same cycle, and holds x and ``x_exponent`` until
+the output stream pulses ``map_sent``. ``map_valid`` falls in the following
+cycle. While ``map_valid`` is 1 the output stream owns the port of the
+solution SRAM, whose read data is valid in the second cycle after
+``x_rd_en``. The next solve may run its first pass, its renormalization and
+its first r.r meanwhile, but it makes no access to the solution SRAM (x or q)
+until ``map_valid`` has fallen (DR-16). A late ``map_sent`` therefore
+lengthens the next solve by max(0, t_low + 1 - (t_taken + t_access)), where
+t_low is the first cycle with ``map_valid`` at 0, t_taken the cycle of
+``frame_taken`` and t_access = F + 3W + 21.
+
+The output stream starts a map in the cycle after it sees ``map_valid`` and
+presents the first beat 5 cycles after it sees it. With ``m_axis_tready`` held
+high it sends a beat every cycle, so a full map takes 262 cycles, and it
+pulses ``map_sent`` in the cycle after the handshake of the last beat. It
+reads x in order through a queue of 3 words and converts each cell as given
+in section 2.12.
+
+``kernel_idle`` is low from the cycle after the start to the cycle after the
+finish, and kernel lines are written only while it is high. A kernel write in
+the cycle in which ``frame_ready`` arrives delays the start by one cycle.
+
+5 Memories
+==========
+
+The block has 27 single-port SRAMs, ASAP7 fakeram macros behind one wrapper
+per size. Their timing and power views are typical only, so every figure that
+rests on them is an estimate. Each wrapper forces chip enable low while
+``scan_en`` is high, so every SRAM is disabled in shift. The following table
+lists them with their owners. The solver's four vector SRAMs are used as
+described in section 4.8.
+
+==================  ======================  =====  =============  ==========================================
+Use                 Macro                   Count  Size (um)      Owners
+==================  ======================  =====  =============  ==========================================
+Angle buffers       ``fakeram_256x128``     16     16.72 x 84.0   writer (fill bank), crossbar (other bank)
+Result buffer       ``fakeram_256x64``      2      16.72 x 42.0   lanes write, CORDIC drains
+Measurement store   ``fakeram7_2048x39``    4      20.33 x 166.6  unwrap writes, solver first pass reads
+Solver kernel       ``fakeram7_256x256``    1      33.25 x 84.0   AHB staging line writes, solver reads
+Solver vectors      ``fakeram_256x64``      4      16.72 x 42.0   solver, output stream reads x
+==================  ======================  =====  =============  ==========================================
+
+The macro area is 43,026 um2. None of the macros has a write mask, so every
+write is a whole word and each bank has one owner at a time. Where two
+requests can meet, the outcome is fixed by these interlocks:
+
+* Angle buffers. The writer and the correlator never meet, because a bank
+  returns to the writer only when the last item of its strip has been read.
+* Result buffer. A round that needs a bank that the CORDIC is still draining
+  waits for it.
+* Measurement store. The unwrap may write slot s of frame f+1 only after the
+  first pass of frame f has read slot s, and the last slot of frame f+1 only
+  after frame f has been read completely. A held write stalls the unwrap, and
+  the stall reaches the CORDIC, the result buffer, the lanes and the input
+  stream, so no frame is lost (DR-9). A read and a write on the same macro in
+  one cycle are resolved in favour of the read, and the write follows in the
+  next cycle.
+* x vector. The next solve makes no access to the solution SRAM, which holds
+  x and q, until the last beat of the previous map has been sent (DR-16).
+  The output stream owns that SRAM's port meanwhile (section 4.10).
+* Kernel. Lines are committed from the staging line only while the solver is
+  idle, and other kernel writes are answered with ERROR (DR-14).
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clock root
+--------------
+
+The clock root ``sse_clock_root`` sits at the southwest corner beside the
+clock pins. Four 2:1 group muxes select ``clk`` while ``test_mode`` is 0 and
+``shift_clkG`` while it is 1, and a fifth selects ``hclk`` or ``shift_clk0`` for
+the fabric domain. The muxes are AO22 cells behind ``sse_clock_mux``, because
+the select is static in every mode and no glitch-free handover is needed.
+They are the first cells after the pins. Each mux output drives the tree of
+one group. In the RTL every core flip-flop is clocked from group 0, and the
+scan stage splits the core flip-flops over the four group clocks by placement.
+
+6.2 Groups and trees
+--------------------
+
+Group membership is decided from placement. The four groups are contiguous
+regions with equal flip-flop counts, and a clock gate stays in one group with
+all of its flip-flops. The fabric domain belongs to group 0. The fabric tree is
+built to the same insertion delay as the core group trees, within 30 ps,
+because its flip-flops shift with group 0 and must meet that group's 60 ps
+skew (DR-11).
+
+A unit that gates its clock does so through ``sse_clock_gate`` (an ICG cell)
+with ``test_mode`` on its test enable, so the gate is transparent in test, and
+the gate sits at a leaf of the tree. The present RTL has no clock gate.
+
+6.3 Insertion delay
+-------------------
+
+The specification allows 380 ps of insertion delay at SS to every flip-flop and
+SRAM clock pin. The farthest loads sit near the northeast corner, about
+359 + 239 = 598 um (Manhattan) from the clock pins. The budget is split over
+the path as follows.
+
+=========================  ===========  =====================================
+Segment                    Budget (ps)  Basis
+=========================  ===========  =====================================
+Port and group mux         60           input buffer and one AO22 at the
+                                        corner
+Trunk to the far regions   230          about 600 um at 0.38 ps/um, SLVT
+                                        buffers on M7, double width and space
+Regional levels            50           distribution inside a region
+Clock gate and leaf        40           ICG and leaf buffer
+Total                      380          the specification's limit
+=========================  ===========  =====================================
+
+An RVT trunk runs at about 0.52 ps/um and would reach about 470 ps in all, and
+an LVT trunk about 400 ps, so the trunk buffers, muxes and gates are SLVT and
+are counted in the SLVT share (DR-6). Clock tree synthesis estimates clock
+wires on M7. Nearer loads are balanced to the same insertion delay within the
+60 ps skew.
+
+6.4 SRAM clock lead
+-------------------
+
+SRAM clock pins hang on the register tree of their region, at least 22 ps
+ahead of the flip-flops that feed them at FF (30 to 50 ps at SS). The hold
+slack at an SRAM input is the launch clock-to-Q plus the wire plus the lead,
+less the SRAM's 50 ps input hold and the 8 ps hold uncertainty. A 30 ps lead
+at SS shrinks to about 16 ps at FF, and an SLVT launch flop then misses by
+about 7 ps (DR-18). The registers that launch into SRAM inputs are therefore
+RVT, and with a lead of at least 22 ps they meet the hold without delay chains.
+The lead also gives the read path the same extra time. Hold cells at SRAM pins
+are budgeted at about 1.6% of cell area.
+
+6.5 Modes
+---------
+
+The three modes hold the values in the following table by case analysis.
+
+=======  =========  ==========  ==========================================  ============================
+Mode     test_mode  scan_en     Clocks                                      Notes
+=======  =========  ==========  ==========================================  ============================
+func     0          0           ``core_clk`` 901 ps, ``fabric_clk`` 2.5 ns  clocks asynchronous
+shift    1          1           shift clocks 10 ns, rising 0, 2.5, 5, 7.5   every SRAM disabled
+capture  1          4 ns input  shift clocks aligned at 0                   ``scan_en``, ``rst_n`` timed
+=======  =========  ==========  ==========================================  ============================
+
+The setup uncertainty is 27 ps for the core clock, 75 ps for the fabric clock
+and 300 ps for the shift clocks, and the hold uncertainty is 8 ps for all.
+
+In shift, the edges of two groups are at least 2.5 ns apart in both
+directions, so every path between groups sees at least 2.5 ns of setup and has
+no hold risk.
+
+The ``scan_en`` signal changes only in a dead cycle, a 10 ns cycle in which no
+shift clock pulses, and its 4 ns input delay counts from the start of that
+cycle (DR-12). The last edge before the change is group 3's, 2.5 ns before the
+dead cycle, and the first edge after it is group 0's, 6 ns after the latest
+arrival. Capture mode, which times ``scan_en`` against the aligned edges, then
+covers every group. The shift simulation follows this protocol and fails if a
+group sees ``scan_en`` change between its edges.
+
+In func, ``test_mode`` and ``scan_en`` carry case analysis only. ``scan_in``,
+``scan_out``, ``rst_n`` and every crossing between core and fabric are bounded
+by a maximum delay of 0.9 ns that ignores clock latency, with a hold false
+path, each with its reason (DR-15). In shift and capture, ``scan_in[c]`` and
+``scan_out[c]`` are timed against the clock of group c/8 and every other port
+against ``shift_clk0``. The flow's own SDC leaves ``test_mode`` free, so that
+repair sees gated flip-flops in test as well (DR-20).
+
+6.6 Resets
+----------
+
+The core reset ``rst_n`` is asynchronous and active low. Two registers at the
+pins, ``s_axis_tready`` and ``m_axis_tvalid``, clear asynchronously in the
+cycle ``rst_n`` falls, through flops with an asynchronous clear that
+``test_mode`` blocks. All other core logic takes ``rst``, which
+``sse_reset_sync`` derives from ``rst_n`` through two flops. ``rst`` therefore
+rises on the second core edge after ``rst_n`` falls (the third after a
+metastable first sample) and falls on the second or third edge after
+``rst_n`` rises. The stream handshakes open only after ``rst`` has fallen.
+Every control register takes ``rst`` synchronously, so one cycle of ``rst``
+clears it, and the SRAM contents are never cleared.
+
+The fabric reset ``hresetn`` is released synchronously by the AHB system, so it
+is used directly as the fabric domain's synchronous reset and is timed as an
+AHB-Lite input (DR-13). The core sees it through one fabric register and
+``sse_sync``, because the pin itself carries the 1.25 ns AHB-Lite input delay
+and cannot meet the 0.9 ns bound of a crossing. The fabric sees the core reset
+through ``sse_sync``. There are no other asynchronous resets.
+
+The effect of each reset is given in the following table.
+
+=================  ==========================================================================
+Reset              Effect
+=================  ==========================================================================
+``rst_n`` alone    Every core register takes its reset value. Strips, results,
+                   measurements and a map in flight are discarded, and the kernel SRAM keeps
+                   its lines. The fabric answers core-side and kernel accesses with ERROR
+                   and clears the staging line while it sees the core in reset. A pending
+                   access so ended may have taken effect just before the reset.
+``hresetn`` alone  The AHB slave, the staging line, the crossing's request register and the
+                   ``irq`` register are cleared. The core keeps its registers and keeps
+                   running. A core-side access in flight is abandoned without an answer.
+both               Both of the above, each reset with its own minimum length, in either
+                   order of release.
+=================  ==========================================================================
+
+The detail of each case at the ports is given in Sound-speed estimator
+interfaces, section 8.9.
+
+6.7 Minimum reset lengths
+-------------------------
+
+The derivation uses Tc = 0.901 ns and Tf = 2.5 ns and takes a two-flop
+synchronizer to follow its input within 3 periods, the third for a metastable
+first sample.
+
+``rst_n`` must be low for at least 17 core cycles (15.3 ns), with ``clk`` and
+``hclk`` running:
+
+#. ``rst`` rises at most 3 Tc after ``rst_n`` falls and falls at least Tc after
+   ``rst_n`` rises, so ``rst`` lasts at least L - 2 Tc for a low time L.
+#. Before ``rst`` falls, the fabric must see the core reset (3 Tf), drop its
+   request at the next fabric edge (Tf), and the core must see the request
+   low (3 Tc). Otherwise a request that the fabric has already answered with
+   ERROR would be executed after the reset. ``rst`` must therefore last
+   4 Tf + 3 Tc = 12.7 ns.
+#. Hence L >= 4 Tf + 5 Tc = 14.5 ns, which is 16.1 core cycles, rounded up
+   to 17.
+#. The deepest plain-flop pipeline, the solver's gather pipeline of 12 stages
+   (section 4.8), flushes well within that time.
+
+``hresetn`` must be low for at least 5 fabric cycles (12.5 ns), with ``clk``
+running:
+
+#. The request register clears at the first reset edge t0. The core sees the
+   request low within 3 Tc, and its acknowledge falls one core cycle later,
+   after 4 Tc = 3.6 ns.
+#. The fabric's acknowledge synchronizer follows within 3 Tf = 7.5 ns, so it
+   reads low from t0 + 11.1 ns.
+#. A transfer accepted at the release edge t0 + N Tf raises its request one
+   cycle later, so N Tf >= 11.1 ns, which gives N = 5. With a shorter reset,
+   a late acknowledge of the abandoned access could answer the new one.
+
+The fabric domain itself needs one edge for its synchronous clear. The
+metastable margins in both lengths are derived and cannot be shown in
+simulation.
+
+7 Floorplan and power
+=====================
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 63% utilization of
+standard cells and macros over the core area at the synthesized netlist. The
+core area is (cell area + 43,026 um2) / 0.63, with rows of 0.27 um, sites of
+0.054 um and a core margin of 2.16 um. The synthesized netlist at LANES = 8
+has 76,354 cells of 11,002 um2, which gives 54,028 / 0.63 = 85,759 um2, a core
+of 358.67 x 239.22 um and a die of 362.99 x 243.54 um. The outline is
+recomputed from every new netlist, and the positions below move with it.
+
+7.2 Macros and regions
+----------------------
+
+Macros keep orientation R0 or MY, so that their left-edge M4 pins face a
+channel. A facing pair is an MY macro, a 12 um channel and an R0 macro. The
+2048x39 macros are 166.6 um tall, so nothing taller than about 72 um can share
+their columns, and the angle buffers stand in two tiers. Macro y positions are
+snapped down to a grid of 2.16 um, the least common multiple of the 0.27 um
+rows and the 0.048 um M4 track pitch.
+
+The macros are placed as follows, in core coordinates with x from the west
+edge and y from the south edge:
+
+* Measurement store. Two facing pairs flush with the east edge from y = 0,
+  4 x 20.33 + 2 x 12 = 105.3 um wide, so x = 253.4 to 358.7.
+* Kernel. R0 against the store's west face at y = 0 (x = 220.1 to 253.4).
+* Angle buffers. Four columns of facing pairs, each 2 x 16.72 + 12 = 45.44 um
+  wide, from the west edge (x = 0 to 181.8). Angles 0 to 3 stand in the north
+  tier (y = 153.4 to 237.4) and angles 4 to 7 in the south tier (y = 69.1 to
+  153.1), angle k in column k%4, bank 0 as MY and bank 1 as R0.
+* Result buffer. One facing pair above the store at x = 253.4 and y = 196.6.
+* Solver vectors. Two facing pairs directly below angle columns 2 and 3
+  (y = 25.9 to 67.9), with their channels in line with the angle channels
+  above, so that the two form one corridor.
+
+Logic is not fenced. The macro positions give the regions in the following
+table, in which the logic of each unit is expected to settle.
+
+==================  ==============  ======================  ===========================================
+Region              x (um)          y (um)                  Contents
+==================  ==============  ======================  ===========================================
+Angle block         0 to 181.8      69.1 to 237.4           angle SRAMs, staging and read logic
+Correlator column   181.8 to 253.4  84 to 239.2             crossbar and lanes
+Result and CORDIC   253.4 to 358.7  166.6 to 239.2          result SRAMs, CORDIC, unwrap
+Measurement store   253.4 to 358.7  0 to 166.6              four 2048x39 SRAMs
+Solver              90.9 to 253.4   0 to 69.1 (kernel 84)   kernel and vector SRAMs, MACs, divider
+Fabric and test     0 to 90.9       0 to 69.1               clock root, scan ports, AHB slave, crossing
+==================  ==============  ======================  ===========================================
+
+7.3 Channels and taps
+---------------------
+
+Every macro has a halo of 1 um, so a 12 um channel holds rows 10 um wide. A
+row shorter than 14 um beside a macro gets no tap cell from the usual tap
+insertion, and a channel built only of such rows fails the 30 um tap rule
+(DR-8). Every row piece therefore carries ``TAPCELL_ASAP7_75t_R`` end caps,
+and the floorplan script adds a tap to any row piece that still has none. The
+tap rule is checked on the placed layout by the early sign-off check. The 13
+channels merge into 7 corridors, and each of the 7 open mouths gets an 8 um
+soft blockage inside the corridor end, which keeps other logic out of the
+channel.
+
+7.4 Pins
+--------
+
+Pins sit on M4 on the west and east edges and on M5 on the north and south
+edges. They are placed in the windows given in the following table (DR-19).
+
+========================  ======  ==============================================  =====
+Interface                 Edge    Window                                          Pins
+========================  ======  ==============================================  =====
+Beamformer stream         north   angles k and k+4 above the channel of column    260
+                                  k%4 (10 um inside the halos), handshake in
+                                  column 0's window
+AHB-Lite and ``irq``      south   x = 45 to 125 um                                92
+Slowness stream           south   x = 140 to 220 um, clear of the kernel SRAM     67
+Clocks, resets and        west    y = 0 to 40 um, clocks, ``rst_n``,              41
+``scan_in``                       ``test_mode``, ``scan_en``, ``scan_in``
+``scan_out``              south   x = 0 to 40 um                                  32
+========================  ======  ==============================================  =====
+
+The densest windows are those of the beamformer stream, with 64 data pins
+(68 in column 0) in 10 um, a pitch of about 0.15 um, which is three M5
+tracks.
+
+7.5 Power grid
+--------------
+
+Signals use M1 to M7, and power uses the M8 and M9 mesh with straps below it.
+The straps are given in the following table.
+
+=====  ==========  ==========  ===========
+Layer  Width (um)  Pitch (um)  Offset (um)
+=====  ==========  ==========  ===========
+M1/M2  0.018       row         followpins
+M5     0.120       5.40        1.00
+M6     0.288       5.40        1.50
+M7     0.544       10.80       3.00
+M8     1.600       10.00       2.50
+M9     1.600       10.00       2.50
+=====  ==========  ==========  ===========
+
+Over each SRAM, M5 straps at the core pitch connect to the macro's M4 supply
+pins. VDD bumps sit at (25 + 50i, 25 + 50j) um over the die and VSS bumps at
+(50 + 50i, 50 + 50j) um, offset by 25 um in x and y. Each bump feeds the M9
+straps of its net within 10 um of its centre (a pad 20 um across), and these
+feed points are the sources of the IR analysis. The 362.99 x 243.54 um die
+has 35 VDD and 28 VSS bumps, each feeding two straps.
+
+7.6 IR drop
+-----------
+
+The specification allows a static drop of 3% per rail at 1.25 times the
+power. Static drop is linear in current, and current is proportional to power
+at a fixed supply, so the limit at the workload's own power is
+
+   3% / 1.25 = 2.4%
+
+The functional case uses the sustained correlate-and-solve workload from the
+testbench, with every SRAM active. The SRAMs count 16 x 3 + 4 x 3 + 1 x 3 mW
+for the 256x128, 2048x39 and 256x256 macros and 6 x 1.5 mW for the 256x64
+macros, which is 72 mW. The shift case uses the activity of the shift
+simulation, in which every SRAM is disabled and counts 0.2 mW, 5.4 mW in all.
+Because half of a group's flip-flops can switch on one shift edge, the shift
+case may set the grid. Both figures rest on the SRAMs' typical views and are
+estimates. The drop measured here is the block's own, from its bumps to its
+cells, and it adds to the chip's drop up to the bumps.
+
+8 Budgets
+=========
+
+8.1 Stage budget
+----------------
+
+The logic and wire of one core stage must fit the period less the fixed costs.
+With RVT scan flops at SS (105 ps clock-to-QN, 33 ps setup) and 27 ps of setup
+uncertainty, the launch path of clock-to-QN and logic L must satisfy
+
+   1.05 (105 + L) + 0.10 U <= 901 - 27 - 33 = 841 ps
+
+where the factor 1.05 is the 5% OCV derate on the data path and 0.10 U is the
+derate of 5% on each side of the clock insertion U that launch and capture do
+not share. Between groups or far regions U is about 350 ps, so
+
+   1.05 (105 + L) <= 806 ps, L <= 662 ps
+
+and the budget is 660 ps. Inside a leaf cluster the clock is shared almost to
+the flip-flops (U near 0), so
+
+   1.05 (105 + L) <= 841 ps, L <= 696 ps
+
+and the budget inside a leaf cluster is 700 ps (to be set, the derivation
+gives 696 ps). Paths through an SRAM carry a 10% derate on the macro instead
+of 5%, because its views are typical only. A single budget of 720 ps leaves -25 ps inside a cluster and
+-60 ps between groups (DR-5).
+
+8.2 Budget table
+----------------
+
+The main budgets and where each is measured are given in the following table.
+
+=================  ========================================================  ====================
+Item               Budget                                                    Measured by
+=================  ========================================================  ====================
+Core stage, SS     660 ps between groups, 700 ps in a leaf cluster           sign-off timing
+Lane               products registered, 40-bit accumulate alone, 360 ps      sign-off timing
+Solver MACs        two 16 by 8 partial products, sum, accumulate alone       sign-off timing
+Crossbar latency   operand register at most 5 cycles after the address       testbench assertion
+Core clock         skew 60 ps, insertion 380 ps, at SS and FF                clock script
+Shift groups       skew 60 ps, group means within 100 ps                     clock script
+SRAM input hold    SRAM clock at least 22 ps ahead at FF                     sign-off timing
+Hold buffers       under 7% of cell area, 1.6% of it at SRAM pins            hold-buffer script
+SLVT               at most 35% of cells, clock trunk included                cell-mix script
+Cells              80,000 planned, at most 110,000 synthesized               synthesis log
+Throughput         strip interval 16,384/LANES cycles                        testbench figures
+Scan chains        32 chains, 8 a group, lengths within 5%                   scan check script
+IR drop            2.4% per rail at the workload's power                     sign-off, own script
+=================  ========================================================  ====================

@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of layout runs
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+Every run below is of the full design at LANES = 8, through the stage named,
+at the 901 ps core clock. Slack is at SS (0.63 V, 100 C) in functional mode
+with scan flip-flops, clock gates, 5% derates, the 27 ps setup uncertainty,
+ideal clocks and placement parasitics. The SRAMs have typical views only, so
+every slack that ends at a macro pin is an estimate. Hold is read with ideal
+clocks and no hold repair, which comes after the clock tree. Overflow and DRC
+are counted from global and detailed routing, which no run has reached yet.
+Area is the synthesized standard-cell and macro area from Liberty.
+
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+Run     Change                       Stage    WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Cells       Area (um2)
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+p01     first full RTL               place    -392.6    -32,835   -6.5        n/a       n/a    79,894      53,728
+p02     p01, fabric reset excluded   place    -290.8    -6,086    -6.5        n/a       n/a    81,328      53,847
+p03     p02, setup repair in place   place    +7.2      0         -6.5        n/a       n/a    81,328      53,847
+p04     committed constraints        place    +20.6     -392.6    -6.5        n/a       n/a    79,894      53,728
+p05     fabric reset registered      place    +24.4     0         -6.5        n/a       n/a    79,408      53,564
+p06     busy, rounding, solver regs  place    +27.9     0         -6.5        n/a       n/a    76,354      53,312
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+
+p02 and p03 used a scratch copy of the functional constraints without the
+fabric reset path into the core; they only served to find the next path.
+Records of the runs that decided something: ``p01_fabric_reset.rst``,
+``p03_crossbar_rounding.rst`` and ``lanes.rst``.
