@@ -96,7 +96,9 @@
       "+test=backpressure",
       "+test=long_solve",
       "+test=pairs",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=taps",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -112,6 +112,35 @@ def smooth_kernel(rng):
     place_taps(kernel, solver.KERNEL_NORMAL, normal_taps)
     return kernel, 9, len(normal_taps)
 
+
+def wide_kernel(rng, size):
+    """size x size forward taps per pair; the normal kernel keeps the 5x5
+    centre of their autocorrelation, with a ridge, as 25 taps are the most."""
+    kernel = [0] * frame.KERNEL_LINES
+    span = range(-(size // 2), size - size // 2)
+    offsets = [(dq, dr) for dr in span for dq in span]
+    forward = []
+
+    for j in range(16):
+        weights = [int(v) for v in rng.integers(-10, 30, size=size * size)]
+        weights[offsets.index((0, 0))] = 100 + 2 * j
+        taps = [(w, dq, dr) for w, (dq, dr) in zip(weights, offsets)]
+        forward.append(taps)
+        place_taps(kernel, 4 * j, taps)
+
+    normal = {(dq, dr): 0 for dr in range(-2, 3) for dq in range(-2, 3)}
+    for taps in forward:
+        for c1, q1, r1 in taps:
+            for c2, q2, r2 in taps:
+                key = (q1 - q2, r1 - r2)
+                if key in normal:
+                    normal[key] += c1 * c2
+    normal[(0, 0)] += normal[(0, 0)] // 2
+    peak = max(abs(v) for v in normal.values())
+    normal_taps = [(round(v * 30000 / peak), dq, dr) for (dq, dr), v in sorted(normal.items(), key=lambda t: (t[0][1], t[0][0]))]
+    place_taps(kernel, solver.KERNEL_NORMAL, normal_taps)
+    return kernel, size * size, len(normal_taps)
+
 # ----------------------------------------------------------------------------
 # Input
 # ----------------------------------------------------------------------------
@@ -177,6 +206,10 @@ def cases(workload_strips, workload_frames):
                              kernel=smooth, iterations=2, threshold=1000),
         "pairs_c":      dict(source="prng", seed=0x5EED0005, strips=2, frames=1, pairs=random_pairs(rng),
                              kernel=smooth, iterations=2),
+        "taps_16":      dict(source="prng", seed=0x5EED0006, strips=2, frames=1, pairs=MIDPOINT_PAIRS,
+                             kernel=wide_kernel(rng, 4), iterations=2),
+        "taps_25":      dict(source="prng", seed=0x5EED0007, strips=2, frames=1, pairs=MIDPOINT_PAIRS,
+                             kernel=wide_kernel(rng, 5), iterations=2),
     }
 
 

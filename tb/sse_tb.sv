@@ -57,6 +57,8 @@ module sse_tb;
   real          period_ns;
   real          clk_high_ns;
   real          clk_low_ns;
+  real          hclk_half_ns = HCLK_HALF_NS;
+  bit           shift_clocking = 1'b0;
 
   logic         clk;
   logic         hclk;
@@ -103,8 +105,13 @@ module sse_tb;
     clk_low_ns  = period_ns - clk_high_ns;
     clk = 1'b0;
     forever begin
-      #(clk_low_ns) clk = 1'b1;
-      #(clk_high_ns) clk = 1'b0;
+      if (shift_clocking) begin
+        @(hclk);
+        clk = hclk;
+      end else begin
+        #(clk_low_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
     end
   end
 
@@ -112,7 +119,15 @@ module sse_tb;
     hclk = 1'b0;
     #(HCLK_OFFSET_NS);
     forever begin
-      #(HCLK_HALF_NS) hclk = ~hclk;
+      #(hclk_half_ns) hclk = ~hclk;
+    end
+  end
+
+  // In test mode hclk, clk and shift_clk0 carry one clock, so that the bench
+  // parts stay on the edges the core and fabric use
+  always @(hclk) begin
+    if (shift_clocking) begin
+      shift_clk0 = hclk;
     end
   end
 
@@ -297,6 +312,15 @@ module sse_tb;
     end
   end
 
+  // In test mode the core runs on shift_clk0, and its port registers change
+  // on its rising edge only
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (armed && test_mode && shift_clk0 !== 1'b1) begin
+      fail($sformatf("test mode: s_axis_tready %b, m_axis_tvalid %b changed with shift_clk0 low", s_axis_tready,
+                     m_axis_tvalid));
+    end
+  end
+
   // No stream transfer while the core or its synchronized reset is active
   always @(posedge clk) begin
     if (armed && (!rst_n || core_edges_since_release < 3)) begin
@@ -440,7 +464,7 @@ module sse_tb;
         fabric_reset_end();
       end
       begin
-        #(RST_N_MIN_CYCLES * period_ns);
+        #(RST_N_MIN_CYCLES * (shift_clocking ? 2.0 * hclk_half_ns : period_ns));
         rst_n = 1'b1;
       end
     join
@@ -612,6 +636,12 @@ module sse_tb;
       was_busy = status[SOLVER_BUSY];
     end
     check_frame_count(case_frames, "workload");
+
+    // Both banks are free after reset, so the first two strips go without a gap
+    span = u_source.tlast_cycle[1] - u_source.first_cycle + 1;
+    if (span != 2 * STRIP_BEATS) begin
+      fail($sformatf("workload: the first two strips took %0d cycles, not %0d", span, 2 * STRIP_BEATS));
+    end
 
     // A whole number of schedule periods (LANES/gcd(LANES, 256) strips)
     period    = lanes;
@@ -966,22 +996,47 @@ module sse_tb;
   endtask
 
   // ==========================================================================
-  // Run: pair tables that share angles across round spans
+  // Runs: pair tables that share angles across round spans, tap counts
   // ==========================================================================
 
-  task automatic run_pairs();
-    string names [3];
-
+  task automatic run_cases(input string names [$]);
     deadline_ns = 2.0e5;
-    names = '{"pairs_a", "pairs_b", "pairs_c"};
     bring_up();
     read_lanes();
-    for (int n = 0; n < 3; n++) begin
+    foreach (names[n]) begin
       configure_case(names[n]);
       start_case(case_frames, 0, 100);
       wait_maps(case_frames, names[n]);
       stop_and_idle(names[n]);
     end
+  endtask
+
+  // ==========================================================================
+  // Run: test mode
+  // ==========================================================================
+
+  // test_mode 1 with scan_en 0, as in capture: core and fabric run on
+  // shift_clk0 at its 10 ns target, through a reset and a whole frame
+  task automatic run_test_mode();
+    deadline_ns = 3.0e5;
+
+    // After the idle settings of time 0, before the first clock edge
+    #0.1;
+    hclk_half_ns   = 5.0;
+    shift_clocking = 1'b1;
+    test_mode      = 1'b1;
+
+    // test_mode blocks the asynchronous clear of the pin registers, so
+    // m_axis holds its start state until the synchronized reset acts
+    u_sink.hold(1'b1);
+    bring_up();
+    u_sink.hold(1'b0);
+    read_lanes();
+    configure_case("basic");
+    start_case(1, 0, 100);
+    wait_maps(1, "test mode");
+    check_frame_count(1, "test mode");
+    stop_and_idle("test mode");
   endtask
 
   // ==========================================================================
@@ -1159,7 +1214,9 @@ module sse_tb;
       "reset_min":     run_reset_min();
       "backpressure":  run_backpressure();
       "long_solve":    run_long_solve();
-      "pairs":         run_pairs();
+      "pairs":         run_cases('{"pairs_a", "pairs_b", "pairs_c"});
+      "taps":          run_cases('{"taps_16", "taps_25"});
+      "test_mode":     run_test_mode();
       "ahb":           run_ahb();
       default:         fail($sformatf("unknown test %s", test));
     endcase

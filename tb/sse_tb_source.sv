@@ -35,6 +35,7 @@ module sse_tb_source (
   int          strip_count;
   int          beat;
 
+  longint      first_cycle;
   longint      tlast_cycle [MAX_STRIPS];
   int          accepted_strips;
   longint      accepted_beats;
@@ -55,6 +56,7 @@ module sse_tb_source (
     queued_strips   = 0;
     strip_count     = 0;
     beat            = 0;
+    first_cycle     = 0;
     accepted_strips = 0;
     accepted_beats  = 0;
   end
@@ -142,6 +144,9 @@ module sse_tb_source (
       tuser  <= 1'b0;
     end else begin
       if (accepted) begin
+        if (accepted_beats == 0) begin
+          first_cycle = cycle;
+        end
         accepted_beats++;
         if (beat == STRIP_BEATS - 1) begin
           if (accepted_strips < MAX_STRIPS) begin
