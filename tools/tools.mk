@@ -13,6 +13,7 @@ PNR_RUN     := $(PNR) -exit
 # Simulation and equivalence
 SIM         := poppy
 EQUIV       := eqcheck
+EQUIV_RUN   := bash tools/equiv.sh
 
 # ----------------------------------------------------------------------------
 # Presence
