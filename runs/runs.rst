@@ -28,4 +28,4 @@ p06     busy, rounding, solver regs  place    +27.9     0         -6.5        n/
 p02 and p03 used a scratch copy of the functional constraints without the
 fabric reset path into the core; they only served to find the next path.
 Records of the runs that decided something: ``p01_fabric_reset.rst``,
-``p03_crossbar_rounding.rst`` and ``lanes.rst``.
+``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``.

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# checks.mk : model, benches and sign-off targets
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/sse.toml
+CHECK_OUT      := build/checks
+
+.PHONY: model-check cases unit bench signoff-function signoff-early signoff check-lock
+
+# ----------------------------------------------------------------------------
+# Reference model
+# ----------------------------------------------------------------------------
+
+model-check:
+	python3 model/schedule.py
+
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+unit:
+	@set -e; for script in tests/unit/run_*.sh; do echo "--- $$script"; bash $$script; done
+
+bench:
+	bash tests/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+check-lock:
+	signoff lock
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(CHECK_OUT)/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CHECK_OUT)/early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
