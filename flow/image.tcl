@@ -14,8 +14,10 @@ foreach macro $macro_masters {
 }
 read_def $::env(DEF_FILE)
 
+set image_resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+
 # Supply wires hide the cells at this scale
-save_image -resolution 0.25 \
+save_image -resolution $image_resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

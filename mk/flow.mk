@@ -89,3 +89,21 @@ place-image: $(PLACE_DIR)/sse.png
 $(PLACE_DIR)/sse.png: $(PLACED_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ \
 	  openroad -exit flow/image.tcl > $(PLACE_DIR)/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Placed timing by mode and corner
+# ----------------------------------------------------------------------------
+
+TIMING_MODES   := func shift capture
+TIMING_CORNERS := SS FF
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(PLACE_DIR)/timing_$(mode)_$(corner).txt))
+
+.PHONY: timing-report
+
+timing-report: $(TIMING_REPORTS)
+	@grep -H -E "^timing|^worst slack|^tns" $(TIMING_REPORTS)
+
+$(PLACE_DIR)/timing_%.txt: $(PLACED_DEF) flow/report_timing.tcl $(wildcard constraints/*.sdc)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) DEF_FILE=$(PLACED_DEF) \
+	  $(PNR_RUN) flow/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@mv $@.log $@

@@ -25,6 +25,23 @@ p05     fabric reset registered      place    +24.4     0         -6.5        n/
 p06     busy, rounding, solver regs  place    +27.9     0         -6.5        n/a       n/a    76,354      53,312
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
+Run p06 was also timed in every mode at both corners (``make timing-report``,
+ideal clocks, placement parasitics, no hold repair yet). Setup is met
+everywhere. The hold misses are paths from the stream inputs and between
+neighbouring flip-flops that the 8 ps hold uncertainty catches before the
+clock tree exists; hold repair follows clock tree synthesis.
+
+========  ======  ==============  ==============  =============  =============
+Mode      Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
+========  ======  ==============  ==============  =============  =============
+func      SS      +27.8           0               -6.5           -1,485.8
+func      FF      +262.9          0               -8.4           -3,880.8
+shift     SS      +5,109.9        0               -6.4           -1,388.1
+shift     FF      +5,418.6        0               -8.4           -3,880.4
+capture   SS      +3,201.5        0               -6.5           -1,485.8
+capture   FF      +4,434.9        0               -8.4           -3,880.8
+========  ======  ==============  ==============  =============  =============
+
 p02 and p03 used a scratch copy of the functional constraints without the
 fabric reset path into the core; they only served to find the next path.
 Records of the runs that decided something: ``p01_fabric_reset.rst``,
