@@ -41,7 +41,7 @@
     },
     {
       "port": "shift_clk0",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
