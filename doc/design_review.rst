@@ -87,8 +87,9 @@ now in the specification.
        5% OCV and about 350 ps of unshared clock between groups, a 720 ps
        logic budget gives -25 to -60 ps of slack.
      - serious
-     - Stage budget of 660 ps between groups or far regions and 700 ps inside
-       a leaf cluster, with RVT scan flops assumed.
+     - Stage budget of 660 ps between groups or far regions and 695 ps
+       inside a leaf cluster (700 ps before the clock-to-QN was derated),
+       with RVT scan flops assumed.
      - placed timing at SS with scan flip-flops, OCV and uncertainty, run
        p06: WNS +27.9 ps; sign-off slack open
 

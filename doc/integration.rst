@@ -124,8 +124,10 @@ every port has a 4 ns budget.
 ================
 
 The views delivered to the chip are listed in the following table. They are
-built by make from a clean checkout, and the make targets and output paths
-are (to be set).
+will be built by make from a clean checkout once the layout is routed. Today
+make builds the synthesized netlist (``make synth``, ``build/sse/synth/sse.v``)
+and the placed layout (``make place``, ``build/sse/place/sse.def``). The
+targets of the other views are not written yet.
 
 ============================  ==================================================
 View                          Content
@@ -159,7 +161,8 @@ power, which is 2.4% at the block's own workload power, in both the
 functional and the shift case. That drop is measured from the block's bumps
 to its cells. The chip's own drop, from the supply to those bumps, adds to it,
 so the chip's IR budget must hold the sum of the two levels. The block's
-functional power is (to be set), of which the SRAMs, counted at 3 mW for each
+functional power has not been measured yet, because it needs the routed
+netlist and its parasitics. Of it, the SRAMs, counted at 3 mW for each
 256x128, 2048x39 and 256x256 macro and 1.5 mW for each 256x64 macro, make
 72 mW (an estimate). In shift every SRAM is disabled and counts 0.2 mW, and
-the shift power is (to be set).
+the shift power will come from the shift simulation's activity.

@@ -270,7 +270,10 @@ each other. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` and shifts on
 ``shift_clk0``. ASAP7 scan flops have only a QN output, so every flop inverts
 the data it passes on. A bit shifted in reaches ``scan_out[c]`` inverted if
 chain c has an odd number of inversions, which the chain definitions give.
-The chain lengths are (to be set).
+The chains are stitched in placement order by the scan stage, which writes
+their lengths and order into the chain definitions. Their lengths are within
+5% of each other, about 466 flip-flops each for the 14,919 flip-flops of the
+current netlist.
 
 In shift, ``test_mode`` and ``scan_en`` are 1 and the four shift clocks run at
 10 ns, each rising 2.5 ns after the previous group's. In capture they pulse

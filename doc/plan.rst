@@ -994,10 +994,11 @@ the flip-flops (U near 0), so
 
    1.05 (105 + L) <= 841 ps, L <= 696 ps
 
-and the budget inside a leaf cluster is 700 ps (to be set, the derivation
-gives 696 ps). Paths through an SRAM carry a 10% derate on the macro instead
-of 5%, because its views are typical only. A single budget of 720 ps leaves -25 ps inside a cluster and
--60 ps between groups (DR-5).
+and the budget inside a leaf cluster is 695 ps. A round 700 ps would hold
+only with the clock-to-QN left underated. Paths through an SRAM carry a 10%
+derate on the macro instead of 5%, because its views are typical only. A
+single budget of 720 ps leaves -25 ps inside a cluster and -60 ps between
+groups (DR-5).
 
 8.2 Budget table
 ----------------
@@ -1007,7 +1008,7 @@ The main budgets and where each is measured are given in the following table.
 =================  ========================================================  ====================
 Item               Budget                                                    Measured by
 =================  ========================================================  ====================
-Core stage, SS     660 ps between groups, 700 ps in a leaf cluster           sign-off timing
+Core stage, SS     660 ps between groups, 695 ps in a leaf cluster           sign-off timing
 Lane               products registered, 40-bit accumulate alone, 360 ps      sign-off timing
 Solver MACs        two 16 by 8 partial products, sum, accumulate alone       sign-off timing
 Crossbar latency   operand register at most 5 cycles after the address       testbench assertion
