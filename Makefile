@@ -7,4 +7,6 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := flow
 
 include tools/tools.mk
-include $(sort $(wildcard mk/*.mk))
+# The stages first, since the checks name their outputs as prerequisites
+include mk/flow.mk
+include $(filter-out mk/flow.mk,$(sort $(wildcard mk/*.mk)))
