@@ -683,7 +683,16 @@ skew (DR-11).
 
 A unit that gates its clock does so through ``sse_clock_gate`` (an ICG cell)
 with ``test_mode`` on its test enable, so the gate is transparent in test, and
-the gate sits at a leaf of the tree. The present RTL has no clock gate.
+the gate sits at a leaf of the tree. The crossbar has two gates a lane, 16 at
+8 lanes: one for the lane's 192 transport flip-flops, enabled by a per-lane
+flop set one cycle before the lane's load slot, and one for its 192 operand
+flip-flops, enabled by the operand load flop; each group loads once in four
+cycles. The CORDIC has two gates, one for the start register and the iteration
+ring (442 flip-flops) and one for the result queue (200), both open while the
+unit is busy or an item is offered, so the first cycle of an item is clocked
+and no latency is added. The enable multiplexers stay behind the gates,
+because the block also computes in test. Control flip-flops with a reset are
+not gated.
 
 6.3 Insertion delay
 -------------------

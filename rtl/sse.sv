@@ -291,6 +291,7 @@ module sse
   sse_crossbar u_crossbar (
     .clk                  (core_clk),
     .rst                  (rst),
+    .test_mode            (test_mode),
     .pair_a               (pair_a),
     .pair_b               (pair_b),
     .bank_full            (bank_full),
@@ -371,6 +372,7 @@ module sse
   sse_cordic u_cordic (
     .clk            (core_clk),
     .rst            (rst),
+    .test_mode      (test_mode),
     .in_valid       (result_valid),
     .in_data        (result_data),
     .in_item        (result_item),

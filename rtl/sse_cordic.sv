@@ -5,6 +5,7 @@
 module sse_cordic (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -57,6 +58,33 @@ module sse_cordic (
   assign wide_im     = {in_data[63], in_data[63:32]};
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // The data registers load only for an item that is held or arriving. in_valid
+  // opens the gates in the transfer cycle of a new item, before busy rises, so
+  // the first load of an item is never lost and no cycle is added.
+  logic data_enable;
+  logic ring_clk;
+  logic queue_clk;
+
+  assign data_enable = busy | in_valid;
+
+  sse_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_mode),
+    .gated_clk   (ring_clk)
+  );
+
+  sse_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (test_mode),
+    .gated_clk   (queue_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Pre-rotation
   // --------------------------------------------------------------------------
 
@@ -75,7 +103,7 @@ module sse_cordic (
   // A negative re is turned by a half turn first, which keeps every start
   // vector inside the iterations' range of convergence. Only the bits that
   // can change are held here; the guard bits are appended at the ring entry.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ring_clk) begin
     if (accept) begin
       start_x    <= re_negative ? -in_data[31:0] : in_data[31:0];
       start_y    <= re_negative ? -wide_im : wide_im;
@@ -138,7 +166,7 @@ module sse_cordic (
     assign y_shifted = stage_y[k] >>> iteration;
     assign angle     = ATAN_TABLE[iteration];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ring_clk) begin
       if (stage_valid[k]) begin
         if (stage_y[k][WIDTH-1]) begin
           ring_x[k] <= stage_x[k] - y_shifted;
@@ -219,7 +247,7 @@ module sse_cordic (
   assign completed_next = completed + COUNT_WIDTH'(result_valid) - COUNT_WIDTH'(pop);
 
   // Entries
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (accept) begin
       item_entry[tag_pointer]  <= in_item;
       strip_entry[tag_pointer] <= in_strip;

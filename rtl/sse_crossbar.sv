@@ -7,6 +7,7 @@ module sse_crossbar
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
 
   // Pair table
   input  logic [16*3-1:0]        pair_a,
@@ -325,54 +326,80 @@ module sse_crossbar
   end
 
   // --------------------------------------------------------------------------
-  // Transport registers
+  // Transport and operand registers
   // --------------------------------------------------------------------------
 
   // The angle read registers hold the first patch's word in slot 2 and the
-  // second patch's word in slot 3; each lane takes its two angles from them.
-  logic load_first;
-  logic load_second;
-
-  assign load_first  = active & (phase[1:0] == 2'd2);
-  assign load_second = active & (phase[1:0] == 2'd3);
-
-  logic [95:0] transport_a [LANES];
-  logic [95:0] transport_b [LANES];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_transport
-    logic load;
-
-    assign load = round_lane_active[l] & (round_segment[l] ? load_second : load_first);
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        transport_a[l] <= angle_word[round_angle_a[l]];
-        transport_b[l] <= angle_word[round_angle_b[l]];
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Operand registers
-  // --------------------------------------------------------------------------
-
+  // second patch's word in slot 3; each lane takes its two angles from them
+  // into its transport register, and all lanes copy them on to the operand
+  // registers in slot 0.
   logic operand_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_load <= 1'b0;
     end else begin
-      operand_load <= load_second;
+      operand_load <= active & (phase[1:0] == 2'd3);
     end
   end
 
+  // A lane's transport load is decided one slot ahead and registered, so that
+  // its clock gate takes the enable straight from a flop. No round starts in
+  // slots 1 and 2, so that decision always holds for the next cycle. The
+  // enable muxes stay behind the gates, because test_mode opens every gate
+  // and the block still has to compute in test.
   for (genvar l = 0; l < LANES; l++) begin : g_operand
+    logic        load_slot;
+    logic        transport_load;
+    logic        transport_clk;
+    logic        operand_clk;
+    logic [95:0] transport_a;
+    logic [95:0] transport_b;
+    logic [95:0] operand_a;
+    logic [95:0] operand_b;
+
+    // Transport
+    assign load_slot = round_segment[l] ? (phase[1:0] == 2'd2) : (phase[1:0] == 2'd1);
+
     always_ff @(posedge clk) begin
-      if (operand_load) begin
-        lane_op_a[96*l +: 96] <= transport_a[l];
-        lane_op_b[96*l +: 96] <= transport_b[l];
+      if (rst) begin
+        transport_load <= 1'b0;
+      end else begin
+        transport_load <= active & round_lane_active[l] & load_slot;
       end
     end
+
+    sse_clock_gate u_transport_gate (
+      .clk         (clk),
+      .enable      (transport_load),
+      .test_enable (test_mode),
+      .gated_clk   (transport_clk)
+    );
+
+    always_ff @(posedge transport_clk) begin
+      if (transport_load) begin
+        transport_a <= angle_word[round_angle_a[l]];
+        transport_b <= angle_word[round_angle_b[l]];
+      end
+    end
+
+    // Operand
+    sse_clock_gate u_operand_gate (
+      .clk         (clk),
+      .enable      (operand_load),
+      .test_enable (test_mode),
+      .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+      if (operand_load) begin
+        operand_a <= transport_a;
+        operand_b <= transport_b;
+      end
+    end
+
+    assign lane_op_a[96*l +: 96] = operand_a;
+    assign lane_op_b[96*l +: 96] = operand_b;
   end
 
   // --------------------------------------------------------------------------

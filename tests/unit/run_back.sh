@@ -11,7 +11,7 @@ cd "$ROOT"
 
 # Bench name, then its sources
 BENCHES=(
-  "sse_cordic_tb       rtl/sse_cordic.sv rtl/sse_unwrap.sv"
+  "sse_cordic_tb       rtl/sse_cordic.sv rtl/sse_unwrap.sv rtl/sse_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv"
   "sse_store_tb        rtl/sse_measurement_store.sv rtl/sse_sram_2048x39.sv tb/models/fakeram7_2048x39.sv"
   "sse_stream_out_tb   rtl/sse_stream_out.sv"
 )

@@ -9,6 +9,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/crossbar}
 # Lane counts from the command line, else the whole accepted range
 lane_counts=${*:-3 4 5 6 7 8 9 10}
+# Lane count that runs a second time with test_mode 1
+test_mode_lanes=${TEST_MODE_LANES:-8}
 failed=0
 
 sources=(
@@ -18,6 +20,8 @@ sources=(
   tb/models/fakeram_256x64.sv
   rtl/sse_writer.sv
   rtl/sse_angle_buffer.sv
+  rtl/sse_clock_gate.sv
+  tb/models/ICGx1_ASAP7_75t_R.sv
   rtl/sse_crossbar.sv
   rtl/sse_lane.sv
   rtl/sse_result_buffer.sv
@@ -52,6 +56,17 @@ for lanes in $lane_counts; do
     echo "FAIL lanes $lanes: see $work/run.log"
     grep -E "Error|error" "$work/run.log" | head -5 || true
     failed=1
+  fi
+
+  # Clock gates open, as in test
+  if [ "$lanes" = "$test_mode_lanes" ]; then
+    if "$work/obj/Vsse_crossbar_tb" +test_mode +verilator+seed+$((lanes * 7919)) > "$work/run_test_mode.log" 2>&1 \
+        && grep -q "^PASS" "$work/run_test_mode.log"; then
+      echo "test_mode 1: $(grep "^PASS" "$work/run_test_mode.log")"
+    else
+      echo "FAIL lanes $lanes test_mode 1: see $work/run_test_mode.log"
+      failed=1
+    fi
   fi
 done
 

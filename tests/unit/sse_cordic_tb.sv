@@ -67,6 +67,7 @@ module sse_cordic_tb;
   sse_cordic u_cordic (
     .clk            (clk),
     .rst            (rst),
+    .test_mode      (1'b0),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_item        (in_item),

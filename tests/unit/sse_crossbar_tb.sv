@@ -145,6 +145,7 @@ module sse_crossbar_tb;
   sse_crossbar u_crossbar (
     .clk                  (clk),
     .rst                  (rst),
+    .test_mode            (test_mode),
     .pair_a               (pair_a),
     .pair_b               (pair_b),
     .bank_full            (bank_full),
@@ -516,7 +517,7 @@ module sse_crossbar_tb;
 
     rst           = 1'b1;
     rst_n         = 1'b0;
-    test_mode     = 1'b0;
+    test_mode     = $test$plusargs("test_mode");
     scan_en       = 1'b0;
     run           = 1'b0;
     frame_strips  = 6'(FRAME_STRIPS);
