@@ -80,7 +80,7 @@ now in the specification.
      - serious
      - The products are registered. Only the 40-bit add with its clear mux
        stays in one cycle, in the lanes and in the solver.
-     - placed timing at SS, run p06 (ideal clocks); sign-off slack open
+     - placed timing at SS, run p07 (ideal clocks); sign-off slack open
 
    * - DR-5
      - With 105 ps clock-to-QN and 33 ps setup for an RVT scan flop at SS,
@@ -91,7 +91,7 @@ now in the specification.
        inside a leaf cluster (700 ps before the clock-to-QN was derated),
        with RVT scan flops assumed.
      - placed timing at SS with scan flip-flops, OCV and uncertainty, run
-       p06: WNS +27.9 ps; sign-off slack open
+       p07: WNS +25.3 ps; sign-off slack open
 
    * - DR-6
      - An RVT clock trunk over the 600 um from the southwest corner to the
@@ -110,7 +110,7 @@ now in the specification.
      - serious
      - At most 110,000 synthesized cells in the single level. LANES is
        lowered to meet it, below its range if need be.
-     - synthesis counts 79,894 (p01) and 76,354 (p06) at LANES = 8;
+     - synthesis counts 79,894 (p01) and 78,525 (p07) at LANES = 8;
        ``runs/lanes.rst``
 
    * - DR-8
@@ -229,7 +229,7 @@ now in the specification.
      - minor
      - AHB-Lite pins at x = 45 to 125 um and slowness stream pins at 140 to
        220 um on the south edge.
-     - ``make check-floorplan`` on the placed layout, run p06
+     - ``make check-floorplan`` on the placed layout, run p07
 
    * - DR-20
      - With ``test_mode`` held at 1 the timer propagates no edge through an

@@ -10,8 +10,8 @@ Sound-speed estimator integration
 =======
 
 The estimator is delivered as one hard block, ``sse``, in ASAP7, with 27 SRAM
-macros inside. With the present netlist its core is 358.67 x 239.22 um and its
-die 362.99 x 243.54 um, and the outline is recomputed from each netlist.
+macros inside. With the present netlist its core is 358.99 x 239.22 um and its
+die 363.31 x 243.54 um, and the outline is recomputed from each netlist.
 Signals use M1 to M7 inside the block, and the block's power mesh uses
 M8 and M9. The ports, protocols and registers are specified in Sound-speed
 estimator interfaces, and the function, the floorplan and the budgets in

@@ -66,7 +66,7 @@ planned and may take any value from 3 to 10. It is fixed after the first
 synthesis to the value that brings the synthesized cell count nearest 80,000,
 and it is lowered, below its range if need be, when the count exceeds the
 110,000 cells that one sign-off level holds (DR-7). At 8 lanes the
-synthesized netlist has 76,354 cells. The package ``sse_pkg``
+synthesized netlist has 78,525 cells. The package ``sse_pkg``
 holds the sizes shared by the units, listed in the following table. The tools
 that run each step of the flow are listed in ``tools/README.rst``.
 
@@ -858,8 +858,8 @@ The outline is a 3:2 rectangle, wider than tall, sized for 63% utilization of
 standard cells and macros over the core area at the synthesized netlist. The
 core area is (cell area + 43,026 um2) / 0.63, with rows of 0.27 um, sites of
 0.054 um and a core margin of 2.16 um. The synthesized netlist at LANES = 8
-has 76,354 cells of 11,002 um2, which gives 54,028 / 0.63 = 85,759 um2, a core
-of 358.67 x 239.22 um and a die of 362.99 x 243.54 um. The outline is
+has 78,525 cells of 11,100 um2, which gives 54,126 / 0.63 = 85,915 um2, a core
+of 358.99 x 239.22 um and a die of 363.31 x 243.54 um. The outline is
 recomputed from every new netlist, and the positions below move with it.
 
 7.2 Macros and regions

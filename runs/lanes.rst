@@ -15,10 +15,9 @@ and about 2,470 in the crossbar, from the unit synthesis estimates), so LANES = 
 would have given about 85,000 and LANES = 7 about 74,800. LANES = 8 was nearest
 and was kept.
 
-Later RTL changes moved the count to 76,354 (p06), mostly because the crossbar's
-transport and operand registers shrank to 96 bits. At that size LANES = 9 would
-give about 81,200 cells, which is nearer to 80,000. It was not changed, because
-the parameter is set at the first synthesis and the default iteration count of
-the solver (9) is derived for the 2,048-cycle strip of 8 lanes; at 9 lanes the
-frame time falls to 58,254 cycles and the default would drop to 7 iterations.
-The point stays open for the freeze of the RTL.
+Later RTL changes moved the count to 76,354 (p06), mostly because the
+crossbar's transport and operand registers shrank to 96 bits, and the clock
+gates of p07 brought it to 78,525. A lane with its share of the crossbar now
+costs about 4,900 cells, so LANES = 9 would give about 83,400 and LANES = 7
+about 73,600. LANES = 8 is still the nearest to 80,000. The default iteration
+count of the solver (9) is derived for its 2,048-cycle strip.

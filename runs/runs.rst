@@ -23,9 +23,10 @@ p03     p02, setup repair in place   place    +7.2      0         -6.5        n/
 p04     committed constraints        place    +20.6     -392.6    -6.5        n/a       n/a    79,894      53,728
 p05     fabric reset registered      place    +24.4     0         -6.5        n/a       n/a    79,408      53,564
 p06     busy, rounding, solver regs  place    +27.9     0         -6.5        n/a       n/a    76,354      53,312
+p07     clock gates                  place    +25.4     0         -6.5        n/a       n/a    78,525      53,410
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
-Run p06 was also timed in every mode at both corners (``make timing-report``,
+Run p07 was also timed in every mode at both corners (``make timing-report``,
 ideal clocks, placement parasitics, no hold repair yet). Setup is met
 everywhere. The hold misses are paths from the stream inputs and between
 neighbouring flip-flops that the 8 ps hold uncertainty catches before the
@@ -34,15 +35,19 @@ clock tree exists; hold repair follows clock tree synthesis.
 ========  ======  ==============  ==============  =============  =============
 Mode      Corner  Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)
 ========  ======  ==============  ==============  =============  =============
-func      SS      +27.8           0               -6.5           -1,485.8
-func      FF      +262.9          0               -8.4           -3,880.8
-shift     SS      +5,109.9        0               -6.4           -1,388.1
-shift     FF      +5,418.6        0               -8.4           -3,880.4
-capture   SS      +3,201.5        0               -6.5           -1,485.8
-capture   FF      +4,434.9        0               -8.4           -3,880.8
+func      SS      +25.3           0               -6.5           -1,568.5
+func      FF      +251.5          0               -7.6           -3,724.0
+shift     SS      +5,161.6        0               -6.4           -1,462.7
+shift     FF      +5,437.0        0               -7.6           -3,722.4
+capture   SS      +3,580.7        0               -6.5           -1,568.5
+capture   FF      +4,632.9        0               -7.6           -3,724.0
 ========  ======  ==============  ==============  =============  =============
 
 p02 and p03 used a scratch copy of the functional constraints without the
 fabric reset path into the core; they only served to find the next path.
-Records of the runs that decided something: ``p01_fabric_reset.rst``,
+p07 added eighteen clock gates (crossbar transport and operand registers,
+CORDIC ring and queue). The core is 358.99 x 239.22 um at 63.0%, 65% after
+placement, and SLVT is 7.4% of the placed standard cells (taps aside). The
+worst path is still a lane's product stage. Records of the runs that decided
+something: ``p01_fabric_reset.rst``,
 ``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``.

@@ -11,12 +11,12 @@ correlated over 8x8-sample patches in eight lanes, each correlation becomes an
 unwrapped phase through a CORDIC, and a conjugate-gradient solver inverts the
 phase map into a 512-cell slowness map that leaves on a 64-bit AXI4-Stream. A
 32-bit AHB-Lite port loads configuration and the solver's kernel. The block
-holds 27 SRAMs and about 76,000 synthesized cells, with scan on four staggered
+holds 27 SRAMs and about 78,500 synthesized cells, with scan on four staggered
 shift clocks.
 
 ![Placed layout](doc/images/sse_place.png)
 
-The picture shows the placed layout of run p06: the sixteen angle-buffer SRAMs
+The picture shows the placed layout of run p07: the sixteen angle-buffer SRAMs
 in two tiers in the northwest, the measurement store in the southeast, the
 solver's kernel and vector SRAMs along the south, and the result SRAMs in the
 northeast.
@@ -28,26 +28,27 @@ complete and pass, and the flow reaches placement at full size with positive
 setup slack at SS. Scan stitching, clock trees, routing, GDS and the full
 sign-off run have not been done yet, so every target below that needs them is
 open. The figures come from the runs named in the table, recorded in `runs/`, on
-the RTL of commit 2ea5f8e, which later commits leave unchanged.
+the RTL of commit dac9068.
 
 The following table compares the targets with the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench `test=workload` |
-| Synthesized cells | nearest 80,000, at most 110,000 | 76,354 at LANES = 8 | p06 |
-| Outline and utilization | 3:2 at 63% | core 358.67 x 239.22 um, 63.0% (65% placed) | p06 |
-| Placed setup, func, SS | within 45 ps of zero | WNS +27.8 ps, TNS 0 (ideal clocks) | p06 |
-| Placed setup, func, FF | met | WNS +262.9 ps, TNS 0 (ideal clocks) | p06 |
-| Placed hold, all modes, SS and FF | met after hold repair | -6.5 ps (SS), -8.4 ps (FF) before the tree and repair | p06 |
+| Synthesized cells | nearest 80,000, at most 110,000 | 78,525 at LANES = 8 | p07 |
+| Outline and utilization | 3:2 at 63% | core 358.99 x 239.22 um, 63.0% (65% placed) | p07 |
+| Placed setup, func, SS | within 45 ps of zero | WNS +25.3 ps, TNS 0 (ideal clocks) | p07 |
+| Placed setup, func, FF | met | WNS +251.5 ps, TNS 0 (ideal clocks) | p07 |
+| Placed setup, shift and capture, SS and FF | met | WNS +3,580 ps or more, TNS 0 | p07 |
+| Placed hold, all modes, SS and FF | met after hold repair | -6.5 ps (SS), -7.6 ps (FF) before the tree and repair | p07 |
 | Setup and hold, all modes, SS and FF, 5% OCV | met | open: no clock tree or routing yet | |
 | Static IR drop per rail at 1.25 x power, func and shift | at most 3% | open | |
 | Core skew and insertion delay | 60 ps, 380 ps | open | |
 | Shift group skew, group mean spread | 60 ps, 100 ps | open | |
 | Scan chains | 32, placement-ordered, lengths within 5% | open: flip-flops swapped, not stitched | |
 | Hold buffers | under 7% of cell area | open | |
-| SLVT share | at most 35% of cells | 5.7% of placed cells (no tree yet) | p05 |
-| Equivalence, placed netlist to RTL | proved | proved in 38 s (scan held off) | p06 |
+| SLVT share | at most 35% of cells | 7.4% of placed cells (no tree yet) | p07 |
+| Equivalence, placed netlist to RTL | proved | proved (scan held off) | p07 |
 | Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `runs/mutants.rst` |
 | Early sign-off on the placed layout | constraints and taps clean | all pass but the scan-port bounds, pending until stitching | p05 |
 
