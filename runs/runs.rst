@@ -50,4 +50,4 @@ CORDIC ring and queue). The core is 358.99 x 239.22 um at 63.0%, 65% after
 placement, and SLVT is 7.4% of the placed standard cells (taps aside). The
 worst path is still a lane's product stage. Records of the runs that decided
 something: ``p01_fabric_reset.rst``,
-``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``.
+``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``. ``signoff.rst`` holds excerpts of the sign-off reports and ``checks.rst`` how each own check was seen to fail.

@@ -50,13 +50,13 @@ The following table compares the targets with the measured results.
 | SLVT share | at most 35% of cells | 7.4% of placed cells (no tree yet) | p07 |
 | Equivalence, placed netlist to RTL | proved | proved (scan held off) | p07 |
 | Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `runs/mutants.rst` |
-| Early sign-off on the placed layout | constraints and taps clean | all pass but the scan-port bounds, pending until stitching | p05 |
+| Early sign-off on the placed layout | constraints and taps clean | all pass but the scan-port bounds, pending until stitching | p07 (CI) |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model (`model/`), the RTL of
-every unit (`rtl/`), the unit benches and the top-level testbench with ten
+every unit (`rtl/`), the unit benches and the top-level testbench with twelve
 runs, the constraints of the three modes (`constraints/`), synthesis, the
 floorplan, power grid, pins, scan flip-flop swap and placement (`flow/`), and
 the floorplan check.
