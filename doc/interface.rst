@@ -47,8 +47,8 @@ Port                Dir   Width  Clock  Description
 ``s_axis_tdata``    in    256    core   one pixel of eight angles, angle k at bits
                                         32k+31 to 32k
 ``s_axis_tvalid``   in    1      core   beat valid
-``s_axis_tready``   out   1      core   registered, cleared asynchronously by
-                                        ``rst_n``
+``s_axis_tready``   out   1      core   registered, cleared synchronously by the
+                                        core reset (section 8.9)
 ``s_axis_tlast``    in    1      core   last beat of a strip (beat 1023)
 ``s_axis_tuser``    in    1      core   first beat of a frame
 ==================  ====  =====  =====  =============================================
@@ -62,8 +62,8 @@ The output stream is an AXI4-Stream master in the core domain.
 Port                Dir   Width  Clock  Description
 ==================  ====  =====  =====  =============================================
 ``m_axis_tdata``    out   64     core   two map cells, cell 2k at bits 31 to 0
-``m_axis_tvalid``   out   1      core   registered, cleared asynchronously by
-                                        ``rst_n``
+``m_axis_tvalid``   out   1      core   registered, cleared synchronously by the
+                                        core reset (section 8.9)
 ``m_axis_tready``   in    1      core   beat accepted
 ``m_axis_tlast``    out   1      core   last beat of a map
 ==================  ====  =====  =====  =============================================
@@ -102,8 +102,8 @@ every cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 ``s_axis_tready`` is low while the core is in reset, while the writer has no
 free bank, and at a frame boundary while ``CTRL.run`` is 0. A new frame starts
 only while ``CTRL.run`` is 1, and a frame in progress is accepted to its end
-after ``CTRL.run`` falls. ``s_axis_tready`` rises no earlier than the first core
-cycle after the synchronized core reset has ended.
+after ``CTRL.run`` falls. Around a core reset ``s_axis_tready`` follows section
+8.9, and after the reset it stays low until ``CTRL.run`` is written 1.
 
 The writer frames the stream by counting beats alone. Every beat whose
 ``s_axis_tlast`` or ``s_axis_tuser`` differs from the value the count expects
@@ -126,9 +126,10 @@ input stream. ``FRAME_COUNT`` increments once per map, in the cycle after the
 handshake of its last beat.
 
 The first beat of a map is valid 5 cycles after the solve ends, and with
-``m_axis_tready`` high the stream sends one beat a cycle. ``m_axis_tvalid``
-falls in the cycle ``rst_n`` falls, without ``m_axis_tlast`` if a map was in
-progress, and that map is not resumed after the reset.
+``m_axis_tready`` high the stream sends one beat a cycle. A core reset lowers
+``m_axis_tvalid`` at the clock edge given in section 8.9, without
+``m_axis_tlast`` if a map was in progress, and that map is not resumed after
+the reset. Beats handshaken before that edge are ordinary beats of the map.
 
 4 AHB-Lite register port
 ========================
@@ -153,7 +154,8 @@ fabric cycles.
 Access                                              Wait states  Note
 ==================================================  ===========  =======================================
 ``ID``, unmapped, kernel words 0 to 6               0
-ERROR decided at the address                        1            sub-word, core in reset, kernel read
+ERROR decided at the address                        1            sub-word, core in reset, kernel read,
+                                                                 kernel write without the grant
 Kernel word 7 refused in the fabric                 2            check cycle, then ERROR
 Core-side register                                  5 to 7       7 only after a metastable sample
 Core-side registers back to back                    about 7.2    per access
@@ -171,9 +173,10 @@ Address         Name                Access    Reset         Fields
 ==============  ==================  ========  ============  ============================================
 0x0000          ``ID``              RO        0x55E0_0801   [31:16] 0x55E0, [15:8] LANES, [7:0] version
                                                             0x01
-0x0004          ``CTRL``            RW        0             [0] run
+0x0004          ``CTRL``            RW        0             [0] run, [1] kernel_lock
 0x0008          ``STATUS``          RO, W1C   0             [0] busy, [1] frame_done (W1C), [2]
-                                                            stream_error (W1C), [3] solver_busy
+                                                            stream_error (W1C), [3] solver_busy,
+                                                            [4] kernel_granted
 0x000C          ``IRQ_ENABLE``      RW        0             [1] frame_done, [2] stream_error
 0x0010          ``FRAME_STRIPS``    RW cfg    32            [5:0] strips a frame, 1 to 32
 0x0014          ``SOLVE``           RW cfg    0x0019_0909   [7:0] ITERATIONS 0 to 255 (reset 9), [12:8]
@@ -222,6 +225,18 @@ ready, and ``STATUS.stream_error`` is set by a misplaced marker on the input
 stream. Writing 1 to either W1C bit clears it, and writing 0 has no effect. A
 set event in the same core cycle as a clearing write leaves the bit set.
 
+``CTRL.kernel_lock`` requests the kernel port for a load (section 5.1). While
+it is 1 the solver starts no new solve. A frame completed meanwhile waits in
+the measurement store, and its interlock stalls the CORDIC and, behind it, the
+input stream, as a long solve does (section 8.3). ``STATUS.kernel_granted`` is
+1 while the core grants the lock. With the solver idle, the grant is set one
+core cycle after ``CTRL.kernel_lock``; with a solve running, it is set one core
+cycle after that solve ends, which is when ``STATUS.frame_done`` is set. The
+grant is cleared together with ``CTRL.kernel_lock`` by a write of 0 or by a
+core reset. Every write to ``CTRL`` writes both bits, so a write that changes
+``run`` during a load carries ``kernel_lock`` = 1, and a release carries the
+current ``run``.
+
 A write to ``FRAME_STRIPS`` of 0 or above 32 is answered with ERROR and changes
 nothing, and so is a write to ``SOLVE`` with either tap count 0 or above 25.
 Every ``ITERATIONS`` value is accepted, and 0 gives a map of zeros. A
@@ -232,24 +247,56 @@ configuration write while ``STATUS.busy`` is 1 gives the same ERROR.
 
 The kernel SRAM is written through a 256-bit staging line in the fabric
 domain. A word write at ``haddr`` in 0x4000 to 0x5FFF addresses word
-``haddr[4:2]`` of line ``haddr[12:5]``. The staging line follows these rules:
+``haddr[4:2]`` of line ``haddr[12:5]``. Kernel writes are accepted only while
+the fabric domain sees the grant of the kernel lock, its two-flop synchronized
+copy of ``STATUS.kernel_granted``. The staging line follows these rules:
 
-* A write to words 0 to 6 is answered OKAY with no wait state and lands in the
-  staging line. A word written twice keeps its last value, and a write to a
-  line other than the staged one restarts the staging with that word.
-* A write to word 7 takes one check cycle. If words 0 to 6 of the same line
-  have been written since the staging line was last cleared and the core is
-  not in reset, the line crosses to the core and is committed. The core
-  answers ERROR instead if the solver is not idle in the commit cycle.
-* Every read in the window, every access with ``hsize`` other than word, every
-  incomplete line at word 7, every commit refused by the solver and every
-  access while the core is in reset is answered with ERROR and writes nothing
-  to the kernel.
+* A write to words 0 to 6 with the grant is answered OKAY with no wait state
+  and lands in the staging line. A word written twice keeps its last value,
+  and a write to a line other than the staged one restarts the staging with
+  that word.
+* A write to word 7 with the grant takes one check cycle. If words 0 to 6 of
+  the same line have been written since the staging line was last cleared and
+  the core is not in reset, the line crosses to the core and is committed.
+  The core answers ERROR instead, and writes nothing, if it does not grant the
+  lock in the commit cycle. The sequence of section 5.1 never meets this
+  case.
+* Every kernel write without the grant, every read in the window, every
+  access with ``hsize`` other than word, every incomplete line at word 7 and
+  every access while the core is in reset is answered with ERROR and writes
+  nothing to the kernel.
 * The staging line is cleared by every ERROR in the window, by every commit,
-  by the core reset as seen in the fabric and by ``hresetn``.
+  in every fabric cycle without the grant (a release or a core reset) and by
+  ``hresetn``.
 
 Register accesses may be interleaved with the words of a line. The kernel's
 contents are defined in the specification, section 4.1.
+
+5.1 Kernel programming sequence
+-------------------------------
+
+A kernel load follows these steps:
+
+#. Write ``CTRL`` with ``kernel_lock`` = 1 and ``run`` unchanged.
+#. Read ``STATUS`` until ``kernel_granted`` is 1. With the solver idle the first
+   read after the write returns 1. With a solve running it returns 1 after
+   that solve has ended. Once a read has returned 1, the fabric domain sees
+   the grant for every later transfer until the release.
+#. Write each line, words 0 to 6 in any order and word 7 last. Each word is
+   answered OKAY, and a line whose word 7 is answered OKAY is committed.
+#. Write ``CTRL`` with ``kernel_lock`` = 0 and ``run`` unchanged. Every line
+   answered OKAY in step 3 is in the kernel SRAM before the solver can start
+   again (section 8.5), and every kernel write after this write has been
+   answered is refused with ERROR.
+
+A frame that completes during the load is solved with the new kernel after
+step 4. A kernel write issued without waiting for step 2 is answered OKAY or
+ERROR depending on when the grant reaches the fabric domain, so step 2 is
+required. On a bus with no other traffic a line takes about 16 fabric cycles
+(7 for words 0 to 6, 9 for word 7), so a load of 31 lines takes about 500
+fabric cycles (1.24 us, about 1,380 core cycles). A load delays the solve of a
+waiting frame by up to its own length, and the input stream stalls only when
+that delay and the solve together exceed the frame interval.
 
 6 Interrupt
 ===========
@@ -324,12 +371,28 @@ being sent, however long ``m_axis_tready`` is held low.
 8.5 Kernel lines (DR-14)
 ------------------------
 
-A commit meets a running solve only in the idle check of section 5. A commit
-while the solver is busy is answered with ERROR, the kernel is unchanged and
-the staging line is cleared, so a solve always reads one consistent kernel. A
-commit in the cycle in which a frame becomes ready is written first and
-delays the start of the solve by one cycle. Kernel reads are not possible from
-AHB.
+A commit never meets a solve. The core grants the kernel lock only while the
+solver is idle, the solver starts no solve while ``CTRL.kernel_lock`` is 1, and
+a line is committed only while the core grants the lock. A frame that
+completes during a load therefore waits for the release, and every solve reads
+the kernel as it stood at its start: all lines answered OKAY before the
+release, none of a later load.
+
+A commit answered OKAY reaches the kernel SRAM before a later release can take
+effect, because the crossing serves one access at a time. The core issues the
+line write in the second core cycle of the commit's access, one cycle before
+it raises the acknowledge, and the SRAM takes the line one cycle later. The
+core samples the release only after the fabric has seen that acknowledge,
+dropped its request, seen the acknowledge fall and raised the next request,
+which takes two synchronizer passes in each direction, more than 10 core
+cycles. The solver can start at the earliest in the core cycle after the
+release has cleared ``CTRL.kernel_lock``. The unit bench measures 18 to 19
+core cycles from the SRAM write of the last line to the start.
+
+The release clears the grant in the same core cycle as ``CTRL.kernel_lock``,
+one cycle before the acknowledge of the release rises, so the fabric domain
+sees the grant fall no later than it sees the release answered. Kernel reads
+are not possible from AHB.
 
 8.6 Configuration writes while busy
 -----------------------------------
@@ -349,7 +412,9 @@ that copy shows the core in reset, every access to a core-side register or to
 the kernel window (words 0 to 6 included) is answered with ERROR, and ``ID``
 and unmapped addresses answer as usual. A core-side access pending when the
 reset arrives is ended with ERROR, and it may have taken effect in the core
-just before the reset (section 8.9).
+just before the reset (section 8.9). A core reset also clears
+``CTRL.kernel_lock`` and the grant, so a load cut by it restarts at step 1 of
+section 5.1. Lines committed before the reset stay in the kernel SRAM.
 
 After ``rst_n`` rises, the fabric sees the core out of reset within 2 to 3
 core cycles and 2 to 3 fabric cycles. An access in the first fabric cycle
@@ -376,23 +441,45 @@ of each reset at the ports is given in the following table.
 =================  ==========================================================================
 Reset              At the ports
 =================  ==========================================================================
-``rst_n`` alone    ``s_axis_tready`` and ``m_axis_tvalid`` fall in the cycle ``rst_n``
-                   falls, unless ``test_mode`` is 1. Every core-side register takes its
-                   reset value, and a map in progress ends without ``m_axis_tlast``. AHB
-                   accesses to core-side registers and the kernel are answered with ERROR
-                   until the fabric sees the reset end, and the staging line is cleared. A
-                   pending core-side access ended with ERROR may have taken effect. A
-                   register write is then undone by the reset, but a committed kernel line
-                   stays written. ``s_axis_tready`` rises no earlier than the first cycle
-                   after the synchronized core reset ends.
+``rst_n`` alone    ``s_axis_tready`` and ``m_axis_tvalid`` fall at a ``clk`` edge, as given in
+                   the table below, and a map in progress ends without ``m_axis_tlast``.
+                   Every core-side register takes its reset value, ``CTRL.kernel_lock``
+                   included. AHB accesses to core-side registers and the kernel are
+                   answered with ERROR until the fabric sees the reset end, and the staging
+                   line is cleared. A pending core-side access ended with ERROR may have
+                   taken effect. A register write is then undone by the reset, but a
+                   committed kernel line stays written.
 ``hresetn`` alone  ``hreadyout`` is high and ``hresp`` is OKAY from the first edge at which
                    ``hresetn`` is sampled low, ``irq`` is low and the staging line is empty.
-                   The core keeps running on its configuration. A core-side access in
-                   flight is abandoned without an answer, and it takes effect if the core
-                   had already sampled it.
+                   The core keeps running on its configuration, and a kernel lock keeps its
+                   grant, so a load resumes with the line that was cut. A core-side access
+                   in flight is abandoned without an answer, and it takes effect if the
+                   core had already sampled it.
 both               Each domain behaves as for its own reset. The order in which the two
                    resets end is free.
 =================  ==========================================================================
+
+The core reset reaches the logic in the steps of the following table, counted
+in rising ``clk`` edges from the change of ``rst_n``. Edge 1 is the first edge
+that samples the new level. Every count is one higher when the first sample is
+metastable and resolves to the old level. ``rst`` is the synchronized core
+reset, and the pins change only at ``clk`` edges.
+
+=====================================================  ==================  ==================
+Event                                                  ``rst_n`` falls     ``rst_n`` rises
+=====================================================  ==================  ==================
+``rst`` changes                                        after edge 2        after edge 2
+``s_axis_tready`` and ``m_axis_tvalid``                low from edge 3     low through edge 3
+Writer and output stream state                         reset at edge 4     run from edge 4
+All other core registers                               reset at edge 3     run from edge 3
+Earliest rise of ``s_axis_tready``, ``m_axis_tvalid``                      edge 4
+=====================================================  ==================  ==================
+
+Beats handshaken at edges 1 to 3 after ``rst_n`` falls are taken on both sides
+and discarded by the reset, and no beat is taken from edge 4 until the writer
+and the output stream run again. After the reset ``s_axis_tready`` rises only
+once ``CTRL.run`` has been written 1, and ``m_axis_tvalid`` only with the first
+beat of a new map.
 
 The minimum lengths, derived in the specification, section 6.7, are given in
 the following table.

@@ -122,11 +122,12 @@ of pair j to the phase of pair j-1, unsigned with 8 fraction bits (0 to
 --------------
 
 Work item i of a strip (0 to 255) is the correlation of patch i/16 for pair
-i%16. Items are issued as one continuous stream, numbered
-g = strip_count*256 + i across strips and frames, where strip_count counts
-strips since reset. Round r holds items r*LANES to r*LANES+LANES-1, and lane l
-takes item r*LANES+l. A round takes 64 cycles, one sample per cycle. Section
-3.1 gives the one exception, a short round when the next strip is not ready.
+i%16. Items are issued in order as one stream across strips and frames,
+numbered g = strip_count*256 + i, where strip_count counts strips since reset.
+A round takes the next LANES items of the stream, lane l the l-th of them, so
+the last round of a strip normally also holds the first items of the next
+strip. A round takes 64 cycles, one sample per cycle. Section 3.1 gives the
+one exception, a partial round when the next strip is not yet in its bank.
 
 2.5 Rounding to 12 bits
 -----------------------
@@ -163,8 +164,8 @@ sum.
 
 A result is 64 bits, with re at bits 31 to 0 and im at bits 63 to 32, both
 signed. The result buffer has two banks of 256 words. Item i is written at
-address i of bank strip_count%2, where strip_count counts strips over the
-continuous item stream.
+address i of bank strip_count%2, where strip_count counts strips since
+reset.
 
 2.8 CORDIC
 ----------
@@ -271,12 +272,19 @@ that strip's result bank is free. A bank is released to the writer by a pulse
 in cycle 62 of the round that holds item 255 of its strip, whose last read is
 in cycle 60.
 
-If the last lanes of a round would run into the next strip while that strip's
-angle bank is not yet full or its result bank not yet free, the round starts
-with those lanes idle, and the next round restarts at item 0 of the next
-strip. Such a short round keeps a strip from waiting for a stream that has
-paused. It never occurs while the stream is always valid and the CORDIC keeps
-up, and never at 4 or 8 lanes, where rounds do not cross strips.
+A round that would run into the next strip takes that strip's first items
+only if the strip's angle bank is full when the round is issued, and it then
+also waits until that strip's result bank is free. If the bank is not full,
+the round is partial: it is issued with the remaining items of its own strip,
+its other lanes are masked (their operand registers are not loaded and their
+results are not written), and the next round starts at item 0 of the next
+strip. A partial round lets the last strip before a pause of the stream
+finish, so a single frame that is not followed by another is completed and
+solved. A frame of 8,192 items at 7 lanes, for example, takes 1,170 full
+rounds and a partial round of 2 items. A partial round never occurs while the
+input stream is always valid, whatever the CORDIC's pace, and never at 4 or 8
+lanes, where rounds do not cross strips. After a pause the item stream continues at item 0
+of a fresh round, so the schedule's period restarts there.
 
 3.2 Strip interval
 ------------------
@@ -359,11 +367,14 @@ a round 73 cycles after the round starts.
 ========
 
 The solver estimates the slowness map x of a frame by regularized conjugate
-gradient on the normal equations N x = b. Both the forward operator, which
-builds b from the measurements, and N are shift-invariant kernels on the grid,
-read from the kernel SRAM. Four MACs carry all of the arithmetic, and one
-divider forms the step lengths. Every vector is held in block floating point.
-The reference model follows this section bit for bit and cycle for cycle.
+gradient on the normal equations N x = b, with N = A^T W A plus a ridge. The
+transpose of the forward operator, which builds b from the measurements, is a
+shift-invariant kernel per pair. N is not shift-invariant near the grid
+edges, so it is held as one tap list per position class of an output word.
+Both are read from the kernel SRAM. Four MACs carry all of the arithmetic, and
+one divider forms the step lengths. Every vector is held in block floating
+point. The reference model follows this section bit for bit and cycle for
+cycle.
 
 In this section R is the number of grid rows (``FRAME_STRIPS`` of the frame),
 W = 4R the number of vector words, FT the forward and NT the normal tap count.
@@ -384,29 +395,82 @@ Bits   Field  Meaning
 15:0   coef   coefficient, signed integer
 19:16  dq     column offset, signed, -8 to 7
 22:20  dr     row offset, signed, -4 to 3
-31:23  zero   written as zero, ignored
+26:23  skip   bit m set: the tap does not apply to cell m of the output word
+31:27  zero   written as zero, ignored
 =====  =====  ==============================================================
 
-A tap with abs(dr) > 2 contributes zero but still takes its cycle. The forward
-taps of pair j sit in lines 4j to 4j+3 (entries 0 to 31, of which the first FT
-are used). The normal kernel sits in lines 64 to 67 (the first NT entries are
-used). Lines 68 to 255 are stored but unused.
+A tap with abs(dr) > 2 contributes zero but still takes its cycle. A skip mask
+of 0 applies the tap to all four cells of a word, which is the meaning of
+every entry written before the field existed. The mask acts in the first pass
+and in the normal product alike. The forward taps of pair j sit in lines 4j
+to 4j+3 (entries 0 to 31, of which the first FT are used).
 
-The host folds the per-pair weights into the forward taps and into the normal
-kernel, and the regularization into the normal kernel, before loading them, so
-the solver applies no separate weight. Applying the forward operator and its
-transpose in every iteration would cost 4,096 x FT cycles, which leaves no
-iteration in a frame time at FT = 16 (DR-10), so N is applied as one
-precomputed kernel.
+The class of an output word (row r, cells 4g to 4g+3) is the 4-bit code
+{r = R - 1, r = 0, g = 3, g = 0}. A grid of one row makes its row both the top
+and the bottom row. The tap list of class k sits in lines 64 + 4k to
+64 + 4k + 3, and the first NT entries of every list are used. The following
+table gives the 12 classes that occur. The codes 3, 7, 11 and 15 never occur,
+and their lines, like lines 128 to 255, are stored but unused.
+
+=====  ================  ===========  ===========
+Class  Rows              Word         Lines
+=====  ================  ===========  ===========
+0      inner             inner        64 to 67
+1      inner             west, g = 0  68 to 71
+2      inner             east, g = 3  72 to 75
+4      top, r = 0        inner        80 to 83
+5      top               west         84 to 87
+6      top               east         88 to 91
+8      bottom, r = R-1   inner        96 to 99
+9      bottom            west         100 to 103
+10     bottom            east         104 to 107
+12     single row        inner        112 to 115
+13     single row        west         116 to 119
+14     single row        east         120 to 123
+=====  ================  ===========  ===========
+
+The host builds the lists from the explicit matrix A^T W A + lambda I of a
+grid that holds each class (five rows, and one row for classes 12 to 14). For
+each cell of the class's word it takes the row of the matrix within offsets
+-2 to 2 in both directions. An offset whose value is the same for every cell
+that sees a source inside the grid becomes one entry with a zero mask. An
+offset whose value differs between cells becomes one entry per value, each
+masking the cells that hold another value. All lists are padded with
+zero-coefficient entries to a common NT. The per-pair weights are folded into
+the forward taps as the square root of the weight, so N = sum over pairs of
+A(j)^T A(j), and the host scales N by one factor so that its largest value
+fits the coefficient range. The solver applies no separate weight.
+
+With forward taps that reach at most one row and one column (3 x 3, the
+default of 9 taps) the class lists apply A^T W A + lambda I exactly on every
+grid of 1 to 32 rows, each value scaled by the common factor and rounded to
+an integer once. The operator is then symmetric. An inner list has 25
+entries, a west or east list 30, a top or bottom list 15, a corner list 18,
+and the lists of a single row 5 and 6, so NT = 30 is needed.
+
+Forward taps of larger reach give a normal operator that reaches further than
+the lists and also depends on the second row and column from an edge. N is
+then truncated to the offsets -2 to 2 and to the listed classes, and a list
+that would exceed 31 entries keeps one value for its outer offsets. Such an N
+is only an approximation of A^T W A and need not be symmetric.
+
+A measurement below ``MAG_THRESHOLD`` enters b as a phase of zero and is not
+removed from A, so it counts as a zero-phase measurement with full weight.
+N therefore stays the normal matrix of the b that the solver builds, whatever
+the threshold.
+
+Applying the forward operator and its transpose in every iteration would cost
+4,096 x FT cycles, which leaves no iteration in a frame time at FT = 16
+(DR-10), so N is applied as precomputed class lists.
 
 4.2 Right-hand side
 -------------------
 
 When a complete frame waits in the measurement store (``frame_ready``), and
-the solver is idle with no kernel write in that cycle, the solver starts and
-pulses ``frame_taken``. It samples the frame's row count, ``ITERATIONS``, both
-tap counts and ``MAG_THRESHOLD`` at the start. It reads every slot of the
-frame exactly once, in slot order, one slot a cycle.
+the solver is idle with no kernel write in that cycle and ``kernel_lock`` low,
+the solver starts and pulses ``frame_taken``. It samples the frame's row
+count, ``ITERATIONS``, both tap counts and ``MAG_THRESHOLD`` at the start. It
+reads every slot of the frame exactly once, in slot order, one slot a cycle.
 
 Each measurement gives the phase term
 
@@ -417,8 +481,9 @@ exponent 4. The right-hand side is the exact sum
 
    b[r][c] = sum over pairs j and taps t < FT of coef(t) * u16(j)[r - dr(t)][c - dq(t)]
 
-taken only where 0 <= r - dr < R and 0 <= c - dq < 16, with u16(j)[r][c] the
-phase term of pair j in the cell of row r and column c. This gather is the
+taken only where 0 <= r - dr < R, 0 <= c - dq < 16 and bit c%4 of the tap's
+skip mask is clear, with u16(j)[r][c] the phase term of pair j in the cell of
+row r and column c. This gather is the
 same sum as scattering every measurement through the taps of its pair, with
 contributions outside the grid dropped. Its magnitude stays below 2^39.
 
@@ -441,9 +506,11 @@ bits, and its exponent grows by T - 15.
 From b the solver forms r0 = p0 with exponent 4 + T - 15, written by one
 renormalization pass. The product q = N p is
 
-   q[r][c] = sum over taps t < NT of coef(t) * p[r - dr(t)][c - dq(t)]
+   q[r][c] = sum over taps t < NT of list k of coef(t) * p[r - dr(t)][c - dq(t)]
 
-with zero outside the grid, exact, and its exponent is e(p) + T - 15. The
+where k is the class of the word that holds cell (r, c), taken only where the
+source lies inside the grid and bit c%4 of the tap's skip mask is clear. The
+sum is exact, and its exponent is e(p) + T - 15. The
 product q stays in group form and is shifted as it is read.
 
 4.4 Dot products
@@ -508,7 +575,7 @@ The five solver SRAMs are used as given in the following table.
 =========  ========================================  ====================================
 SRAM       First pass                                Iterations
 =========  ========================================  ====================================
-kernel     forward taps, lines 4j to 4j+3            normal kernel, lines 64 to 67
+kernel     forward taps, lines 4j to 4j+3            class lists, lines 64 to 123
 even       ring of 6 measurement rows, words 0-191   p words of even index, at w/2
 odd        ring of 6 measurement rows, words 0-191   p words of odd index, at w/2
 residual   b in group form                           r at address w
@@ -524,7 +591,10 @@ them into the four operand registers. The store's read data is registered in
 the solver before it enters the ring. The gather leaves one bubble for every
 word the reader completes, and the ring write uses the SRAM slot of that
 bubble, so the pipeline never stalls. The normal product uses the same gather
-on p.
+on p. Its kernel address is {01, class, tap/8}, and the class comes from the
+row and group counters of the issue stage against the row count less one,
+which is registered at the start. The skip mask is registered with the other
+fields of the entry and gates the cell mask of the operand window.
 
 The gather pipeline has 12 stages from issue (kernel address, kernel access,
 entry select, source address, vector access, operands, multiply as two 16 by
@@ -562,29 +632,31 @@ wait for the map, a solve of I >= 1 iterations takes
 
    F + 3W + 21 + (I - 1)(W x NT + 11W + 139) + W x NT + 4W + 65 + 1
 
-cycles. At R = 32, FT = 9 and NT = 25 a full iteration takes 4,747 cycles and
-the solve 25,252 + 4,747 (I - 1).
+cycles. At R = 32, FT = 9 and NT = 30 a full iteration takes 5,387 cycles and
+the solve 25,892 + 5,387 (I - 1).
 
-The default iteration count, the reset value of ``ITERATIONS``, is the largest
-I for which a full-frame solve at the reset tap counts fits one frame time,
-so that the correlator never waits. The following table gives it for each
-lane count. At the planned 8 lanes it is 9, and the reset value of ``SOLVE``
-is 0x0019_0909. It must be derived again if LANES changes.
+The reset value of ``NORMAL_TAPS`` is 30, the length of the longest class list
+of a 3 x 3 forward kernel, and ``NORMAL_TAPS`` accepts 1 to 31. The default
+iteration count, the reset value of ``ITERATIONS``, is the largest I for which
+a full-frame solve at the reset tap counts (FT = 9, NT = 30) fits one frame
+time, so that the correlator never waits. The following table gives it for
+each lane count. At the planned 8 lanes it is 8, and the reset value of
+``SOLVE`` is 0x001E_0908. It must be derived again if LANES changes.
 
 =====  ===========  ======  =====================  ==========
 LANES  Frame time   I       Solve at I (cycles)    Spare
 =====  ===========  ======  =====================  ==========
-3      174,762.7    32      172,409                2,353.7
-4      131,072      23      129,686                1,386
-5      104,857.6    17      101,204                3,653.6
-6      87,381.3     14      86,963                 418.3
-7      74,898.3     11      72,722                 2,176.3
-8      65,536       9       63,228                 2,308
-9      58,254.2     7       53,734                 4,520.2
-10     52,428.8     6       48,987                 3,441.8
+3      174,762.7    28      171,341                3,421.7
+4      131,072      20      128,245                2,827
+5      104,857.6    15      101,310                3,547.6
+6      87,381.3     12      85,149                 2,232.3
+7      74,898.3     10      74,375                 523.3
+8      65,536       8       63,601                 1,935
+9      58,254.2     7       58,214                 40.2
+10     52,428.8     5       47,440                 4,988.8
 =====  ===========  ======  =====================  ==========
 
-At 8 lanes, 10 iterations would take 67,975 cycles. At FT = 9 the first pass
+At 8 lanes, 9 iterations would take 68,988 cycles. At FT = 9 the first pass
 reads a row of 256 slots in 640 cycles, 2.5 cycles a slot, well ahead of the 8
 cycles a slot at which the CORDIC refills the store, so the interlock of
 section 5 does not stall the CORDIC at the default settings.
@@ -614,6 +686,9 @@ in section 2.12.
 ``kernel_idle`` is low from the cycle after the start to the cycle after the
 finish, and kernel lines are written only while it is high. A kernel write in
 the cycle in which ``frame_ready`` arrives delays the start by one cycle.
+While ``kernel_lock`` is 1 no solve starts, and a waiting frame waits, so the
+host can replace the kernel between two solves without a solve reading a
+mixture of old and new lines.
 
 5 Memories
 ==========
@@ -653,8 +728,13 @@ requests can meet, the outcome is fixed by these interlocks:
 * x vector. The next solve makes no access to the solution SRAM, which holds
   x and q, until the last beat of the previous map has been sent (DR-16).
   The output stream owns that SRAM's port meanwhile (section 4.10).
-* Kernel. Lines are committed from the staging line only while the solver is
-  idle, and other kernel writes are answered with ERROR (DR-14).
+* Kernel. Lines are committed from the staging line only while the core
+  grants the kernel lock (``CTRL.kernel_lock``). The core grants it only while
+  the solver is idle, and the solver starts no solve while the lock is
+  requested, so a commit never meets a solve. Other kernel writes are answered
+  with ERROR (DR-14). A commit answered OKAY reaches the SRAM before a later
+  release can let the solver start (Sound-speed estimator interfaces, section
+  8.5).
 
 6 Clocks, resets and modes
 ==========================
@@ -772,16 +852,24 @@ repair sees gated flip-flops in test as well (DR-20).
 6.6 Resets
 ----------
 
-The core reset ``rst_n`` is asynchronous and active low. Two registers at the
-pins, ``s_axis_tready`` and ``m_axis_tvalid``, clear asynchronously in the
-cycle ``rst_n`` falls, through flops with an asynchronous clear that
-``test_mode`` blocks. All other core logic takes ``rst``, which
-``sse_reset_sync`` derives from ``rst_n`` through two flops. ``rst`` therefore
-rises on the second core edge after ``rst_n`` falls (the third after a
-metastable first sample) and falls on the second or third edge after
-``rst_n`` rises. The stream handshakes open only after ``rst`` has fallen.
+The core reset ``rst_n`` is asynchronous and active low, and it enters only
+``sse_reset_sync``, which derives ``rst`` from it through two flops. ``rst``
+therefore rises on the second core edge after ``rst_n`` falls (the third
+after a metastable first sample) and falls on the second or third edge after
+``rst_n`` rises. No flip-flop in the design has an asynchronous set or clear.
 Every control register takes ``rst`` synchronously, so one cycle of ``rst``
 clears it, and the SRAM contents are never cleared.
+
+The two handshake registers at the pins, ``s_axis_tready`` and
+``m_axis_tvalid``, are cleared by ``rst`` at the first edge that sees it. The
+writer and the output stream, whose state drives them, take a registered copy
+of ``rst`` one cycle later, so a beat taken at the edge where a pin falls is
+still handled normally before the state clears. Each pin register is held low
+while either ``rst`` or its copy is high, so it stays low until the state
+behind it is out of reset. The pins thus fall on the third core edge after
+``rst_n`` falls and can rise from the fourth edge after ``rst_n`` rises, one
+edge later each after a metastable first sample. The cycle-by-cycle table is
+given in Sound-speed estimator interfaces, section 8.9.
 
 The fabric reset ``hresetn`` is released synchronously by the AHB system, so it
 is used directly as the fabric domain's synchronous reset and is timed as an
@@ -795,14 +883,16 @@ The effect of each reset is given in the following table.
 =================  ==========================================================================
 Reset              Effect
 =================  ==========================================================================
-``rst_n`` alone    Every core register takes its reset value. Strips, results,
-                   measurements and a map in flight are discarded, and the kernel SRAM keeps
-                   its lines. The fabric answers core-side and kernel accesses with ERROR
-                   and clears the staging line while it sees the core in reset. A pending
-                   access so ended may have taken effect just before the reset.
+``rst_n`` alone    Every core register takes its reset value, the kernel lock and its grant
+                   included. Strips, results, measurements and a map in flight are
+                   discarded, and the kernel SRAM keeps its lines. The fabric answers
+                   core-side and kernel accesses with ERROR and clears the staging line
+                   while it sees the core in reset. A pending access so ended may have
+                   taken effect just before the reset.
 ``hresetn`` alone  The AHB slave, the staging line, the crossing's request register and the
-                   ``irq`` register are cleared. The core keeps its registers and keeps
-                   running. A core-side access in flight is abandoned without an answer.
+                   ``irq`` register are cleared. The core keeps its registers, a kernel lock
+                   keeps its grant, and the core keeps running. A core-side access in
+                   flight is abandoned without an answer.
 both               Both of the above, each reset with its own minimum length, in either
                    order of release.
 =================  ==========================================================================
@@ -830,7 +920,13 @@ first sample.
 #. Hence L >= 4 Tf + 5 Tc = 14.5 ns, which is 16.1 core cycles, rounded up
    to 17.
 #. The deepest plain-flop pipeline, the solver's gather pipeline of 12 stages
-   (section 4.8), flushes well within that time.
+   (section 4.8), flushes well within that time. The writer and the output
+   stream take ``rst`` one cycle later for as many cycles, which needs no
+   extra length.
+#. The fabric sees the grant of the kernel lock fall within 3 Tf after ``rst``
+   has cleared it, well before ``rst`` ends, so no kernel word is accepted
+   against a grant that the reset has removed. A shorter reset would still
+   commit nothing, because the core refuses a commit without its own grant.
 
 ``hresetn`` must be low for at least 5 fabric cycles (12.5 ns), with ``clk``
 running:

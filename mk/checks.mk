@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/sse.toml
 CHECK_OUT      := build/checks
 
-.PHONY: model-check cases unit bench signoff-function signoff-early signoff check-lock
+.PHONY: model-check cases unit bench xcheck signoff-function signoff-early signoff check-lock
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -13,6 +13,7 @@ CHECK_OUT      := build/checks
 
 model-check:
 	python3 model/schedule.py
+	python3 model/check_normal.py
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -26,6 +27,10 @@ unit:
 
 bench:
 	bash tests/run_bench.sh
+
+# The four-state simulator's run command comes from tools/ as SIM_RUN
+xcheck:
+	SIM_RUN="$(SIM_RUN)" bash tests/xcheck/run_xcheck.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -100,9 +100,11 @@ module sse
   logic [31:0]         access_rdata;
   logic                core_in_reset;
   logic                core_irq;
+  logic                kernel_granted;
 
   logic                units_busy;
   logic                run;
+  logic                kernel_lock;
   logic [5:0]          frame_strips;
   logic [7:0]          iterations;
   logic [4:0]          forward_taps;
@@ -117,32 +119,33 @@ module sse
   logic                kernel_idle;
 
   sse_ahb u_ahb (
-    .clk           (fabric_clk),
-    .hresetn       (hresetn),
-    .hsel          (hsel),
-    .hwrite        (hwrite),
-    .hready        (hready),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hsize         (hsize),
-    .hwdata        (hwdata),
-    .hrdata        (hrdata),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
-    .irq           (irq),
-    .access_start  (access_start),
-    .access_write  (access_write),
-    .access_kernel (access_kernel),
-    .access_index  (access_index),
-    .access_wdata  (access_wdata),
-    .staged_line   (staged_line),
-    .staged_data   (staged_data),
-    .access_ready  (access_ready),
-    .access_done   (access_done),
-    .access_error  (access_error),
-    .access_rdata  (access_rdata),
-    .core_in_reset (core_in_reset),
-    .core_irq      (core_irq)
+    .clk            (fabric_clk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .hwrite         (hwrite),
+    .hready         (hready),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .irq            (irq),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_kernel  (access_kernel),
+    .access_index   (access_index),
+    .access_wdata   (access_wdata),
+    .staged_line    (staged_line),
+    .staged_data    (staged_data),
+    .access_ready   (access_ready),
+    .access_done    (access_done),
+    .access_error   (access_error),
+    .access_rdata   (access_rdata),
+    .core_in_reset  (core_in_reset),
+    .core_irq       (core_irq),
+    .kernel_granted (kernel_granted)
   );
 
   // Status sources, declared with their units below
@@ -168,41 +171,43 @@ module sse
                     | map_valid;
 
   sse_cdc u_cdc (
-    .fabric_clk    (fabric_clk),
-    .hresetn       (hresetn),
-    .access_start  (access_start),
-    .access_write  (access_write),
-    .access_kernel (access_kernel),
-    .access_index  (access_index),
-    .access_wdata  (access_wdata),
-    .staged_line   (staged_line),
-    .staged_data   (staged_data),
-    .access_ready  (access_ready),
-    .access_done   (access_done),
-    .access_error  (access_error),
-    .access_rdata  (access_rdata),
-    .core_in_reset (core_in_reset),
-    .core_irq      (core_irq),
-    .clk           (core_clk),
-    .rst           (rst),
-    .units_busy    (units_busy),
-    .solver_busy   (solver_busy),
-    .frame_done    (frame_done),
-    .stream_error  (stream_error),
-    .map_sent      (map_sent),
-    .kernel_idle   (kernel_idle),
-    .run           (run),
-    .frame_strips  (frame_strips),
-    .iterations    (iterations),
-    .forward_taps  (forward_taps),
-    .normal_taps   (normal_taps),
-    .mag_threshold (mag_threshold),
-    .pair_a        (pair_a),
-    .pair_b        (pair_b),
-    .pair_scale    (pair_scale),
-    .kernel_we     (kernel_we),
-    .kernel_line   (kernel_line),
-    .kernel_data   (kernel_data)
+    .fabric_clk     (fabric_clk),
+    .hresetn        (hresetn),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_kernel  (access_kernel),
+    .access_index   (access_index),
+    .access_wdata   (access_wdata),
+    .staged_line    (staged_line),
+    .staged_data    (staged_data),
+    .access_ready   (access_ready),
+    .access_done    (access_done),
+    .access_error   (access_error),
+    .access_rdata   (access_rdata),
+    .core_in_reset  (core_in_reset),
+    .core_irq       (core_irq),
+    .kernel_granted (kernel_granted),
+    .clk            (core_clk),
+    .rst            (rst),
+    .units_busy     (units_busy),
+    .solver_busy    (solver_busy),
+    .frame_done     (frame_done),
+    .stream_error   (stream_error),
+    .map_sent       (map_sent),
+    .kernel_idle    (kernel_idle),
+    .run            (run),
+    .kernel_lock    (kernel_lock),
+    .frame_strips   (frame_strips),
+    .iterations     (iterations),
+    .forward_taps   (forward_taps),
+    .normal_taps    (normal_taps),
+    .mag_threshold  (mag_threshold),
+    .pair_a         (pair_a),
+    .pair_b         (pair_b),
+    .pair_scale     (pair_scale),
+    .kernel_we      (kernel_we),
+    .kernel_line    (kernel_line),
+    .kernel_data    (kernel_data)
   );
 
   // --------------------------------------------------------------------------
@@ -227,8 +232,6 @@ module sse
   sse_writer u_writer (
     .clk             (core_clk),
     .rst             (rst),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -462,6 +465,7 @@ module sse
     .kernel_line   (kernel_line),
     .kernel_data   (kernel_data),
     .kernel_idle   (kernel_idle),
+    .kernel_lock   (kernel_lock),
     .iterations    (iterations),
     .forward_taps  (forward_taps),
     .normal_taps   (normal_taps),
@@ -480,8 +484,6 @@ module sse
   sse_stream_out u_stream_out (
     .clk           (core_clk),
     .rst           (rst),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
     .map_valid     (map_valid),
     .map_rows      (map_rows),
     .x_exponent    (x_exponent),

@@ -34,7 +34,8 @@ module sse_ahb
   input  logic          access_error,
   input  logic [31:0]   access_rdata,
   input  logic          core_in_reset,
-  input  logic          core_irq
+  input  logic          core_irq,
+  input  logic          kernel_granted
 );
 
   // --------------------------------------------------------------------------
@@ -71,7 +72,7 @@ module sse_ahb
   assign id_register    = register_space & (haddr[6:2] == 5'd0);
   assign core_register  = register_space & ((haddr[6:5] == 2'b00 & haddr[4:2] != 3'd0) | haddr[6]);
   assign kernel_word    = haddr[4:2];
-  assign kernel_refused = ~hwrite | ~word_size | core_in_reset;
+  assign kernel_refused = ~hwrite | ~word_size | core_in_reset | ~kernel_granted;
 
   // --------------------------------------------------------------------------
   // Transfer state and response
@@ -221,8 +222,8 @@ module sse_ahb
     end
   end
 
-  // Every refused kernel access, every commit and a core reset empty the line
-  assign stage_clear = core_in_reset
+  // Every refused kernel access, every commit and a lost grant empty the line
+  assign stage_clear = ~kernel_granted
                      | ((state == IDLE) & transfer & kernel_space & kernel_refused)
                      | ((state == KERNEL_CHECK) & ~line_complete)
                      | ((state == CORE_WAIT) & data_kernel & access_done);

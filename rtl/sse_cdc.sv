@@ -21,6 +21,7 @@ module sse_cdc
   output logic [31:0]           access_rdata,
   output logic                  core_in_reset,
   output logic                  core_irq,
+  output logic                  kernel_granted,
 
   // Core side
   input  logic                  clk,
@@ -32,6 +33,7 @@ module sse_cdc
   input  logic                  map_sent,
   input  logic                  kernel_idle,
   output logic                  run,
+  output logic                  kernel_lock,
   output logic [5:0]            frame_strips,
   output logic [7:0]            iterations,
   output logic [4:0]            forward_taps,
@@ -58,10 +60,10 @@ module sse_cdc
   localparam logic [4:0] INDEX_FRAME_COUNT   = 5'd7;
 
   localparam logic [5:0] STRIPS_RESET        = 6'd32;
-  localparam logic [7:0] ITERATIONS_RESET    = 8'd9;
+  localparam logic [7:0] ITERATIONS_RESET    = 8'd8;
   localparam logic [4:0] FORWARD_TAPS_RESET  = 5'd9;
-  localparam logic [4:0] NORMAL_TAPS_RESET   = 5'd25;
-  localparam logic [4:0] TAPS_MAX            = 5'd25;
+  localparam logic [4:0] NORMAL_TAPS_RESET   = 5'd30;
+  localparam logic [4:0] FORWARD_TAPS_MAX    = 5'd25;
 
   // Entries run from 15 on the left down to 0. Neighbouring angles come first,
   // then distances 2 and 3, and a scale is 256 times the ratio of a pair's
@@ -93,6 +95,7 @@ module sse_cdc
   logic        response_error;
   logic [31:0] response_rdata;
   logic        irq_level;
+  logic        granted;
   logic        fabric_running;
 
   sse_sync u_acknowledge_sync (
@@ -111,6 +114,12 @@ module sse_cdc
     .clk      (fabric_clk),
     .data_in  (irq_level),
     .data_out (core_irq)
+  );
+
+  sse_sync u_granted_sync (
+    .clk      (fabric_clk),
+    .data_in  (granted),
+    .data_out (kernel_granted)
   );
 
   assign access_ready = ~request & ~acknowledge_fabric & ~core_in_reset;
@@ -208,9 +217,8 @@ module sse_cdc
       INDEX_FRAME_STRIPS: value_legal = (request_wdata[5:0] != 6'd0)
                                       & (request_wdata[5:0] <= 6'd32);
       INDEX_SOLVE:        value_legal = (request_wdata[12:8] != 5'd0)
-                                      & (request_wdata[12:8] <= TAPS_MAX)
-                                      & (request_wdata[20:16] != 5'd0)
-                                      & (request_wdata[20:16] <= TAPS_MAX);
+                                      & (request_wdata[12:8] <= FORWARD_TAPS_MAX)
+                                      & (request_wdata[20:16] != 5'd0);
       default:            value_legal = 1'b1;
     endcase
   end
@@ -226,6 +234,7 @@ module sse_cdc
   always_ff @(posedge clk) begin
     if (rst) begin
       run           <= 1'b0;
+      kernel_lock   <= 1'b0;
       irq_enable    <= 2'b00;
       frame_strips  <= STRIPS_RESET;
       iterations    <= ITERATIONS_RESET;
@@ -234,7 +243,10 @@ module sse_cdc
       mag_threshold <= 19'd0;
     end else if (register_write) begin
       case (request_index)
-        INDEX_CTRL:          run           <= request_wdata[0];
+        INDEX_CTRL: begin
+          run         <= request_wdata[0];
+          kernel_lock <= request_wdata[1];
+        end
         INDEX_IRQ_ENABLE:    irq_enable    <= request_wdata[2:1];
         INDEX_FRAME_STRIPS:  frame_strips  <= request_wdata[5:0];
         INDEX_MAG_THRESHOLD: mag_threshold <= request_wdata[18:0];
@@ -319,8 +331,8 @@ module sse_cdc
       end
     end else begin
       case (request_index)
-        INDEX_CTRL:          read_value[0]     = run;
-        INDEX_STATUS:        read_value[3:0]   = {solver_busy, stream_error_sticky, frame_done_sticky, busy};
+        INDEX_CTRL:          read_value[1:0]   = {kernel_lock, run};
+        INDEX_STATUS:        read_value[4:0]   = {granted, solver_busy, stream_error_sticky, frame_done_sticky, busy};
         INDEX_IRQ_ENABLE:    read_value[2:1]   = irq_enable;
         INDEX_FRAME_STRIPS:  read_value[5:0]   = frame_strips;
         INDEX_SOLVE:         read_value[20:0]  = {normal_taps, 3'd0, forward_taps, iterations};
@@ -337,17 +349,34 @@ module sse_cdc
       response_error <= refused;
       response_rdata <= read_value;
     end else if (kernel_pending) begin
-      response_error <= ~kernel_idle;
+      response_error <= ~granted;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Kernel line commit
+  // Kernel lock and line commit
   // --------------------------------------------------------------------------
 
+  logic lock_release;
+
+  assign lock_release = register_write & (request_index == INDEX_CTRL) & ~request_wdata[1];
+
+  // The grant rises a cycle after the lock, so that a solve started in the
+  // lock's own cycle already shows in kernel_idle. It falls with the lock, a
+  // cycle ahead of the acknowledge, so that the fabric never sees an answered
+  // release together with a stale grant.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted <= 1'b0;
+    end else begin
+      granted <= kernel_lock & kernel_idle & ~lock_release;
+    end
+  end
+
   // The line is copied into the core domain first, so that the solver may
-  // sample it in any cycle; the solver takes a write in any cycle in which it
-  // shows kernel_idle.
+  // sample it in any cycle. The write is issued a cycle before the
+  // acknowledge rises, so a commit answered OKAY reaches the solver before
+  // any later access, a release included, can take effect.
   always_ff @(posedge clk) begin
     if (rst) begin
       kernel_pending <= 1'b0;
@@ -363,6 +392,6 @@ module sse_cdc
     end
   end
 
-  assign kernel_we = kernel_pending & kernel_idle;
+  assign kernel_we = kernel_pending & granted;
 
 endmodule

@@ -143,23 +143,25 @@ module sse_crossbar
   // Round start
   // --------------------------------------------------------------------------
 
-  // A round needs its base bank full and, if it opens a strip, that strip's
-  // result bank free. Lanes that run into the next strip while its bank or
-  // result bank is not ready are left idle, and the next round restarts at
-  // item 0 of that strip. With a stream that keeps up this never happens.
+  // A round that runs into the next strip takes that strip's items only if
+  // its bank is already full, and then also waits for its result bank.
+  // Otherwise the lanes past item 255 stay idle and the next round starts at
+  // item 0 of that strip, so the last strip before a pause still finishes.
   logic       active;
   logic [5:0] phase;
   logic       round_end;
   logic       ready_base;
-  logic       ready_next;
+  logic       next_full;
+  logic       ready_wrap;
   logic       start;
   logic       full_round;
 
   assign round_end  = active & (phase == 6'd63);
   assign ready_base = bank_full[base_bank] & (~plan_claim | res_bank_free[base_bank]);
-  assign ready_next = bank_full[~base_bank] & res_bank_free[~base_bank];
-  assign start      = (~active | round_end) & ready_base;
-  assign full_round = ~plan_wraps | ready_next;
+  assign next_full  = bank_full[~base_bank];
+  assign ready_wrap = ~plan_wraps | ~next_full | res_bank_free[~base_bank];
+  assign start      = (~active | round_end) & ready_base & ready_wrap;
+  assign full_round = ~plan_wraps | next_full;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -18,6 +18,7 @@ module sse_solver (
   input  logic [7:0]   kernel_line,
   input  logic [255:0] kernel_data,
   output logic         kernel_idle,
+  input  logic         kernel_lock,
 
   input  logic [7:0]   iterations,
   input  logic [4:0]   forward_taps,
@@ -67,7 +68,7 @@ module sse_solver (
 
   localparam logic [4:0]  GATHER_DRAIN    = 5'd11;
   localparam logic [4:0]  PASS_DRAIN      = 5'd8;
-  localparam logic [7:0]  KERNEL_NORMAL   = 8'd64;
+  localparam logic [1:0]  NORMAL_PAGE     = 2'b01;
   localparam logic [7:0]  Q_BASE          = 8'd128;
   localparam logic [5:0]  INDEX_UNSHIFTED = 6'd15;
 
@@ -78,6 +79,7 @@ module sse_solver (
 
   // Solve parameters
   logic [5:0]         rows;
+  logic [4:0]         last_row;
   logic [7:0]         words;
   logic [7:0]         iteration_limit;
   logic [4:0]         forward_count;
@@ -378,7 +380,8 @@ module sse_solver (
   logic signed [15:0] addr_coef;
   logic signed [3:0] addr_dq;
   logic signed [2:0] addr_dr;
-  logic [22:0]       tap_word;
+  logic [26:0]       tap_word;
+  logic [3:0]        addr_skip;
 
   logic              win_valid   [4:5];
   logic              win_first   [4:5];
@@ -402,7 +405,7 @@ module sse_solver (
   logic [7:0]        odd_gather_addr;
   logic [3:0]        cell_mask;
 
-  assign tap_word   = kernel_rdata[32*tap_entry[2] +: 23];
+  assign tap_word   = kernel_rdata[32*tap_entry[2] +: 27];
   assign source_row = 7'(signed'({2'b00, addr_row})) - 7'(addr_dr);
   assign row_inside = (addr_dr >= -3'sd2) && (addr_dr <= 3'sd2)
                    && (source_row >= 7'sd0) && (source_row < 7'(signed'({1'b0, rows})));
@@ -429,7 +432,8 @@ module sse_solver (
     odd_gather_addr  = row_base + {6'd0, odd_half};
 
     for (int m = 0; m < 4; m++) begin
-      cell_mask[m] = row_inside && (source_col + 7'(m) >= 7'sd0) && (source_col + 7'(m) <= 7'sd15);
+      cell_mask[m] = row_inside && !addr_skip[m]
+                  && (source_col + 7'(m) >= 7'sd0) && (source_col + 7'(m) <= 7'sd15);
     end
   end
 
@@ -474,6 +478,7 @@ module sse_solver (
     addr_coef  <= tap_word[15:0];
     addr_dq    <= tap_word[19:16];
     addr_dr    <= tap_word[22:20];
+    addr_skip  <= tap_word[26:23];
 
     // Vector read
     win_first[4]    <= addr_first;
@@ -811,9 +816,13 @@ module sse_solver (
   end
 
   // Kernel lines are written only while the solver is idle
-  logic kernel_accept;
+  logic       kernel_accept;
+  logic [3:0] word_class;
 
   assign kernel_accept = kernel_we && (phase == S_IDLE);
+
+  // Normal tap list of the word's position class
+  assign word_class = {gather_row == last_row, gather_row == 5'd0, gather_group == 2'd3, gather_group == 2'd0};
 
   always_ff @(posedge clk) begin
     kernel_ce    <= kernel_accept || gather_now;
@@ -822,7 +831,7 @@ module sse_solver (
     if (kernel_accept) begin
       kernel_addr <= kernel_line;
     end else if (normal_mode) begin
-      kernel_addr <= KERNEL_NORMAL + {6'd0, gather_tap[4:3]};
+      kernel_addr <= {NORMAL_PAGE, word_class, gather_tap[4:3]};
     end else begin
       kernel_addr <= {2'b00, gather_pair, gather_tap[4:3]};
     end
@@ -860,6 +869,7 @@ module sse_solver (
   always_ff @(posedge clk) begin
     if (kernel_idle) begin
       rows            <= frame_rows;
+      last_row        <= 5'(frame_rows - 6'd1);
       words           <= {frame_rows, 2'b00};
       iteration_limit <= iterations;
       forward_count   <= (forward_taps == 5'd0) ? 5'd1 : forward_taps;
@@ -967,7 +977,7 @@ module sse_solver (
 
       case (phase)
         S_IDLE: begin
-          if (frame_ready && !kernel_we) begin
+          if (frame_ready && !kernel_we && !kernel_lock) begin
             frame_taken     <= 1'b1;
             busy            <= 1'b1;
             kernel_idle     <= 1'b0;

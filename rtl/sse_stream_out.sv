@@ -5,8 +5,6 @@
 module sse_stream_out (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_n,
-  input  logic        test_mode,
 
   input  logic        map_valid,
   input  logic [5:0]  map_rows,
@@ -24,6 +22,19 @@ module sse_stream_out (
 );
 
   localparam int DEPTH = 3;
+
+  // --------------------------------------------------------------------------
+  // Reset behind the pin register
+  // --------------------------------------------------------------------------
+
+  // The state takes a registered copy of the reset, a cycle after
+  // m_axis_tvalid, so that a beat taken at the edge where tvalid falls is
+  // still handled like any other before the state clears.
+  logic rst_delayed;
+
+  always_ff @(posedge clk) begin
+    rst_delayed <= rst;
+  end
 
   // --------------------------------------------------------------------------
   // Map control
@@ -59,7 +70,7 @@ module sse_stream_out (
   // A map that has been sent is held off until map_valid falls, so it is
   // never sent twice
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       active       <= 1'b0;
       wait_release <= 1'b0;
       map_sent     <= 1'b0;
@@ -88,7 +99,7 @@ module sse_stream_out (
   assign push      = returning[1];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       read_address <= '0;
       reads_done   <= 1'b0;
       reserved     <= '0;
@@ -119,7 +130,7 @@ module sse_stream_out (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
@@ -162,11 +173,9 @@ module sse_stream_out (
   // --------------------------------------------------------------------------
 
   logic [7:0] beat_index;
-  logic       valid_clear_n;
 
-  assign load_beat     = (stored != '0) & (~m_axis_tvalid | m_axis_tready);
-  assign pop           = load_beat & half;
-  assign valid_clear_n = rst_n | test_mode;
+  assign load_beat = (stored != '0) & (~m_axis_tvalid | m_axis_tready);
+  assign pop       = load_beat & half;
 
   always_ff @(posedge clk) begin
     if (load_beat) begin
@@ -175,7 +184,7 @@ module sse_stream_out (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       m_axis_tlast <= 1'b0;
       beat_index   <= '0;
     end else begin
@@ -186,12 +195,10 @@ module sse_stream_out (
     end
   end
 
-  // tvalid drops in the cycle rst_n falls, ahead of the synchronized reset;
-  // test_mode blocks that clear so the flop stays a plain scan cell in test.
-  always_ff @(posedge clk or negedge valid_clear_n) begin
-    if (!valid_clear_n) begin
-      m_axis_tvalid <= 1'b0;
-    end else if (rst) begin
+  // Pin handshake register: low from the first edge of rst until the state
+  // behind it has left its reset
+  always_ff @(posedge clk) begin
+    if (rst || rst_delayed) begin
       m_axis_tvalid <= 1'b0;
     end else begin
       m_axis_tvalid <= load_beat | (m_axis_tvalid & ~m_axis_tready);

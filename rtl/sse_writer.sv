@@ -5,8 +5,6 @@
 module sse_writer (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n,
-  input  logic         test_mode,
 
   // Beamformer stream
   input  logic [255:0] s_axis_tdata,
@@ -39,6 +37,19 @@ module sse_writer (
 );
 
   // --------------------------------------------------------------------------
+  // Reset behind the pin register
+  // --------------------------------------------------------------------------
+
+  // The state takes a registered copy of the reset, a cycle after
+  // s_axis_tready, so that a beat taken at the edge where tready falls is
+  // still handled like any other before the state clears.
+  logic rst_delayed;
+
+  always_ff @(posedge clk) begin
+    rst_delayed <= rst;
+  end
+
+  // --------------------------------------------------------------------------
   // Stream position
   // --------------------------------------------------------------------------
 
@@ -54,7 +65,7 @@ module sse_writer (
   assign last_strip = ({1'b0, strip} + 6'd1 >= frame_strips);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       fill_bank <= 1'b0;
       beat      <= '0;
       strip     <= '0;
@@ -81,7 +92,7 @@ module sse_writer (
     assign fill_done = accept & last_beat & (fill_bank == 1'(b));
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_delayed) begin
         bank_full[b] <= 1'b0;
       end else if (fill_done) begin
         bank_full[b] <= 1'b1;
@@ -110,20 +121,17 @@ module sse_writer (
   // late tvalid only selects between them.
   logic ready_hold;
   logic ready_after;
-  logic ready_next;
-  logic ready_clear_n;
 
-  assign ready_hold    = (beat != 10'd0) | ((run | (strip != 5'd0)) & ~bank_full[fill_bank]);
-  assign ready_after   = ~last_beat | ((run | ~last_strip) & ~bank_full[~fill_bank]);
-  assign ready_next    = ~rst & (accept ? ready_after : ready_hold);
-  assign ready_clear_n = rst_n | test_mode;
+  assign ready_hold  = (beat != 10'd0) | ((run | (strip != 5'd0)) & ~bank_full[fill_bank]);
+  assign ready_after = ~last_beat | ((run | ~last_strip) & ~bank_full[~fill_bank]);
 
-  // Pin handshake register: cleared at once when rst_n falls, except in test
-  always_ff @(posedge clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
+  // Pin handshake register: low from the first edge of rst until the state
+  // behind it has left its reset
+  always_ff @(posedge clk) begin
+    if (rst || rst_delayed) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ready_next;
+      s_axis_tready <= accept ? ready_after : ready_hold;
     end
   end
 
@@ -138,7 +146,7 @@ module sse_writer (
   logic user_expected;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       wr_valid <= 1'b0;
     end else begin
       wr_valid <= accept;
@@ -162,7 +170,7 @@ module sse_writer (
 
   // Framing follows the beat count; tlast and tuser are only checked.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_delayed) begin
       stream_error <= 1'b0;
     end else begin
       stream_error <= wr_valid & ((last_seen != last_expected) | (user_seen != user_expected));

@@ -21,10 +21,17 @@ module sse_tb;
   localparam logic [15:0] PAIR_BASE     = 16'h0040;
   localparam logic [15:0] KERNEL_BASE   = 16'h4000;
 
-  localparam int BUSY         = 0;
-  localparam int FRAME_DONE   = 1;
-  localparam int STREAM_ERROR = 2;
-  localparam int SOLVER_BUSY  = 3;
+  localparam int RUN            = 0;
+  localparam int KERNEL_LOCK    = 1;
+
+  localparam int BUSY           = 0;
+  localparam int FRAME_DONE     = 1;
+  localparam int STREAM_ERROR   = 2;
+  localparam int SOLVER_BUSY    = 3;
+  localparam int KERNEL_GRANTED = 4;
+
+  localparam int KERNEL_LINES   = 256;
+  localparam int NORMAL_LINE    = 64;
 
   localparam logic [2:0] BYTE     = 3'b000;
   localparam logic [2:0] HALFWORD = 3'b001;
@@ -49,6 +56,21 @@ module sse_tb;
   // Fabric cycles after which both domains have seen a reset edge
   localparam int  SETTLE_HCLK       = 8;
   localparam int  IRQ_HCLK          = 12;
+
+  // Pin handshake registers around a core reset, in rising core edges: low
+  // from the CLEAR-th edge after rst_n falls, and low until the OPEN-th edge
+  // after rst_n rises. A simulation never shows the extra edge of a
+  // metastable first sample.
+  localparam int  HANDSHAKE_CLEAR_EDGES = 3;
+  localparam int  HANDSHAKE_OPEN_EDGES  = 4;
+
+  // An isolated frame's map must be out within this many strip intervals
+  // (16,384/LANES cycles each) after its last beat: a full-size solve at
+  // defaults plus the last strip's correlation
+  localparam int  ISOLATED_STRIP_INTERVALS = 35;
+
+  // STATUS reads (about 18 ns each) for a grant of the idle solver, or its fall
+  localparam int  GRANT_POLLS = 2000;
 
   // ==========================================================================
   // Clocks and ports
@@ -235,11 +257,15 @@ module sse_tb;
   real         deadline_ns;
   logic [31:0] bench_state;
   int          lanes;
+  bit          ctrl_run;
+  bit          ctrl_lock;
 
   initial begin
     errors      = 0;
     deadline_ns = 1.0e6;
     lanes       = 0;
+    ctrl_run    = 1'b0;
+    ctrl_lock   = 1'b0;
     if (!$value$plusargs("seed=%d", bench_state)) begin
       bench_state = 32'h13579BDF;
     end
@@ -289,50 +315,89 @@ module sse_tb;
   // Port monitors
   // ==========================================================================
 
-  bit     armed;
-  int     core_edges_since_release;
-  int     hclk_edges_in_core_reset;
-  bit     fabric_reset_sampled;
+  bit      armed;
+  int      hclk_edges_in_core_reset;
+  bit      fabric_reset_sampled;
+  realtime core_edge_time;
+
+  bit      handshake_window;
+  int      edges_after_fall;
+  int      edges_after_rise;
+  bit      ready_closed;
+  bit      valid_closed;
+  int      beats_after_fall;
 
   initial begin
-    armed                      = 1'b0;
-    core_edges_since_release   = 0;
-    hclk_edges_in_core_reset   = 0;
-    fabric_reset_sampled       = 1'b0;
+    armed                    = 1'b0;
+    hclk_edges_in_core_reset = 0;
+    fabric_reset_sampled     = 1'b0;
+    core_edge_time           = 0.0;
+    handshake_window         = 1'b0;
+    edges_after_fall         = 0;
+    edges_after_rise         = 0;
+    ready_closed             = 1'b0;
+    valid_closed             = 1'b0;
+    beats_after_fall         = 0;
   end
 
-  // Pin handshake registers clear in the cycle rst_n falls
-  always @(negedge rst_n) begin
-    core_edges_since_release = 0;
-    if (armed && !test_mode) begin
-      #0.001;
-      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
-        fail($sformatf("rst_n fell: s_axis_tready %b, m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
-      end
-    end
+  // In test mode the bench drives clk and shift_clk0 from the same edges, so
+  // clk marks the core's rising edges in both modes
+  always @(posedge clk) begin
+    core_edge_time = $realtime;
   end
 
-  // In test mode the core runs on shift_clk0, and its port registers change
-  // on its rising edge only
+  // Pin handshake registers change at rising core edges only, also when
+  // rst_n falls between edges
   always @(s_axis_tready or m_axis_tvalid) begin
-    if (armed && test_mode && shift_clk0 !== 1'b1) begin
-      fail($sformatf("test mode: s_axis_tready %b, m_axis_tvalid %b changed with shift_clk0 low", s_axis_tready,
+    if (armed && $realtime != core_edge_time) begin
+      fail($sformatf("s_axis_tready %b, m_axis_tvalid %b changed away from a rising core edge", s_axis_tready,
                      m_axis_tvalid));
     end
   end
 
-  // No stream transfer while the core or its synchronized reset is active
-  always @(posedge clk) begin
-    if (armed && (!rst_n || core_edges_since_release < 3)) begin
-      if (s_axis_tready !== 1'b0) begin
-        fail("s_axis_tready high while the core is in reset");
-      end
-      if (m_axis_tvalid !== 1'b0) begin
-        fail("m_axis_tvalid high while the core is in reset");
-      end
+  always @(negedge rst_n) begin
+    ctrl_run  = 1'b0;
+    ctrl_lock = 1'b0;
+    if (armed) begin
+      handshake_window     = 1'b1;
+      edges_after_fall     = 0;
+      edges_after_rise     = 0;
+      ready_closed         = 1'b0;
+      valid_closed         = 1'b0;
+      beats_after_fall     = 0;
     end
-    if (rst_n && core_edges_since_release < 1000) begin
-      core_edges_since_release++;
+  end
+
+  // From rst_n falling until the core is out of reset: both pin registers
+  // clear within the bound, and once low neither rises before the end.
+  // Values sampled at an edge are those the previous edge left.
+  always @(posedge clk) begin
+    if (handshake_window) begin
+      edges_after_fall++;
+      if (s_axis_tready === 1'b1 && s_axis_tvalid === 1'b1) begin
+        beats_after_fall++;
+      end
+
+      if (s_axis_tready !== 1'b0 && ready_closed) begin
+        fail($sformatf("s_axis_tready %b again after it fell in the core reset (beat accepted: %b)", s_axis_tready,
+                       s_axis_tvalid));
+      end else if (s_axis_tready !== 1'b0 && edges_after_fall > HANDSHAKE_CLEAR_EDGES) begin
+        fail($sformatf("s_axis_tready %b at core edge %0d after rst_n fell", s_axis_tready, edges_after_fall));
+      end
+      if (m_axis_tvalid !== 1'b0 && valid_closed) begin
+        fail($sformatf("m_axis_tvalid %b again after it fell in the core reset", m_axis_tvalid));
+      end else if (m_axis_tvalid !== 1'b0 && edges_after_fall > HANDSHAKE_CLEAR_EDGES) begin
+        fail($sformatf("m_axis_tvalid %b at core edge %0d after rst_n fell", m_axis_tvalid, edges_after_fall));
+      end
+      ready_closed |= s_axis_tready === 1'b0;
+      valid_closed |= m_axis_tvalid === 1'b0;
+
+      if (rst_n) begin
+        edges_after_rise++;
+        if (edges_after_rise > HANDSHAKE_OPEN_EDGES) begin
+          handshake_window = 1'b0;
+        end
+      end
     end
   end
 
@@ -405,7 +470,8 @@ module sse_tb;
   endtask
 
   // Polls STATUS until (STATUS & mask) == value
-  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string label);
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string label,
+                             input int limit = 100000);
     logic [31:0] status;
     int          polls;
 
@@ -413,14 +479,38 @@ module sse_tb;
     do begin
       reg_read(STATUS, status);
       polls++;
-    end while ((status & mask) !== value && polls < 100000);
+    end while ((status & mask) !== value && polls < limit);
     if ((status & mask) !== value) begin
-      fail($sformatf("%s: STATUS stays %h", label, status));
+      fail($sformatf("%s: STATUS stays %h after %0d reads", label, status, polls));
     end
   endtask
 
   task automatic wait_core_cycles(input int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // CTRL as last written; a core reset clears it
+  task automatic write_ctrl(input bit run, input bit lock);
+    ctrl_run  = run;
+    ctrl_lock = lock;
+    reg_write(CTRL, (32'(lock) << KERNEL_LOCK) | (32'(run) << RUN));
+  endtask
+
+  task automatic set_run(input bit run);
+    write_ctrl(run, ctrl_lock);
+  endtask
+
+  // With the solver idle the first STATUS read after the lock shows the
+  // grant, and the first read after the release shows it gone
+  task automatic take_kernel_lock(input string label, input bit solver_idle = 1'b1);
+    write_ctrl(ctrl_run, 1'b1);
+    wait_status(32'h1 << KERNEL_GRANTED, 32'h1 << KERNEL_GRANTED, $sformatf("%s: kernel_granted", label),
+                solver_idle ? 1 : GRANT_POLLS);
+  endtask
+
+  task automatic release_kernel_lock(input string label);
+    write_ctrl(ctrl_run, 1'b0);
+    wait_status(32'h1 << KERNEL_GRANTED, 32'h0, $sformatf("%s: kernel_granted after the release", label), 1);
   endtask
 
   // ==========================================================================
@@ -494,7 +584,7 @@ module sse_tb;
 
   logic [31:0]  case_info   [8];
   logic [47:0]  case_setup  [32];
-  logic [255:0] case_kernel [68];
+  logic [255:0] case_kernel [KERNEL_LINES];
   string        case_name;
   int           case_strips;
   int           case_frames;
@@ -518,7 +608,8 @@ module sse_tb;
     case_file_strips  = int'(case_info[4]);
     case_setup_count  = int'(case_info[5]);
     case_kernel_lines = int'(case_info[6]);
-    if (case_strips < 1 || case_strips > 32 || case_setup_count > 32 || case_kernel_lines > 68) begin
+    if (case_strips < 1 || case_strips > 32 || case_setup_count > 32 || case_kernel_lines > KERNEL_LINES
+        || case_kernel_lines <= NORMAL_LINE) begin
       fail($sformatf("case %s: unreadable info", name));
       finish_bench();
     end
@@ -526,19 +617,45 @@ module sse_tb;
     $readmemh(case_file(name, "kernel"), case_kernel, 0, case_kernel_lines - 1);
   endtask
 
+  function automatic logic [31:0] setup_value(input logic [15:0] addr);
+    for (int n = 0; n < case_setup_count; n++) begin
+      if (case_setup[n][47:32] == addr) begin
+        return case_setup[n][31:0];
+      end
+    end
+    fail($sformatf("case %s writes no %h", case_name, addr));
+    return '0;
+  endfunction
+
   task automatic write_setup();
     for (int n = 0; n < case_setup_count; n++) begin
       reg_write(case_setup[n][47:32], case_setup[n][31:0]);
     end
   endtask
 
-  task automatic write_kernel();
+  task automatic write_kernel_line(input int line);
     logic [7:0] line_errors;
+    u_ahb.write_line(line, case_kernel[line], 8'hFF, line_errors);
+    if (line_errors !== 8'h00) begin
+      fail($sformatf("kernel line %0d: ERROR responses %b", line, line_errors));
+    end
+  endtask
+
+  // Every load takes the kernel lock, writes whole lines and releases it
+  task automatic write_kernel();
+    take_kernel_lock($sformatf("kernel of %s", case_name));
     for (int line = 0; line < case_kernel_lines; line++) begin
-      u_ahb.write_line(line, case_kernel[line], 8'hFF, line_errors);
-      if (line_errors !== 8'h00) begin
-        fail($sformatf("kernel line %0d: ERROR responses %b", line, line_errors));
-      end
+      write_kernel_line(line);
+    end
+    release_kernel_lock($sformatf("kernel of %s", case_name));
+  endtask
+
+  // Lines written without the grant: every word ERROR
+  task automatic refused_line(input int line, input logic [255:0] data, input string label);
+    logic [7:0] line_errors;
+    u_ahb.write_line(line, data, 8'hFF, line_errors);
+    if (line_errors !== 8'hFF) begin
+      fail($sformatf("%s: line %0d without the grant answered %b", label, line, line_errors));
     end
   endtask
 
@@ -552,18 +669,19 @@ module sse_tb;
 
   // Input for `frames` frames and their expected maps; the echo input repeats
   // its strips, so every frame of it expects the same map
-  task automatic start_case(input int frames, input int gap_percent, input int ready_percent);
+  task automatic restart_source(input int frames, input int gap_percent);
     if (case_prng && frames > case_frames) begin
       fail($sformatf("case %s has %0d frames, %0d asked", case_name, case_frames, frames));
     end
-
     u_source.restart(case_strips, gap_percent, 32'h9E3779B9 ^ bench_state);
     if (case_prng) begin
       u_source.use_prng(case_seed);
     end else begin
       u_source.load_file("tests/cases/echo.input.hex", case_file_strips);
     end
+  endtask
 
+  task automatic expect_maps(input int frames, input int ready_percent);
     u_sink.restart(8 * case_strips, ready_percent, 32'h7F4A7C15 ^ bench_state);
     if (case_prng) begin
       u_sink.expect_file(case_file(case_name, "map"), frames * 8 * case_strips);
@@ -572,8 +690,12 @@ module sse_tb;
         u_sink.expect_file(case_file(case_name, "map"), 8 * case_strips);
       end
     end
+  endtask
 
-    reg_write(CTRL, 32'h1);
+  task automatic start_case(input int frames, input int gap_percent, input int ready_percent);
+    restart_source(frames, gap_percent);
+    expect_maps(frames, ready_percent);
+    set_run(1'b1);
     u_source.queue(frames * case_strips);
   endtask
 
@@ -584,8 +706,29 @@ module sse_tb;
     $display("%s: %0d maps by cycle %0d", label, u_sink.maps, cycle);
   endtask
 
+  // Exactly one frame was queued and nothing follows it, so its map must
+  // leave without help from later input
+  task automatic wait_isolated_map(input string label);
+    longint limit;
+
+    if (u_source.queued_strips != case_strips) begin
+      fail($sformatf("%s: %0d strips queued, not one frame of %0d", label, u_source.queued_strips, case_strips));
+    end
+    limit = longint'(ITEM_CYCLES / (lanes > 0 ? lanes : 3)) * ISOLATED_STRIP_INTERVALS + 8 * case_strips;
+    while (u_sink.maps < 1) begin
+      @(posedge clk);
+      if (u_source.accepted_strips >= case_strips && cycle > u_source.tlast_cycle[case_strips - 1] + limit) begin
+        fail($sformatf("%s: isolated frame of %0d strips, map incomplete %0d cycles after its last beat (%0d of %0d)",
+                       label, case_strips, limit, u_sink.received, 8 * case_strips));
+        finish_bench();
+      end
+    end
+    $display("%s: isolated frame of %0d strips, map complete %0d cycles after its last beat", label, case_strips,
+             u_sink.map_last_cycle[0] - u_source.tlast_cycle[case_strips - 1]);
+  endtask
+
   task automatic stop_and_idle(input string label);
-    reg_write(CTRL, 32'h0);
+    set_run(1'b0);
     wait_status(32'h1 << BUSY, 32'h0, label);
   endtask
 
@@ -684,17 +827,26 @@ module sse_tb;
   task automatic run_reset_core();
     logic [31:0] data;
     logic        error;
-    longint      beats_before;
     longint      reset_cycle;
+    longint      run_cycle;
 
-    deadline_ns = 2.0e5;
+    deadline_ns = 4.0e5;
     bring_up();
+    read_lanes();
     configure_case("reset");
     reg_write(IRQ_ENABLE, 32'h6);
     u_sink.hold(1'b1);
-    start_case(case_frames, 0, 100);
+    restart_source(case_frames, 0);
+    expect_maps(case_frames, 100);
+    set_run(1'b1);
 
-    while (!(m_axis_tvalid && u_source.accepted_beats > case_strips * STRIP_BEATS + 300)) begin
+    // Frame 1 starts only once map 0 waits on m_axis
+    u_source.queue(case_strips);
+    while (!m_axis_tvalid) begin
+      @(posedge clk);
+    end
+    u_source.queue(case_strips);
+    while (u_source.accepted_beats < case_strips * STRIP_BEATS + 300) begin
       @(posedge clk);
     end
     reg_check(STATUS, 32'h1 << FRAME_DONE, 32'h1 << FRAME_DONE, "frame done before the reset");
@@ -703,9 +855,30 @@ module sse_tb;
       fail("irq low with frame_done set and enabled");
     end
 
-    core_reset_begin();
-    reset_cycle  = cycle;
-    beats_before = u_source.accepted_beats;
+    // rst_n between edges while beats are being taken and a map beat is held
+    reset_cycle = cycle + 1000;
+    do begin
+      @(posedge clk);
+      #0.05;
+    end while (!(s_axis_tready && s_axis_tvalid && m_axis_tvalid) && cycle < reset_cycle);
+    #(0.05 + 0.001 * random_below(300));
+    rst_n       = 1'b0;
+    reset_cycle = cycle;
+    if (s_axis_tready !== 1'b1 || s_axis_tvalid !== 1'b1 || m_axis_tvalid !== 1'b1) begin
+      fail($sformatf("core reset not in mid-traffic: s_axis_tvalid %b, s_axis_tready %b, m_axis_tvalid %b",
+                     s_axis_tvalid, s_axis_tready, m_axis_tvalid));
+    end
+
+    // Once tready is low the source offers beat 0 of a new frame, and keeps
+    // it on the bus through the reset
+    while (s_axis_tready !== 1'b0) begin
+      @(posedge clk);
+    end
+    $display("core reset: %0d beats taken after rst_n fell, s_axis_tready low after %0d core edges",
+             beats_after_fall, cycle - reset_cycle);
+    restart_source(2, 0);
+    u_source.queue(2 * case_strips);
+
     repeat (SETTLE_HCLK) @(posedge hclk);
     reg_check(ID, 32'hFFFF_00FF, 32'h55E0_0001, "ID during core reset");
     u_ahb.read(FRAME_STRIPS, data, error);
@@ -733,18 +906,48 @@ module sse_tb;
     reg_check(MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0, "MAG_THRESHOLD after core reset");
     check_frame_count(0, "after core reset");
 
-    // The source still offers its beat; with run at 0 nothing may be taken
+    // The source still offers beat 0; with run at 0 nothing may be taken
     wait_core_cycles(50);
-    if (u_source.accepted_beats != beats_before) begin
-      fail("beats accepted during or after the core reset with CTRL.run 0");
+    if (u_source.accepted_beats != 0 || s_axis_tvalid !== 1'b1 || s_axis_tuser !== 1'b1) begin
+      fail($sformatf("after the core reset with CTRL.run 0: %0d beats taken, s_axis_tvalid %b, s_axis_tuser %b",
+                     u_source.accepted_beats, s_axis_tvalid, s_axis_tuser));
     end
 
-    // The kernel survives a core reset: configure registers only
+    // The kernel survives a core reset: configure registers only. The beat
+    // waiting since the reset is taken as beat 0 once run is set.
     u_sink.hold(1'b0);
-    configure_case("reset", 1'b0);
-    start_case(2, 0, 100);
+    load_case("reset");
+    write_setup();
+    expect_maps(2, 100);
+    if (u_source.accepted_beats != 0) begin
+      fail("a beat was taken after the core reset before CTRL.run was written");
+    end
+    run_cycle = cycle;
+    set_run(1'b1);
+    while (u_source.accepted_beats == 0 && cycle < run_cycle + 200) begin
+      @(posedge clk);
+    end
+    if (u_source.accepted_beats == 0) begin
+      fail("the beat waiting since the core reset was not taken within 200 core cycles of CTRL.run");
+    end
     wait_maps(2, "after core reset");
     check_frame_count(2, "after core reset");
+
+    // A core reset ends the kernel lock
+    take_kernel_lock("before an idle core reset");
+    core_reset_begin();
+    wait_core_cycles(RST_N_MIN_CYCLES);
+    core_reset_end();
+    wait_core_ready();
+    reg_check(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a core reset under the kernel lock");
+    reg_check(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a core reset under the kernel lock");
+    refused_line(NORMAL_LINE, ~case_kernel[NORMAL_LINE], "after a core reset under the kernel lock");
+
+    // One full-size frame and nothing after it
+    configure_case("workload");
+    start_case(1, 0, 100);
+    wait_isolated_map("after core reset");
+    check_frame_count(1, "isolated frame");
   endtask
 
   // Fabric reset in mid-traffic: the core keeps going
@@ -768,8 +971,7 @@ module sse_tb;
       @(posedge clk);
     end
 
-    // Stage words 0..6 of an unused line, then reset during a STATUS read
-    u_ahb.write_line(100, {8{32'hA5A5_0000}}, 8'h7F, line_errors);
+    // Reset during a STATUS read
     fork
       u_ahb.read(STATUS, data, error);
       begin
@@ -799,12 +1001,27 @@ module sse_tb;
     wait_maps(case_frames, "over fabric reset");
     check_frame_count(case_frames, "over fabric reset");
 
-    // The reset emptied the staging line, so word 7 alone cannot commit
+    // Words 0..6 of an unused line staged under the grant, then hresetn: the
+    // reset empties the staging line, so word 7 alone cannot commit
     stop_and_idle("after fabric reset");
+    take_kernel_lock("before the staging reset");
+    u_ahb.write_line(100, {8{32'hA5A5_0000}}, 8'h7F, line_errors);
+    if (line_errors !== 8'h00) begin
+      fail($sformatf("words 0..6 of line 100 under the grant: responses %b", line_errors));
+    end
+    fabric_reset_begin();
+    repeat (HRESETN_MIN_CYCLES - 1) @(posedge hclk);
+    fabric_reset_end();
+    wait_status(32'h1 << KERNEL_GRANTED, 32'h1 << KERNEL_GRANTED, "kernel_granted after hresetn", 1);
     u_ahb.write(KERNEL_BASE | 16'(100 << 5) | 16'(7 << 2), 32'hA5A5_0007, error);
     if (error !== 1'b1) begin
       fail("word 7 committed a staging line that hresetn should have emptied");
     end
+    u_ahb.write_line(100, {8{32'hA5A5_0000}}, 8'hFF, line_errors);
+    if (line_errors !== 8'h00) begin
+      fail($sformatf("whole line 100 under the grant after hresetn: responses %b", line_errors));
+    end
+    release_kernel_lock("after the staging reset");
   endtask
 
   // Both resets in mid-traffic, released in either order
@@ -1005,8 +1222,8 @@ module sse_tb;
     read_lanes();
     foreach (names[n]) begin
       configure_case(names[n]);
-      start_case(case_frames, 0, 100);
-      wait_maps(case_frames, names[n]);
+      start_case(1, 0, 100);
+      wait_isolated_map(names[n]);
       stop_and_idle(names[n]);
     end
   endtask
@@ -1026,15 +1243,14 @@ module sse_tb;
     shift_clocking = 1'b1;
     test_mode      = 1'b1;
 
-    // test_mode blocks the asynchronous clear of the pin registers, so
-    // m_axis holds its start state until the synchronized reset acts
+    // m_axis holds its random start state until the synchronized reset acts
     u_sink.hold(1'b1);
     bring_up();
     u_sink.hold(1'b0);
     read_lanes();
     configure_case("basic");
     start_case(1, 0, 100);
-    wait_maps(1, "test mode");
+    wait_isolated_map("test mode");
     check_frame_count(1, "test mode");
     stop_and_idle("test mode");
   endtask
@@ -1052,14 +1268,29 @@ module sse_tb;
     end
   endtask
 
+  task automatic zero_map(input string label);
+    restart_source(1, 0);
+    u_sink.restart(8 * case_strips, 100, 32'h7F4A7C15 ^ bench_state);
+    u_sink.expect_value(64'h0, 8 * case_strips);
+    set_run(1'b1);
+    u_source.queue(case_strips);
+    wait_isolated_map(label);
+    stop_and_idle(label);
+  endtask
+
   task automatic run_ahb();
     logic [31:0]  data;
+    logic [31:0]  status;
     logic         error;
     logic [7:0]   line_errors;
     logic [255:0] other_line;
     logic [31:0]  pair_value;
+    int           next_line;
+    int           polls;
+    longint       settle;
+    longint       release_cycle;
 
-    deadline_ns = 2.5e5;
+    deadline_ns = 4.0e5;
     bring_up();
 
     // Reset values
@@ -1068,7 +1299,7 @@ module sse_tb;
     reg_check(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset");
     reg_check(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE reset");
     reg_check(FRAME_STRIPS, 32'hFFFF_FFFF, 32'd32, "FRAME_STRIPS reset");
-    reg_check(SOLVE, 32'hFFFF_FFFF, 32'h0019_0909, "SOLVE reset");
+    reg_check(SOLVE, 32'hFFFF_FFFF, 32'h001E_0908, "SOLVE reset");
     reg_check(MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0, "MAG_THRESHOLD reset");
     reg_check(FRAME_COUNT, 32'hFFFF_FFFF, 32'h0, "FRAME_COUNT reset");
     for (int j = 0; j < 16; j++) begin
@@ -1095,6 +1326,12 @@ module sse_tb;
     reg_check(FRAME_STRIPS, 32'hFFFF_FFFF, 32'd32, "FRAME_STRIPS after refused writes");
     reg_write(FRAME_STRIPS, 32'd1);
     reg_check(FRAME_STRIPS, 32'hFFFF_FFFF, 32'd1, "FRAME_STRIPS 1");
+    reg_write_expect(SOLVE, 32'h001E_0008, 1'b1, "SOLVE FORWARD_TAPS 0");
+    reg_write_expect(SOLVE, 32'h001E_1A08, 1'b1, "SOLVE FORWARD_TAPS 26");
+    reg_write_expect(SOLVE, 32'h0000_0908, 1'b1, "SOLVE NORMAL_TAPS 0");
+    reg_check(SOLVE, 32'hFFFF_FFFF, 32'h001E_0908, "SOLVE after refused writes");
+    reg_write(SOLVE, 32'hFFFF_F9FF);
+    reg_check(SOLVE, 32'hFFFF_FFFF, 32'h001F_19FF, "SOLVE width, 25 and 31 taps");
     reg_write(MAG_THRESHOLD, 32'hFFFF_FFFF);
     reg_check(MAG_THRESHOLD, 32'hFFFF_FFFF, 32'h0007_FFFF, "MAG_THRESHOLD width");
     pair_value = 32'hFFFF_FFFF;
@@ -1104,6 +1341,27 @@ module sse_tb;
     reg_check(IRQ_ENABLE, 32'hFFFF_FFFF, 32'h6, "IRQ_ENABLE width");
     reg_write(IRQ_ENABLE, 32'h0);
 
+    // Sub-word and misaligned register accesses
+    u_ahb.read_sized(ID, BYTE, data, error);
+    if (error !== 1'b1) begin
+      fail("byte read of ID answered OKAY");
+    end
+    reg_write_expect(ID, 32'h0, 1'b0, "write to ID");
+    reg_check(ID, 32'hFFFF_00FF, 32'h55E0_0001, "ID after a write");
+    u_ahb.write_sized(FRAME_STRIPS, 32'd2, HALFWORD, error);
+    if (error !== 1'b1) begin
+      fail("halfword write to FRAME_STRIPS answered OKAY");
+    end
+    u_ahb.write_sized(FRAME_STRIPS | 16'h2, 32'd3, WORD, error);
+    if (error !== 1'b1) begin
+      fail("misaligned write to FRAME_STRIPS answered OKAY");
+    end
+    reg_check(FRAME_STRIPS, 32'hFFFF_FFFF, 32'd1, "FRAME_STRIPS after refused sub-word writes");
+    u_ahb.read_sized(16'h0024, BYTE, data, error);
+    if (error !== 1'b0 || data !== 32'h0) begin
+      fail($sformatf("byte read of unmapped 0x0024: %s, %h", string'(error ? "ERROR" : "OKAY"), data));
+    end
+
     // Kernel window refusals
     u_ahb.read(KERNEL_BASE, data, error);
     if (error !== 1'b1) begin
@@ -1112,42 +1370,82 @@ module sse_tb;
     kernel_write(3, 0, 32'h1, BYTE, 1'b1, "byte write");
     kernel_write(3, 1, 32'h1, HALFWORD, 1'b1, "halfword write");
 
+    // Kernel lock alone: CTRL field, grant while idle, release
+    ctrl_run  = 1'b0;
+    ctrl_lock = 1'b1;
+    reg_write(CTRL, 32'hFFFF_FFFE);
+    reg_check(CTRL, 32'hFFFF_FFFF, 32'h1 << KERNEL_LOCK, "CTRL width");
+    wait_status(32'h1 << KERNEL_GRANTED, 32'h1 << KERNEL_GRANTED, "kernel_granted while idle", 1);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_check(STATUS, 32'hFFFF_FFFF, 32'h1 << KERNEL_GRANTED, "STATUS with the kernel granted");
+    release_kernel_lock("idle lock");
+    reg_check(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the release");
+
     // Full kernel, then a frame checks it
     configure_case("basic");
     start_case(1, 0, 100);
     wait_maps(1, "kernel of basic");
     stop_and_idle("kernel of basic");
 
-    // Partial lines: each ends in ERROR and leaves the kernel alone
+    // Another kernel written without the grant: every word refused
     load_case("kernel_b");
-    other_line = case_kernel[64];
-    u_ahb.write_line(64, other_line, 8'hBF, line_errors);
+    for (int line = 0; line < case_kernel_lines; line++) begin
+      refused_line(line, case_kernel[line], "idle, no lock");
+    end
+
+    // Partial lines under the grant: each ends in ERROR and leaves the kernel alone
+    other_line = case_kernel[NORMAL_LINE];
+    take_kernel_lock("partial lines");
+    u_ahb.write_line(NORMAL_LINE, other_line, 8'hBF, line_errors);
     if (line_errors !== 8'h80) begin
       fail($sformatf("line without word 6: responses %b", line_errors));
     end
-    kernel_write(64, 7, other_line[255:224], WORD, 1'b1, "word 7 alone");
-    u_ahb.write_line(64, other_line, 8'h7F, line_errors);
-    kernel_write(64, 7, other_line[255:224], BYTE, 1'b1, "byte write to word 7");
-    kernel_write(64, 7, other_line[255:224], WORD, 1'b1, "word 7 after a refused byte write");
-    u_ahb.write_line(64, other_line, 8'h7F, line_errors);
-    kernel_write(65, 7, other_line[255:224], WORD, 1'b1, "word 7 of another line");
-    kernel_write(64, 7, other_line[255:224], WORD, 1'b1, "word 7 after another line's word 7");
+    kernel_write(NORMAL_LINE, 7, other_line[255:224], WORD, 1'b1, "word 7 alone");
+    u_ahb.write_line(NORMAL_LINE, other_line, 8'h7F, line_errors);
+    kernel_write(NORMAL_LINE, 7, other_line[255:224], BYTE, 1'b1, "byte write to word 7");
+    kernel_write(NORMAL_LINE, 7, other_line[255:224], WORD, 1'b1, "word 7 after a refused byte write");
+    u_ahb.write_line(NORMAL_LINE, other_line, 8'h7F, line_errors);
+    kernel_write(NORMAL_LINE + 1, 7, other_line[255:224], WORD, 1'b1, "word 7 of another line");
+    kernel_write(NORMAL_LINE, 7, other_line[255:224], WORD, 1'b1, "word 7 after another line's word 7");
+    release_kernel_lock("partial lines");
 
-    // Writes while busy
+    // Writes while busy, and a lock asked for during a solve: no grant until
+    // the solve ends, and every kernel word refused meanwhile
     configure_case("basic", 1'b0);
     start_case(1, 0, 100);
     reg_write_expect(FRAME_STRIPS, 32'd4, 1'b1, "FRAME_STRIPS while running");
     wait_status(32'h1 << SOLVER_BUSY, 32'h1 << SOLVER_BUSY, "solve of basic");
-    u_ahb.write_line(64, other_line, 8'hFF, line_errors);
-    if (line_errors !== 8'h80) begin
-      fail($sformatf("kernel line during a solve: responses %b", line_errors));
+    refused_line(NORMAL_LINE, other_line, "during a solve, no lock");
+    write_ctrl(1'b1, 1'b1);
+    reg_read(STATUS, status);
+    if (status[KERNEL_GRANTED] !== 1'b0) begin
+      fail($sformatf("kernel granted during a solve: STATUS %h", status));
+    end
+    refused_line(NORMAL_LINE, other_line, "during a solve, lock asked");
+    reg_read(STATUS, status);
+    if (status[SOLVER_BUSY] !== 1'b1 || status[KERNEL_GRANTED] !== 1'b0) begin
+      fail($sformatf("lock during a solve: STATUS %h after the refused line, the solve ended too early", status));
     end
     reg_write_expect(FRAME_STRIPS, 32'd4, 1'b1, "FRAME_STRIPS during a solve");
     reg_write_expect(SOLVE, 32'h0001_0101, 1'b1, "SOLVE during a solve");
     reg_write_expect(MAG_THRESHOLD, 32'h1234, 1'b1, "MAG_THRESHOLD during a solve");
     reg_write_expect(PAIR_BASE + 16'h8, 32'h0100_0011, 1'b1, "PAIR[2] during a solve");
-    reg_write_expect(CTRL, 32'h1, 1'b0, "CTRL during a solve");
+    reg_write_expect(CTRL, 32'h3, 1'b0, "CTRL during a solve");
     reg_write_expect(STATUS, 32'h6, 1'b0, "STATUS W1C during a solve");
+
+    // The grant and frame_done are set in the same core cycle
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+      if (status[KERNEL_GRANTED] !== status[FRAME_DONE]) begin
+        fail($sformatf("lock after the solve: STATUS %h, kernel_granted and frame_done differ", status));
+      end
+    end while (status[KERNEL_GRANTED] !== 1'b1 && polls < GRANT_POLLS);
+    if (status[KERNEL_GRANTED] !== 1'b1 || status[SOLVER_BUSY] !== 1'b0) begin
+      fail($sformatf("lock after the solve: STATUS %h after %0d reads", status, polls));
+    end
+    release_kernel_lock("lock after the solve");
     wait_maps(1, "kernel unchanged by refused writes");
     for (int n = 0; n < case_setup_count; n++) begin
       reg_check(case_setup[n][47:32], 32'hFFFF_FFFF, case_setup[n][31:0], "configuration kept");
@@ -1172,19 +1470,70 @@ module sse_tb;
     end
     check_frame_count(2, "AHB run");
 
-    // A second kernel through whole lines
+    // A frame completes during a kernel load. Forward lines are written
+    // before it and again while it arrives, normal lines only once it is
+    // complete, the last of them line 64. The map must come after the
+    // release and match the new kernel.
     stop_and_idle("before kernel_b");
-    configure_case("kernel_b");
+    load_case("kernel_b");
+    write_setup();
+    take_kernel_lock("load across a frame");
+    for (int line = 0; line < NORMAL_LINE; line++) begin
+      write_kernel_line(line);
+    end
     start_case(1, 0, 100);
-    wait_maps(1, "kernel_b");
+    next_line = 0;
+    settle    = longint'(ITEM_CYCLES / lanes) * 3 + 1000;
+    while (u_source.accepted_strips < case_strips || cycle < u_source.tlast_cycle[case_strips - 1] + settle) begin
+      write_kernel_line(next_line);
+      next_line = (next_line + 1) % NORMAL_LINE;
+      if (next_line % 8 == 0) begin
+        reg_read(STATUS, status);
+        if (status[SOLVER_BUSY] !== 1'b0 || status[KERNEL_GRANTED] !== 1'b1) begin
+          fail($sformatf("load across a frame: STATUS %h while the lock is held", status));
+        end
+      end
+    end
+    for (int line = case_kernel_lines - 1; line >= NORMAL_LINE; line--) begin
+      write_kernel_line(line);
+    end
+    reg_read(STATUS, status);
+    if (status[BUSY] !== 1'b1 || status[SOLVER_BUSY] !== 1'b0 || status[KERNEL_GRANTED] !== 1'b1
+        || u_sink.received != 0) begin
+      fail($sformatf("load across a frame: STATUS %h, %0d map beats before the release", status, u_sink.received));
+    end
+    release_cycle = cycle;
+    release_kernel_lock("load across a frame");
+    wait_maps(1, "kernel_b loaded across a frame");
+    if (u_sink.map_first_cycle[0] <= release_cycle) begin
+      fail("load across a frame: the map started before the release");
+    end
     stop_and_idle("after kernel_b");
     check_frame_count(3, "AHB run");
+
+    // Solves that end before any update of x leave a map of zeros:
+    // ITERATIONS 0, every measurement below MAG_THRESHOLD (rr = 0), and a
+    // negative normal kernel (pq < 0 in the first iteration)
+    load_case("basic");
+    write_setup();
+    data = setup_value(SOLVE);
+    reg_write(SOLVE, {data[31:8], 8'd0});
+    zero_map("ITERATIONS 0");
+    write_setup();
+    reg_write(MAG_THRESHOLD, 32'h7_FFFF);
+    zero_map("every measurement below MAG_THRESHOLD");
+    write_setup();
+    for (int line = NORMAL_LINE; line < case_kernel_lines; line++) begin
+      case_kernel[line][15:0] = -case_kernel[line][15:0];
+    end
+    write_kernel();
+    zero_map("negative normal kernel");
 
     // A misplaced tlast raises stream_error
     reg_write(IRQ_ENABLE, 32'h4);
     u_source.restart(case_strips, 0, 32'h1);
     u_source.misplace_tlast(100);
-    reg_write(CTRL, 32'h1);
+    set_run(1'b1);
     u_source.queue(1);
     wait_status(32'h1 << STREAM_ERROR, 32'h1 << STREAM_ERROR, "misplaced tlast");
     repeat (IRQ_HCLK) @(posedge hclk);

@@ -213,9 +213,14 @@ module sse_tb_ahb (
 
   task automatic read(input logic [15:0] addr, output logic [31:0] data, output logic error,
                       input bit at_edge = 1'b0);
+    read_sized(addr, WORD, data, error, at_edge);
+  endtask
+
+  task automatic read_sized(input logic [15:0] addr, input logic [2:0] size, output logic [31:0] data,
+                            output logic error, input bit at_edge = 1'b0);
     list_write[0] = 1'b0;
     list_addr[0]  = addr;
-    list_size[0]  = WORD;
+    list_size[0]  = size;
     list_wdata[0] = '0;
     list_error[0] = 1'b1;
     list_rdata[0] = '0;

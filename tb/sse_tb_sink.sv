@@ -84,6 +84,14 @@ module sse_tb_sink (
     expected_count += beats;
   endtask
 
+  // Appends beats of one value, for maps the specification fixes
+  task automatic expect_value(input logic [63:0] value, input int beats);
+    for (int n = 0; n < beats; n++) begin
+      expected[expected_count + n] = value;
+    end
+    expected_count += beats;
+  endtask
+
   // A new segment: nothing received, nothing expected
   task automatic restart(input int beats_in_map, input int percent, input logic [31:0] seed);
     expected_count = 0;

@@ -124,16 +124,24 @@ def global_item(strip_count, item):
     return strip_count * ITEMS + item
 
 
-def item_slot(index, lanes):
-    """Round and lane of global item `index`."""
-    return divmod(index, lanes)
+def round_wraps(item, lanes):
+    """A round based at `item` would run into the next strip."""
+    return item + lanes > ITEMS
 
 
-def round_items(round_index, lanes):
-    """(strip_count, item) of each lane of a round, lane order."""
-    first = round_index * lanes
-    return [divmod(index, ITEMS) for index in range(first, first + lanes)]
+def round_plan(strip_count, item, lanes, next_full):
+    """Lanes and next base of the round based at item `item` of strip `strip_count`.
 
-
-def round_start(round_index):
-    return round_index * ROUND_CYCLES
+    Returns the (strip_count, item) of each used lane in lane order and the base
+    of the next round. A round that would run into the next strip takes that
+    strip's first items only if its angle bank is full at issue time (the round
+    then also waits for that strip's result bank). Otherwise the round is
+    partial: it ends at item 255 with the other lanes idle, and the next round
+    starts at item 0 of the next strip.
+    """
+    first = global_item(strip_count, item)
+    count = lanes if (next_full or not round_wraps(item, lanes)) else ITEMS - item
+    lanes_used = [divmod(index, ITEMS) for index in range(first, first + count)]
+    if count < lanes:
+        return lanes_used, (strip_count + 1, 0)
+    return lanes_used, divmod(first + count, ITEMS)

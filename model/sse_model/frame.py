@@ -21,7 +21,7 @@ KERNEL_LINES  = 256
 
 # Reset value of SOLVE.ITERATIONS: the most iterations whose solve of a full
 # frame at the reset tap counts fits 32 x 16,384/8 cycles
-DEFAULT_ITERATIONS = 9
+DEFAULT_ITERATIONS = 8
 
 
 def measurement_word(u, mag):
@@ -61,7 +61,7 @@ class Settings:
     frame_strips:  int = 32
     iterations:    int | None = None
     forward_taps:  int = 9
-    normal_taps:   int = 25
+    normal_taps:   int = 30
     mag_threshold: int = 0
     kernel:        list = field(default_factory=lambda: [0] * KERNEL_LINES)
 

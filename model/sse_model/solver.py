@@ -7,11 +7,14 @@
 # ----------------------------------------------------------------------------
 
 GRID_COLS      = 16
+GROUPS         = 4
 PAIRS          = 16
 ROW_SLOTS      = 256
 RING_ROWS      = 6
 ROW_LAG        = 3
 KERNEL_NORMAL  = 64
+LIST_LINES     = 4
+CLASSES        = 16
 U_EXPONENT     = 4
 GATHER_DRAIN   = 11
 PASS_DRAIN     = 8
@@ -65,8 +68,16 @@ def kernel_taps(kernel, first_line, count):
         coef = signed(entry, 16)
         dq = signed(entry >> 16, 4)
         dr = signed(entry >> 20, 3)
-        taps.append((coef, dq, dr))
+        skip = (entry >> 23) & 0xF
+        taps.append((coef, dq, dr, skip))
     return taps
+
+
+def word_class(row, rows, group):
+    """{row == rows-1, row == 0, east word, west word} of an output word."""
+    row_class = (row == rows - 1) << 1 | (row == 0)
+    col_class = 1 if group == 0 else (2 if group == GROUPS - 1 else 0)
+    return row_class << 2 | col_class
 
 
 def tap_count(taps):
@@ -78,18 +89,35 @@ def tap_count(taps):
 # ----------------------------------------------------------------------------
 
 
+def cell_sum(rows, r, c, source, taps):
+    total = 0
+    for coef, dq, dr, skip in taps:
+        sr = r - dr
+        sc = c - dq
+        if abs(dr) <= 2 and 0 <= sr < rows and 0 <= sc < GRID_COLS and not (skip >> (c % 4)) & 1:
+            total += coef * source[sr * GRID_COLS + sc]
+    return total
+
+
 def gather(rows, sources, tap_lists):
     """Exact cell sums of coef * source[row - dr][col - dq] over every source."""
     exact = []
     for r in range(rows):
         for c in range(GRID_COLS):
-            total = 0
-            for source, taps in zip(sources, tap_lists):
-                for coef, dq, dr in taps:
-                    sr = r - dr
-                    sc = c - dq
-                    if abs(dr) <= 2 and 0 <= sr < rows and 0 <= sc < GRID_COLS:
-                        total += coef * source[sr * GRID_COLS + sc]
+            total = sum(cell_sum(rows, r, c, source, taps) for source, taps in zip(sources, tap_lists))
+            assert -(1 << 39) <= total < (1 << 39)
+            exact.append(total)
+    return exact
+
+
+def normal_product(rows, vector, kernel, normal_taps):
+    """Exact N p, each output word taking the tap list of its position class."""
+    count = tap_count(normal_taps)
+    lists = [kernel_taps(kernel, KERNEL_NORMAL + LIST_LINES * k, count) for k in range(CLASSES)]
+    exact = []
+    for r in range(rows):
+        for c in range(GRID_COLS):
+            total = cell_sum(rows, r, c, vector, lists[word_class(r, rows, c // 4)])
             assert -(1 << 39) <= total < (1 << 39)
             exact.append(total)
     return exact
@@ -226,7 +254,6 @@ def solve(measurements, rows, kernel, iterations, forward_taps, normal_taps,
 
     # Right-hand side
     forward_lists = [kernel_taps(kernel, 4 * j, forward) for j in range(PAIRS)]
-    normal_list = kernel_taps(kernel, KERNEL_NORMAL, normal)
     b_exact = gather(rows, images, forward_lists)
     r, shift = group_normalize(b_exact)
     r_exp = check_exponent(U_EXPONENT + shift)
@@ -244,7 +271,7 @@ def solve(measurements, rows, kernel, iterations, forward_taps, normal_taps,
 
     while not stop:
         # Normal product
-        q_exact = gather(rows, [p], [normal_list])
+        q_exact = normal_product(rows, p, kernel, normal)
         q, shift = group_normalize(q_exact)
         q_exp = check_exponent(p_exp + shift)
         cycles += normal_cycles(words, normal)

@@ -20,6 +20,8 @@ verilator --binary --timing -j 2 --threads 1 -Wno-fatal \
   "$root/rtl/sse_reset_sync.sv" \
   "$root/rtl/sse_ahb.sv" \
   "$root/rtl/sse_cdc.sv" \
+  "$root/rtl/sse_writer.sv" \
+  "$root/rtl/sse_stream_out.sv" \
   "$root/tests/unit/sse_ahb_tb.sv" > "$out/build.log" 2>&1 || {
   cat "$out/build.log"
   echo "run_control: build failed"

@@ -51,7 +51,7 @@ for lanes in $lane_counts; do
 
   if "$work/obj/Vsse_crossbar_tb" +verilator+seed+$((lanes * 7919)) > "$work/run.log" 2>&1 \
       && grep -q "^PASS" "$work/run.log"; then
-    grep -E "strip interval|latency|short rounds|^PASS" "$work/run.log"
+    grep -E "strip interval|latency|partial rounds|isolated frame|slow drain|^PASS" "$work/run.log"
   else
     echo "FAIL lanes $lanes: see $work/run.log"
     grep -E "Error|error" "$work/run.log" | head -5 || true

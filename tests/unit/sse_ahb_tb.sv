@@ -31,7 +31,7 @@ module sse_ahb_tb;
   localparam logic [15:0] ADDR_KERNEL        = 16'h4000;
 
   localparam logic [31:0] ID_VALUE    = {16'h55E0, 8'(LANES), 8'h01};
-  localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd25, 3'd0, 5'd9, 8'd9};
+  localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd30, 3'd0, 5'd9, 8'd8};
 
   localparam logic [2:0] SIZE_BYTE = 3'b000;
   localparam logic [2:0] SIZE_HALF = 3'b001;
@@ -107,14 +107,16 @@ module sse_ahb_tb;
   logic [31:0]         access_rdata;
   logic                core_in_reset;
   logic                core_irq;
+  logic                kernel_granted;
 
   logic                units_busy   = 1'b0;
   logic                solver_busy  = 1'b0;
   logic                frame_done   = 1'b0;
   logic                stream_error = 1'b0;
   logic                map_sent     = 1'b0;
-  logic                kernel_idle  = 1'b1;
+  logic                kernel_idle;
   logic                run;
+  logic                kernel_lock;
   logic [5:0]          frame_strips;
   logic [7:0]          iterations;
   logic [4:0]          forward_taps;
@@ -134,85 +136,237 @@ module sse_ahb_tb;
   );
 
   sse_ahb u_ahb (
-    .clk           (hclk),
-    .hresetn       (hresetn),
-    .hsel          (hsel),
-    .hwrite        (hwrite),
-    .hready        (hreadyout),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hsize         (hsize),
-    .hwdata        (hwdata),
-    .hrdata        (hrdata),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
-    .irq           (irq),
-    .access_start  (access_start),
-    .access_write  (access_write),
-    .access_kernel (access_kernel),
-    .access_index  (access_index),
-    .access_wdata  (access_wdata),
-    .staged_line   (staged_line),
-    .staged_data   (staged_data),
-    .access_ready  (access_ready),
-    .access_done   (access_done),
-    .access_error  (access_error),
-    .access_rdata  (access_rdata),
-    .core_in_reset (core_in_reset),
-    .core_irq      (core_irq)
+    .clk            (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .hwrite         (hwrite),
+    .hready         (hreadyout),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .irq            (irq),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_kernel  (access_kernel),
+    .access_index   (access_index),
+    .access_wdata   (access_wdata),
+    .staged_line    (staged_line),
+    .staged_data    (staged_data),
+    .access_ready   (access_ready),
+    .access_done    (access_done),
+    .access_error   (access_error),
+    .access_rdata   (access_rdata),
+    .core_in_reset  (core_in_reset),
+    .core_irq       (core_irq),
+    .kernel_granted (kernel_granted)
   );
 
   sse_cdc u_cdc (
-    .fabric_clk    (hclk),
-    .hresetn       (hresetn),
-    .access_start  (access_start),
-    .access_write  (access_write),
-    .access_kernel (access_kernel),
-    .access_index  (access_index),
-    .access_wdata  (access_wdata),
-    .staged_line   (staged_line),
-    .staged_data   (staged_data),
-    .access_ready  (access_ready),
-    .access_done   (access_done),
-    .access_error  (access_error),
-    .access_rdata  (access_rdata),
-    .core_in_reset (core_in_reset),
-    .core_irq      (core_irq),
-    .clk           (clk),
-    .rst           (rst),
-    .units_busy    (units_busy),
-    .solver_busy   (solver_busy),
-    .frame_done    (frame_done),
-    .stream_error  (stream_error),
-    .map_sent      (map_sent),
-    .kernel_idle   (kernel_idle),
-    .run           (run),
-    .frame_strips  (frame_strips),
-    .iterations    (iterations),
-    .forward_taps  (forward_taps),
-    .normal_taps   (normal_taps),
-    .mag_threshold (mag_threshold),
-    .pair_a        (pair_a),
-    .pair_b        (pair_b),
-    .pair_scale    (pair_scale),
-    .kernel_we     (kernel_we),
-    .kernel_line   (kernel_line),
-    .kernel_data   (kernel_data)
+    .fabric_clk     (hclk),
+    .hresetn        (hresetn),
+    .access_start   (access_start),
+    .access_write   (access_write),
+    .access_kernel  (access_kernel),
+    .access_index   (access_index),
+    .access_wdata   (access_wdata),
+    .staged_line    (staged_line),
+    .staged_data    (staged_data),
+    .access_ready   (access_ready),
+    .access_done    (access_done),
+    .access_error   (access_error),
+    .access_rdata   (access_rdata),
+    .core_in_reset  (core_in_reset),
+    .core_irq       (core_irq),
+    .kernel_granted (kernel_granted),
+    .clk            (clk),
+    .rst            (rst),
+    .units_busy     (units_busy),
+    .solver_busy    (solver_busy),
+    .frame_done     (frame_done),
+    .stream_error   (stream_error),
+    .map_sent       (map_sent),
+    .kernel_idle    (kernel_idle),
+    .run            (run),
+    .kernel_lock    (kernel_lock),
+    .frame_strips   (frame_strips),
+    .iterations     (iterations),
+    .forward_taps   (forward_taps),
+    .normal_taps    (normal_taps),
+    .mag_threshold  (mag_threshold),
+    .pair_a         (pair_a),
+    .pair_b         (pair_b),
+    .pair_scale     (pair_scale),
+    .kernel_we      (kernel_we),
+    .kernel_line    (kernel_line),
+    .kernel_data    (kernel_data)
   );
 
   // --------------------------------------------------------------------------
-  // Stub core
+  // Stream pin registers
   // --------------------------------------------------------------------------
 
-  logic [255:0] kernel_memory [256];
-  int           commits = 0;
+  // The source offers a beat in every cycle and the banks are released as
+  // soon as they fill; the output side holds a map ready throughout.
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic         wr_valid;
+  logic [255:0] wr_data;
+  logic         wr_bank;
+  logic [7:0]   wr_addr;
+  logic [1:0]   wr_slot;
+  logic [1:0]   bank_full;
+  logic [4:0]   bank_strip0;
+  logic [4:0]   bank_strip1;
+  logic [1:0]   bank_frame_last;
+  logic         writer_error;
+  logic         writer_busy;
+
+  sse_writer u_writer (
+    .clk             (clk),
+    .rst             (rst),
+    .s_axis_tdata    ({8{32'h0BAD_CAFE}}),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tlast    (1'b0),
+    .s_axis_tuser    (1'b0),
+    .s_axis_tready   (s_axis_tready),
+    .run             (run),
+    .frame_strips    (frame_strips),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .wr_bank         (wr_bank),
+    .wr_addr         (wr_addr),
+    .wr_slot         (wr_slot),
+    .bank_full       (bank_full),
+    .bank_strip0     (bank_strip0),
+    .bank_strip1     (bank_strip1),
+    .bank_frame_last (bank_frame_last),
+    .bank_release    (bank_full),
+    .stream_error    (writer_error),
+    .busy            (writer_busy)
+  );
+
+  logic        map_valid     = 1'b0;
+  logic        stream_sent;
+  logic        x_rd_en;
+  logic [6:0]  x_rd_addr;
+  logic [63:0] x_rd_data     = 64'd0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready = 1'b0;
+
+  sse_stream_out u_stream_out (
+    .clk           (clk),
+    .rst           (rst),
+    .map_valid     (map_valid),
+    .map_rows      (6'd32),
+    .x_exponent    (8'd0),
+    .map_sent      (stream_sent),
+    .x_rd_en       (x_rd_en),
+    .x_rd_addr     (x_rd_addr),
+    .x_rd_data     (x_rd_data),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready)
+  );
+
+  // Beats taken at each pin, and beats the writer passed on a cycle later
+  realtime last_core_edge;
+  int      core_edges      = 0;
+  int      in_beats        = 0;
+  int      out_beats       = 0;
+  int      written_beats   = 0;
 
   always @(posedge clk) begin
-    if (kernel_we) begin
-      kernel_memory[kernel_line] <= kernel_data;
-      commits                    <= commits + 1;
+    last_core_edge = $realtime;
+    core_edges++;
+    in_beats      += int'(s_axis_tvalid & s_axis_tready);
+    out_beats     += int'(m_axis_tvalid & m_axis_tready);
+    written_beats += int'(wr_valid);
+  end
+
+  // The pin registers change only at a core edge
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if ($realtime != last_core_edge && $realtime > 0) begin
+      fail($sformatf("pin handshake changed between core edges: s_axis_tready %b, m_axis_tvalid %b",
+                     s_axis_tready, m_axis_tvalid));
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Stub solver
+  // --------------------------------------------------------------------------
+
+  // A solve starts as the solver's does: idle, a frame waiting, no kernel
+  // write and no lock. A line reaches the kernel memory two cycles after
+  // kernel_we, as through the solver's SRAM input registers.
+  logic [255:0] kernel_memory [256];
+  logic [255:0] kernel_expected [int];
+  int           commits        = 0;
+  int           frames_waiting = 0;
+  int           solve_cycles   = 40;
+  int           solve_left     = 0;
+  int           starts         = 0;
+  int           core_cycle     = 0;
+  bit           armed          = 0;
+  int           last_write_cycle;
+  int           last_start_cycle;
+  logic         write_stage    = 1'b0;
+  logic [7:0]   line_stage;
+  logic [255:0] data_stage;
+
+  always @(posedge clk) begin
+    core_cycle  <= core_cycle + 1;
+    write_stage <= kernel_we;
+    line_stage  <= kernel_line;
+    data_stage  <= kernel_data;
+    if (write_stage) begin
+      kernel_memory[line_stage] <= data_stage;
+      commits                   <= commits + 1;
+      last_write_cycle          <= core_cycle;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      kernel_idle <= 1'b1;
+      solve_left  <= 0;
+    end else if (kernel_idle) begin
+      if (frames_waiting > 0 && !kernel_we && !kernel_lock) begin
+        kernel_idle    <= 1'b0;
+        solve_left     <= solve_cycles;
+        frames_waiting <= frames_waiting - 1;
+        starts           <= starts + 1;
+        last_start_cycle <= core_cycle;
+        check_kernel_at_start();
+      end
+    end else begin
+      if (kernel_we && armed) begin
+        fail("kernel line written during a solve");
+      end
+      solve_left <= solve_left - 1;
+      if (solve_left == 1) begin
+        kernel_idle <= 1'b1;
+      end
+    end
+  end
+
+  // Every line answered OKAY is in the memory when a solve starts
+  task automatic check_kernel_at_start();
+    if (write_stage) begin
+      fail("solve starts with a line write still in flight");
+    end
+    foreach (kernel_expected[line]) begin
+      if (kernel_memory[line] !== kernel_expected[line]) begin
+        fail($sformatf("solve starts without kernel line %0d answered OKAY", line));
+      end
+    end
+  endtask
 
   // Bench inputs change 0.1 ns after an edge, never on it
   task automatic core_step();
@@ -346,6 +500,9 @@ module sse_ahb_tb;
           if (!response && queue[data].check_rdata) begin
             expect_equal($sformatf("read %h", queue[data].addr), rdata, queue[data].rdata);
           end
+          if (!response && queue[data].write && queue[data].addr[15:13] == 3'b010) begin
+            record_kernel_word(queue[data].addr, queue[data].wdata);
+          end
           data = -1;
         end else begin
           waits++;
@@ -386,6 +543,24 @@ module sse_ahb_tb;
     htrans = 2'b00;
     queue.delete();
   endtask
+
+  // Words answered OKAY, and the lines whose word 7 was answered OKAY
+  logic [31:0] kernel_written [int];
+
+  function automatic void record_kernel_word(input logic [15:0] addr, input logic [31:0] value);
+    int           line;
+    int           word;
+    logic [255:0] whole;
+    line = int'(addr[12:5]);
+    word = int'(addr[4:2]);
+    kernel_written[line * 8 + word] = value;
+    if (word == 7) begin
+      for (int w = 0; w < 8; w++) begin
+        whole[32*w +: 32] = kernel_written[line * 8 + w];
+      end
+      kernel_expected[line] = whole;
+    end
+  endfunction
 
   task automatic write_word(input logic [15:0] addr, input logic [31:0] value, input int response);
     add(addr, 1'b1, SIZE_WORD, value, response, 1'b0, 32'd0);
@@ -463,10 +638,11 @@ module sse_ahb_tb;
     read_word(ADDR_PAIR + 16'd52, {6'd0, 10'd384, 9'd0, 3'd3, 1'b0, 3'd0}, OKAY);
     read_word(ADDR_PAIR + 16'd60, {6'd0, 10'd256, 9'd0, 3'd5, 1'b0, 3'd2}, OKAY);
     expect_equal("run port",          32'(run),           32'd0);
+    expect_equal("kernel_lock port",  32'(kernel_lock),   32'd0);
     expect_equal("frame_strips port", 32'(frame_strips),  32'd32);
-    expect_equal("iterations port",   32'(iterations),    32'd9);
+    expect_equal("iterations port",   32'(iterations),    32'd8);
     expect_equal("forward_taps port", 32'(forward_taps),  32'd9);
-    expect_equal("normal_taps port",  32'(normal_taps),   32'd25);
+    expect_equal("normal_taps port",  32'(normal_taps),   32'd30);
     expect_equal("irq",               32'(irq),           32'd0);
   endtask
 
@@ -475,9 +651,12 @@ module sse_ahb_tb;
 
     // Read and write back
     write_word(ADDR_CTRL, 32'hFFFF_FFFF, OKAY);
-    read_word(ADDR_CTRL, 32'd1, OKAY);
+    read_word(ADDR_CTRL, 32'd3, OKAY);
     expect_equal("run after write", 32'(run), 32'd1);
+    expect_equal("kernel_lock after write", 32'(kernel_lock), 32'd1);
+    read_word(ADDR_STATUS, 32'h11, OKAY);
     write_word(ADDR_CTRL, 32'd0, OKAY);
+    read_word(ADDR_STATUS, 32'd0, OKAY);
     write_word(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, OKAY);
     read_word(ADDR_IRQ_ENABLE, 32'd6, OKAY);
     write_word(ADDR_IRQ_ENABLE, 32'd0, OKAY);
@@ -535,11 +714,14 @@ module sse_ahb_tb;
     write_word(ADDR_FRAME_STRIPS, 32'd63, ERROR);
     read_word(ADDR_FRAME_STRIPS, 32'd1, OKAY);
     write_word(ADDR_FRAME_STRIPS, 32'd32, OKAY);
-    write_word(ADDR_SOLVE, {11'd0, 5'd26, 3'd0, 5'd9,  8'd9}, ERROR);
+    write_word(ADDR_SOLVE, {11'd0, 5'd31, 3'd0, 5'd26, 8'd9}, ERROR);
     write_word(ADDR_SOLVE, {11'd0, 5'd25, 3'd0, 5'd0,  8'd6}, ERROR);
     write_word(ADDR_SOLVE, {11'd0, 5'd0,  3'd0, 5'd9,  8'd6}, ERROR);
     write_word(ADDR_SOLVE, {11'd0, 5'd25, 3'd0, 5'd26, 8'd6}, ERROR);
     read_word(ADDR_SOLVE, {11'd0, 5'd1, 3'd0, 5'd25, 8'd200}, OKAY);
+    write_word(ADDR_SOLVE, {11'd0, 5'd31, 3'd0, 5'd25, 8'd7}, OKAY);
+    read_word(ADDR_SOLVE, {11'd0, 5'd31, 3'd0, 5'd25, 8'd7}, OKAY);
+    expect_equal("normal_taps port",  32'(normal_taps),  32'd31);
     write_word(ADDR_SOLVE, SOLVE_RESET, OKAY);
   endtask
 
@@ -665,6 +847,8 @@ module sse_ahb_tb;
   task automatic test_kernel();
     int commits_before;
 
+    lock_kernel(1'b0);
+
     // Whole lines, back to back
     for (int line = 0; line < 256; line += 51) begin
       for (int word = 0; word < 8; word++) begin
@@ -726,17 +910,6 @@ module sse_ahb_tb;
     expect_equal("commits after the refused lines", 32'(commits), 32'(commits_before + 1));
     check_kernel_line(6, 6);
 
-    // Solver running
-    kernel_idle = 1'b0;
-    for (int word = 0; word < 8; word++) begin
-      add(kernel_address(6, word), 1'b1, SIZE_WORD, kernel_word_value(6, word, 7), word == 7 ? ERROR : OKAY, 1'b0, 32'd0);
-    end
-    execute();
-    kernel_idle = 1'b1;
-    write_word(kernel_address(6, 7), kernel_word_value(6, 7, 7), ERROR);
-    expect_equal("commits while the solver runs", 32'(commits), 32'(commits_before + 1));
-    check_kernel_line(6, 6);
-
     // Register traffic between staged words
     add(kernel_address(4, 0), 1'b1, SIZE_WORD, kernel_word_value(4, 0, 8), OKAY, 1'b0, 32'd0);
     add(ADDR_MAG_THRESHOLD,   1'b0, SIZE_WORD, 32'd0, OKAY, 1'b1, 32'd91);
@@ -746,6 +919,260 @@ module sse_ahb_tb;
     execute();
     check_kernel_line(4, 8);
     expect_equal("commits", 32'(commits), 32'(commits_before + 2));
+    write_word(ADDR_CTRL, 32'd0, OKAY);
+  endtask
+
+  // Requests the kernel lock and polls until the grant shows in STATUS
+  task automatic lock_kernel(input logic run_bit);
+    int polls = 0;
+    write_word(ADDR_CTRL, {30'd0, 1'b1, run_bit}, OKAY);
+    do begin
+      add(ADDR_STATUS, 1'b0, SIZE_WORD, 32'd0, OKAY, 1'b0, 32'd0);
+      execute();
+      polls++;
+      if (last_rdata[4] && !kernel_idle) begin
+        fail("kernel lock granted during a solve");
+      end
+    end while (!last_rdata[4] && polls < 200);
+    if (!last_rdata[4]) begin
+      fail("kernel lock never granted");
+    end
+  endtask
+
+  task automatic wait_solver_idle();
+    int guard = 0;
+    while ((frames_waiting > 0 || !kernel_idle) && guard < 5000) begin
+      core_step();
+      guard++;
+    end
+    if (guard == 5000) begin
+      fail("stub solver never idle");
+    end
+  endtask
+
+  task automatic test_kernel_lock();
+    int commits_before;
+    int starts_before;
+    int guard;
+    int early = 0;
+
+    // Without the lock every kernel write is refused
+    commits_before = commits;
+    read_word(ADDR_STATUS, 32'd0, OKAY);
+    for (int word = 0; word < 8; word++) begin
+      add(kernel_address(10, word), 1'b1, SIZE_WORD, kernel_word_value(10, word, 12), ERROR, 1'b0, 32'd0);
+    end
+    execute();
+    expect_equal("commits without the lock", 32'(commits), 32'(commits_before));
+
+    // Lock requested during a solve: no grant until the solve ends
+    solve_cycles   = 600;
+    starts_before  = starts;
+    frames_waiting = 1;
+    repeat (4) core_step();
+    expect_equal("solve started", 32'(starts), 32'(starts_before + 1));
+    write_word(ADDR_CTRL, 32'd2, OKAY);
+    read_word(ADDR_CTRL, 32'd2, OKAY);
+    read_word(ADDR_STATUS, 32'd0, OKAY);
+    write_word(kernel_address(10, 0), kernel_word_value(10, 0, 13), ERROR);
+    lock_kernel(1'b0);
+    expect_equal("solve ended before the grant", 32'(kernel_idle), 32'd1);
+    solve_cycles = 40;
+
+    // A frame arriving mid-load waits for the release
+    starts_before = starts;
+    for (int line = 64; line < 67; line++) begin
+      for (int word = 0; word < 8; word++) begin
+        add(kernel_address(line, word), 1'b1, SIZE_WORD, kernel_word_value(line, word, 14), OKAY, 1'b0, 32'd0);
+      end
+      execute();
+      if (line == 64) begin
+        frames_waiting = 1;
+      end
+    end
+    read_word(ADDR_STATUS, 32'h10, OKAY);
+    repeat (50) core_step();
+    expect_equal("solves started while the lock is held", 32'(starts), 32'(starts_before));
+
+    // Last line, release and a late word back to back: the line is written
+    // before the solve starts, and the late word finds the grant gone
+    for (int word = 0; word < 8; word++) begin
+      add(kernel_address(67, word), 1'b1, SIZE_WORD, kernel_word_value(67, word, 14), OKAY, 1'b0, 32'd0);
+    end
+    add(ADDR_CTRL, 1'b1, SIZE_WORD, 32'd0, OKAY, 1'b0, 32'd0);
+    add(kernel_address(68, 0), 1'b1, SIZE_WORD, 32'd0, ERROR, 1'b0, 32'd0);
+    execute();
+    guard = 0;
+    while (starts == starts_before && guard < 100) begin
+      core_step();
+      guard++;
+    end
+    expect_equal("solves started after the release", 32'(starts), 32'(starts_before + 1));
+    $display("last line written %0d core cycles before the solve starts", last_start_cycle - last_write_cycle);
+    if (last_start_cycle - last_write_cycle < 1) begin
+      fail("solve starts before the last line is written");
+    end
+    for (int line = 64; line < 68; line++) begin
+      check_kernel_line(line, 14);
+    end
+    read_word(ADDR_STATUS, 32'd0, OKAY);
+    wait_solver_idle();
+
+    // Lock raced against a frame arriving at each core cycle
+    for (int offset = 0; offset < 16; offset++) begin
+      starts_before = starts;
+      commits_before = commits;
+      fork
+        write_word(ADDR_CTRL, 32'd2, OKAY);
+        begin
+          repeat (offset) core_step();
+          frames_waiting = 1;
+        end
+      join
+      if (starts != starts_before) begin
+        early++;
+      end
+      lock_kernel(1'b0);
+      for (int word = 0; word < 8; word++) begin
+        add(kernel_address(80 + offset, word), 1'b1, SIZE_WORD, kernel_word_value(80 + offset, word, 15), OKAY, 1'b0, 32'd0);
+      end
+      execute();
+      check_kernel_line(80 + offset, 15);
+      expect_equal("commits in the race", 32'(commits), 32'(commits_before + 1));
+      write_word(ADDR_CTRL, 32'd0, OKAY);
+      wait_solver_idle();
+      expect_equal("solves in the race", 32'(starts), 32'(starts_before + 1));
+    end
+    $display("lock race: %0d of 16 frames started before the lock", early);
+    if (early == 0 || early == 16) begin
+      fail("lock race does not cover both outcomes");
+    end
+
+    // Staging is emptied when the grant goes
+    lock_kernel(1'b0);
+    for (int word = 0; word < 7; word++) begin
+      add(kernel_address(11, word), 1'b1, SIZE_WORD, kernel_word_value(11, word, 16), OKAY, 1'b0, 32'd0);
+    end
+    execute();
+    write_word(ADDR_CTRL, 32'd0, OKAY);
+    lock_kernel(1'b0);
+    write_word(kernel_address(11, 7), kernel_word_value(11, 7, 16), ERROR);
+
+    // The lock and run share CTRL
+    lock_kernel(1'b1);
+    read_word(ADDR_STATUS, 32'h11, OKAY);
+    expect_equal("run with the lock", 32'(run), 32'd1);
+    write_word(ADDR_CTRL, 32'd1, OKAY);
+    read_word(ADDR_STATUS, 32'h01, OKAY);
+    write_word(ADDR_CTRL, 32'd0, OKAY);
+  endtask
+
+  // rst_n falls and rises in mid-cycle while both streams move
+  task automatic test_pin_reset();
+    realtime phase [3] = '{0.15ns, 0.45ns, 0.75ns};
+    int      in_held;
+    int      out_held;
+    int      guard;
+    int      first_valid;
+    int      cycles;
+
+    in_beats      = 0;
+    out_beats     = 0;
+    written_beats = 0;
+    s_axis_tvalid = 1'b1;
+    m_axis_tready = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      write_word(ADDR_CTRL, 32'd1, OKAY);
+      map_valid = 1'b0;
+      repeat (2) core_step();
+      map_valid = 1'b1;
+      guard = 0;
+      while (!(s_axis_tready && m_axis_tvalid) && guard < 100) begin
+        core_step();
+        guard++;
+      end
+      repeat (3) core_step();
+
+      // Fall: both pins hold for two edges and drop at the third
+      #(phase[n] - 0.1ns);
+      rst_n = 1'b0;
+      #0.01ns;
+      expect_equal("s_axis_tready as rst_n falls", 32'(s_axis_tready), 32'd1);
+      expect_equal("m_axis_tvalid as rst_n falls", 32'(m_axis_tvalid), 32'd1);
+      for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+        core_step();
+        expect_equal($sformatf("s_axis_tready after edge %0d of rst_n low", edge_count),
+                     32'(s_axis_tready), 32'(edge_count < 3));
+        expect_equal($sformatf("m_axis_tvalid after edge %0d of rst_n low", edge_count),
+                     32'(m_axis_tvalid), 32'(edge_count < 3));
+      end
+      in_held  = in_beats;
+      out_held = out_beats;
+      repeat (RST_N_CYCLES - 3) core_step();
+
+      // Rise: both pins stay low until the state behind them is out of reset
+      #(phase[n] - 0.1ns);
+      rst_n        = 1'b1;
+      release_time = $realtime;
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        core_step();
+        expect_equal($sformatf("s_axis_tready after edge %0d of rst_n high", edge_count),
+                     32'(s_axis_tready), 32'd0);
+        expect_equal($sformatf("m_axis_tvalid after edge %0d of rst_n high", edge_count),
+                     32'(m_axis_tvalid), 32'd0);
+      end
+      first_valid = 4;
+      while (!m_axis_tvalid && first_valid < 40) begin
+        core_step();
+        first_valid++;
+      end
+      expect_equal("beats taken at s_axis after the pins fell", 32'(in_beats), 32'(in_held));
+      expect_equal("beats taken at m_axis before the state left reset", 32'(out_beats), 32'(out_held));
+      expect_equal("beats taken against beats written", 32'(written_beats), 32'(in_beats));
+      expect_equal("s_axis_tready before run", 32'(s_axis_tready), 32'd0);
+      $display("rst_n %0.2f ns into a cycle: pins low from edge 3, m_axis_tvalid back at edge %0d after the release",
+               phase[n] / 1ns, first_valid);
+      wait_core_ready(cycles);
+    end
+
+    // A pulse seen at one edge only: rst lasts one cycle, and the pins stay
+    // low through the cycle in which the state behind them clears
+    write_word(ADDR_CTRL, 32'd1, OKAY);
+    map_valid = 1'b0;
+    repeat (2) core_step();
+    map_valid = 1'b1;
+    repeat (20) core_step();
+    expect_equal("s_axis_tready before the pulse", 32'(s_axis_tready), 32'd1);
+    expect_equal("m_axis_tvalid before the pulse", 32'(m_axis_tvalid), 32'd1);
+    #0.2ns;
+    rst_n = 1'b0;
+    #0.901ns;
+    rst_n = 1'b1;
+    expect_equal("s_axis_tready after edge 1 of a one-edge pulse", 32'(s_axis_tready), 32'd1);
+    expect_equal("m_axis_tvalid after edge 1 of a one-edge pulse", 32'(m_axis_tvalid), 32'd1);
+    release_time = $realtime;
+    core_step();
+    expect_equal("s_axis_tready after edge 2 of a one-edge pulse", 32'(s_axis_tready), 32'd1);
+    expect_equal("m_axis_tvalid after edge 2 of a one-edge pulse", 32'(m_axis_tvalid), 32'd1);
+    in_held  = in_beats;
+    out_held = out_beats;
+    for (int edge_count = 3; edge_count <= 6; edge_count++) begin
+      core_step();
+      expect_equal($sformatf("s_axis_tready after edge %0d of a one-edge pulse", edge_count),
+                   32'(s_axis_tready), 32'd0);
+      expect_equal($sformatf("m_axis_tvalid after edge %0d of a one-edge pulse", edge_count),
+                   32'(m_axis_tvalid), 32'd0);
+    end
+    expect_equal("beats taken at s_axis after a one-edge pulse", 32'(in_beats), 32'(in_held + 1));
+    expect_equal("beats taken at m_axis after a one-edge pulse", 32'(out_beats), 32'(out_held + 1));
+    repeat (4) core_step();
+    expect_equal("beats taken against beats written", 32'(written_beats), 32'(in_beats));
+    wait_core_ready(cycles);
+
+    s_axis_tvalid = 1'b0;
+    map_valid     = 1'b0;
+    m_axis_tready = 1'b0;
+    check_reset_values();
   endtask
 
   task automatic test_core_in_reset();
@@ -791,6 +1218,7 @@ module sse_ahb_tb;
         if (kind == 0) begin
           add(ADDR_MAG_THRESHOLD, 1'b1, SIZE_WORD, 32'd1000 + 32'(offset), EITHER, 1'b0, 32'd0);
         end else begin
+          lock_kernel(1'b0);
           for (int word = 0; word < 8; word++) begin
             add(kernel_address(20 + offset, word), 1'b1, SIZE_WORD, kernel_word_value(20 + offset, word, 9),
                 word == 7 ? EITHER : OKAY, 1'b0, 32'd0);
@@ -881,7 +1309,8 @@ module sse_ahb_tb;
     write_word(ADDR_IRQ_ENABLE, 32'd0, OKAY);
     write_word(ADDR_CTRL, 32'd0, OKAY);
 
-    // Staging is emptied by a fabric reset
+    // Staging is emptied by a fabric reset; the lock survives it
+    lock_kernel(1'b0);
     for (int word = 0; word < 7; word++) begin
       add(kernel_address(3, word), 1'b1, SIZE_WORD, kernel_word_value(3, word, 10), OKAY, 1'b0, 32'd0);
     end
@@ -900,6 +1329,7 @@ module sse_ahb_tb;
     // ID in the first cycle after the release
     fabric_reset();
     read_word(ADDR_ID, ID_VALUE, OKAY);
+    write_word(ADDR_CTRL, 32'd0, OKAY);
   endtask
 
   task automatic test_both_resets();
@@ -941,16 +1371,19 @@ module sse_ahb_tb;
     join
     wait_core_ready(cycles);
     check_reset_values();
+    armed = 1;
 
     test_registers();
     test_busy();
     test_status();
     test_wait_states();
     test_kernel();
+    test_kernel_lock();
     test_core_in_reset();
     test_core_reset_sweep();
     test_fabric_reset_sweep();
     test_both_resets();
+    test_pin_reset();
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -32,10 +32,16 @@ module sse_crossbar_tb;
     return strips;
   endfunction
 
-  localparam int WINDOW         = window_strips();
-  localparam int STEADY_STRIPS  = ((SETTLE + WINDOW + 2 + FRAME_STRIPS - 1) / FRAME_STRIPS) * FRAME_STRIPS;
-  localparam int SHARED_STRIPS  = FRAME_STRIPS;
-  localparam int TOTAL_STRIPS   = STEADY_STRIPS + SHARED_STRIPS;
+  localparam int WINDOW          = window_strips();
+  localparam int ISOLATED_STRIPS = FRAME_STRIPS;
+  localparam int STEADY_STRIPS   = ((SETTLE + WINDOW + 2 + FRAME_STRIPS - 1) / FRAME_STRIPS) * FRAME_STRIPS;
+  localparam int SLOW_STRIPS     = FRAME_STRIPS;
+  localparam int SHARED_STRIPS   = FRAME_STRIPS;
+  localparam int STEADY_FIRST    = ISOLATED_STRIPS;
+  localparam int SLOW_FIRST      = STEADY_FIRST + STEADY_STRIPS;
+  localparam int SHARED_FIRST    = SLOW_FIRST + SLOW_STRIPS;
+  localparam int TOTAL_STRIPS    = SHARED_FIRST + SHARED_STRIPS;
+  localparam int FRAME_ITEMS     = FRAME_STRIPS * STRIP_ITEMS;
 
   // --------------------------------------------------------------------------
   // Clock and reset
@@ -43,7 +49,6 @@ module sse_crossbar_tb;
 
   logic clk = 1'b0;
   logic rst;
-  logic rst_n;
   logic test_mode;
   logic scan_en;
 
@@ -102,8 +107,6 @@ module sse_crossbar_tb;
   sse_writer u_writer (
     .clk             (clk),
     .rst             (rst),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -379,14 +382,21 @@ module sse_crossbar_tb;
   // Schedule coverage
   // --------------------------------------------------------------------------
 
-  // Short rounds end a strip whose successor is not yet in; shared reads are
-  // an angle read for both patches of one round in one word period.
-  int short_rounds;
+  // Partial rounds end a strip whose successor is not yet in; result waits are
+  // cycles in which a round that runs into a strip already in waits for that
+  // strip's result bank; shared reads are an angle read for both patches of
+  // one round in one word period.
+  int partial_rounds;
+  int result_waits;
   int shared_reads;
 
   always @(posedge clk) begin
     if (!rst && u_crossbar.start && !u_crossbar.full_round) begin
-      short_rounds = short_rounds + 1;
+      partial_rounds = partial_rounds + 1;
+    end
+    if (!rst && (!u_crossbar.active || u_crossbar.round_end) && u_crossbar.ready_base
+        && u_crossbar.plan_wraps && bank_full[!u_crossbar.base_bank] && !res_bank_free[!u_crossbar.base_bank]) begin
+      result_waits = result_waits + 1;
     end
     if (!rst && u_crossbar.active && u_crossbar.phase[1:0] == 2'd2) begin
       for (int a = 0; a < 8; a++) begin
@@ -514,9 +524,9 @@ module sse_crossbar_tb;
     int  span;
     real interval;
     int  limit;
+    int  rounds_before;
 
     rst           = 1'b1;
-    rst_n         = 1'b0;
     test_mode     = $test$plusargs("test_mode");
     scan_en       = 1'b0;
     run           = 1'b0;
@@ -529,25 +539,41 @@ module sse_crossbar_tb;
     s_axis_tlast  = 1'b0;
     s_axis_tuser  = 1'b0;
     set_pairs(1'b0);
-    repeat (4) @(posedge clk);
-    rst_n = 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (6) @(posedge clk);
     rst = 1'b0;
 
-    // Steady stream, random pairs
-    for (int s = 0; s < STEADY_STRIPS; s++) begin
+    // Isolated frame: one frame from reset, then nothing
+    for (int s = 0; s < ISOLATED_STRIPS; s++) begin
       make_strip(s);
       expect_strip(s);
     end
     run        = 1'b1;
-    ready_percent = 80;
-    stream_end = STEADY_STRIPS * STRIP_BEATS;
-    limit      = (STEADY_STRIPS + 2) * 16384 / LANES + 4096;
-    drain(STEADY_STRIPS, limit);
+    stream_end = ISOLATED_STRIPS * STRIP_BEATS;
+    limit      = (ISOLATED_STRIPS + 2) * 16384 / LANES + 4096;
+    drain(ISOLATED_STRIPS, limit);
+    $display("lanes %0d isolated frame: %0d of %0d results, %0d partial rounds, last round %0d lanes",
+             LANES, results_seen, ISOLATED_STRIPS * STRIP_ITEMS, partial_rounds, res_lanes);
+    isolated_frame : assert (results_seen == ISOLATED_STRIPS * STRIP_ITEMS && !u_crossbar.active
+                             && bank_full == 2'b00)
+      else $error("isolated frame did not complete");
+    assert (partial_rounds == ((FRAME_ITEMS % LANES != 0) ? 1 : 0))
+      else $error("%0d partial rounds in the isolated frame", partial_rounds);
+    assert (int'(res_lanes) == ((FRAME_ITEMS % LANES != 0) ? FRAME_ITEMS % LANES : LANES))
+      else $error("last round of the isolated frame had %0d lanes", res_lanes);
 
-    assert (release_cycle.size() == STEADY_STRIPS)
-      else $error("%0d bank releases for %0d strips", release_cycle.size(), STEADY_STRIPS);
-    span     = release_cycle[SETTLE + WINDOW] - release_cycle[SETTLE];
+    // Steady stream, random pairs
+    for (int s = STEADY_FIRST; s < SLOW_FIRST; s++) begin
+      make_strip(s);
+      expect_strip(s);
+    end
+    ready_percent = 80;
+    stream_end    = SLOW_FIRST * STRIP_BEATS;
+    limit         = (STEADY_STRIPS + 2) * 16384 / LANES + 4096;
+    drain(SLOW_FIRST, limit);
+
+    assert (release_cycle.size() == SLOW_FIRST)
+      else $error("%0d bank releases for %0d strips", release_cycle.size(), SLOW_FIRST);
+    span     = release_cycle[STEADY_FIRST + SETTLE + WINDOW] - release_cycle[STEADY_FIRST + SETTLE];
     interval = real'(span) / real'(WINDOW);
     $display("lanes %0d strip interval %0.3f cycles over %0d strips (target %0.3f)",
              LANES, interval, WINDOW, 16384.0 / real'(LANES));
@@ -555,14 +581,32 @@ module sse_crossbar_tb;
       else $error("strip interval %0.3f, expected %0.3f", interval, 16384.0 / real'(LANES));
     assert (stream_errors == 0) else $error("%0d stream errors on a clean stream", stream_errors);
 
-    // Slow stream, pairs on two shared angles, framing faults
-    set_pairs(1'b1);
-    for (int s = STEADY_STRIPS; s < TOTAL_STRIPS; s++) begin
+    // Slow drain: rounds into a strip already in wait for its result bank
+    for (int s = SLOW_FIRST; s < SHARED_FIRST; s++) begin
       make_strip(s);
       expect_strip(s);
     end
-    beat_user[(STEADY_STRIPS + 1) * STRIP_BEATS + 5] = 1'b1;
-    beat_last[(STEADY_STRIPS + 2) * STRIP_BEATS - 1] = 1'b0;
+    rounds_before = partial_rounds;
+    ready_percent = 1;
+    stream_end    = SHARED_FIRST * STRIP_BEATS;
+    limit         = SLOW_STRIPS * STRIP_ITEMS * 200 + 16384;
+    drain(SHARED_FIRST, limit);
+    $display("lanes %0d slow drain: %0d partial rounds, %0d result-bank wait cycles", LANES,
+             partial_rounds - rounds_before, result_waits);
+    slow_drain_partial : assert (partial_rounds - rounds_before == ((FRAME_ITEMS % LANES != 0) ? 1 : 0))
+      else $error("%0d partial rounds in the slow drain, expected only the last", partial_rounds - rounds_before);
+    if (256 % LANES != 0) begin
+      assert (result_waits > 0) else $error("no round waited for a result bank");
+    end
+
+    // Slow stream, pairs on two shared angles, framing faults
+    set_pairs(1'b1);
+    for (int s = SHARED_FIRST; s < TOTAL_STRIPS; s++) begin
+      make_strip(s);
+      expect_strip(s);
+    end
+    beat_user[(SHARED_FIRST + 1) * STRIP_BEATS + 5] = 1'b1;
+    beat_last[(SHARED_FIRST + 2) * STRIP_BEATS - 1] = 1'b0;
     valid_percent = 15;
     ready_percent = 40;
     stream_end    = TOTAL_STRIPS * STRIP_BEATS;
@@ -575,10 +619,10 @@ module sse_crossbar_tb;
     $display("lanes %0d most reads of one angle in four cycles %0d", LANES, read_window_worst);
     assert (latency_checks >= TOTAL_STRIPS * STRIP_ITEMS * 32 * 99 / 100)
       else $error("only %0d operand loads checked", latency_checks);
-    $display("lanes %0d short rounds %0d, shared-angle word periods %0d", LANES, short_rounds,
+    $display("lanes %0d partial rounds %0d, shared-angle word periods %0d", LANES, partial_rounds,
              shared_reads);
     if (256 % LANES != 0) begin
-      assert (short_rounds > 0) else $error("no short round was exercised");
+      assert (partial_rounds > 0) else $error("no partial round was exercised");
     end
     if (16 % LANES != 0) begin
       assert (shared_reads > 0) else $error("no angle was read for two patches of a round");

@@ -6,7 +6,9 @@
 
 module sse_solver_tb;
 
-  localparam int FRAMES       = 4;
+  localparam int FRAMES       = 7;
+  localparam int KERNELS      = 3;
+  localparam int LOCK_CYCLES  = 40;
   localparam int FIELDS       = 9;
   localparam int FRAME_BUDGET = 32 * 2048;
   localparam int HOLD_MARGIN  = 1000;
@@ -35,6 +37,7 @@ module sse_solver_tb;
   logic [7:0]   kernel_line;
   logic [255:0] kernel_data;
   logic         kernel_idle;
+  logic         kernel_lock;
   logic [7:0]   iterations;
   logic [4:0]   forward_taps;
   logic [4:0]   normal_taps;
@@ -65,6 +68,7 @@ module sse_solver_tb;
     .kernel_line   (kernel_line),
     .kernel_data   (kernel_data),
     .kernel_idle   (kernel_idle),
+    .kernel_lock   (kernel_lock),
     .iterations    (iterations),
     .forward_taps  (forward_taps),
     .normal_taps   (normal_taps),
@@ -86,13 +90,14 @@ module sse_solver_tb;
 
   string        cases;
   logic [31:0]  frame_table [0:FRAMES*FIELDS-1];
-  logic [255:0] kernels     [0:1][0:255];
+  logic [255:0] kernels     [0:KERNELS-1][0:255];
   logic [38:0]  meas        [0:8191];
   logic [63:0]  x_expect    [0:FRAMES-1][0:127];
   logic [63:0]  x_check     [0:127];
   logic [255:0] kernel_file [0:255];
   logic [63:0]  x_file      [0:127];
   int           errors;
+  int           loaded_kernel;
 
   function automatic int field(input int frame, input int index);
     return int'(frame_table[frame*FIELDS + index]);
@@ -190,6 +195,7 @@ module sse_solver_tb;
   // --------------------------------------------------------------------------
 
   task automatic load_kernel(input int k);
+    loaded_kernel = k;
     if (!kernel_idle) begin
       $display("ERROR kernel_idle low before a kernel load");
       errors++;
@@ -289,7 +295,7 @@ module sse_solver_tb;
       cases = "tests/cases/unit_solver/";
     end
     $readmemh({cases, "frames.hex"}, frame_table);
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < KERNELS; k++) begin
       $readmemh($sformatf("%skernel_%0d.hex", cases, k), kernel_file);
       for (int line = 0; line < 256; line++) begin
         kernels[k][line] = kernel_file[line];
@@ -312,6 +318,7 @@ module sse_solver_tb;
     frame_ready   = 1'b0;
     frame_rows    = '0;
     kernel_we     = 1'b0;
+    kernel_lock   = 1'b0;
     kernel_line   = '0;
     kernel_data   = '0;
     iterations    = '0;
@@ -339,6 +346,7 @@ module sse_solver_tb;
     read_map(field(0, F_ROWS));
 
     // Map 0 held in x across the start of the next solve
+    load_kernel(field(1, F_KERNEL));
     start_frame(1);
     checked = words_checked;
     while (cycle < taken_cycle + field(1, F_X_ACCESS) + HOLD_MARGIN) begin
@@ -382,6 +390,33 @@ module sse_solver_tb;
     if (map_valid) begin
       $display("ERROR map_valid still high after map_sent");
       errors++;
+    end
+
+    // A waiting frame does not start under the kernel lock
+    kernel_lock = 1'b1;
+    frame_ready = 1'b1;
+    load_kernel(field(4, F_KERNEL));
+    repeat (LOCK_CYCLES) begin
+      @(negedge clk);
+      if (frame_taken || busy || !kernel_idle) begin
+        $display("ERROR solve started under the kernel lock");
+        errors++;
+      end
+    end
+    frame_ready = 1'b0;
+    kernel_lock = 1'b0;
+
+    // Class lists on one, two and four rows
+    for (int n = 4; n < FRAMES; n++) begin
+      if (field(n, F_KERNEL) != loaded_kernel) begin
+        load_kernel(field(n, F_KERNEL));
+      end
+      start_frame(n);
+      wait_done();
+      check_solve(n, field(n, F_CYCLES));
+      expect_map(n);
+      read_map(field(n, F_ROWS));
+      send_map();
     end
 
     $display("x words checked: %0d", words_checked);

@@ -7,9 +7,8 @@ module sse_stream_out_tb;
   localparam int WATCHDOG = 200000;
   localparam int TIMEOUT  = 20000;
 
-  logic clk       = 1'b0;
-  logic rst_n     = 1'b0;
-  logic test_mode = 1'b0;
+  logic clk   = 1'b0;
+  logic rst_n = 1'b0;
   logic rst;
 
   always #5 clk = ~clk;
@@ -42,8 +41,6 @@ module sse_stream_out_tb;
   sse_stream_out u_stream (
     .clk           (clk),
     .rst           (rst),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
     .map_valid     (map_valid),
     .map_rows      (map_rows),
     .x_exponent    (x_exponent),
@@ -245,30 +242,45 @@ module sse_stream_out_tb;
   // Reset in mid-map
   // --------------------------------------------------------------------------
 
-  task automatic reset_in_map(input logic test);
+  // tvalid holds through two edges after rst_n falls, drops at the third,
+  // and stays low through the fourth edge after rst_n rises. The solver
+  // drops map_valid at the third edge, as its own reset does.
+  task automatic expect_valid(input string when, input logic value);
+    if (m_axis_tvalid !== value) begin
+      errors = errors + 1;
+      $display("MISMATCH m_axis_tvalid %b %s", m_axis_tvalid, when);
+    end
+  endtask
+
+  task automatic reset_in_map(input logic late);
     load_map(32, 0);
     ready_percent = 0;
     map_valid     = 1'b1;
     while (!m_axis_tvalid) begin
       @(negedge clk);
     end
-    test_mode = test;
-    #2;
+    #1;
+    if (late) #2;
     rst_n = 1'b0;
     #1;
-    if (m_axis_tvalid !== test) begin
-      errors = errors + 1;
-      $display("MISMATCH test_mode %b: m_axis_tvalid %b right after rst_n fell", test, m_axis_tvalid);
+    expect_valid("right after rst_n fell", 1'b1);
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge clk);
+      #1;
+      expect_valid($sformatf("after edge %0d of rst_n low", edge_count), 1'(edge_count < 3));
     end
-    repeat (3) @(negedge clk);
     map_valid = 1'b0;
-    test_mode = 1'b0;
-    rst_n     = 1'b1;
-    repeat (3) @(negedge clk);
-    if (m_axis_tvalid !== 1'b0) begin
-      errors = errors + 1;
-      $display("MISMATCH m_axis_tvalid %b after reset", m_axis_tvalid);
+    repeat (4) @(posedge clk);
+    #1;
+    if (late) #2;
+    rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      #1;
+      expect_valid($sformatf("after edge %0d of rst_n high", edge_count), 1'b0);
     end
+    repeat (3) @(negedge clk);
+    expect_valid("after reset", 1'b0);
   endtask
 
   // --------------------------------------------------------------------------
