@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.sdc : functional clocks for placement and repair
+# flow.sdc : functional and shift clocks for placement and repair
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -13,6 +13,22 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  8  [get_clocks fabric_clk]
+
+# The shift clocks reach the same trees through the group and fabric muxes.
+# They are declared here so that the fabric tree and group 0 share a clock
+# for hold repair, as they do in shift; they never run with the functional
+# clocks.
+create_clock -name shift_clk0 -period 10000 -waveform {0    5000}  [get_ports shift_clk0]
+create_clock -name shift_clk1 -period 10000 -waveform {2500 7500}  [get_ports shift_clk1]
+create_clock -name shift_clk2 -period 10000 -waveform {5000 10000} [get_ports shift_clk2]
+create_clock -name shift_clk3 -period 10000 -waveform {7500 12500} [get_ports shift_clk3]
+
+set_clock_uncertainty -setup 300 [get_clocks shift_clk*]
+set_clock_uncertainty -hold  8   [get_clocks shift_clk*]
+
+set_clock_groups -physically_exclusive \
+  -group {core_clk fabric_clk} \
+  -group {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
 
 # ----------------------------------------------------------------------------
 # Mode

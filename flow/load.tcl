@@ -14,6 +14,19 @@ foreach {layer resistance} $mesh_rc {
   set_layer_rc -layer $layer -resistance $resistance
 }
 
-foreach lib $slow_libs {
-  read_liberty $lib
+# Stages after the clock tree time both corners; earlier ones the slow one
+if {![info exists flow_corners]} {
+  set flow_corners {SS}
+}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
+  foreach corner $flow_corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libs $flow_corners] {
+    read_liberty $lib
+  }
 }

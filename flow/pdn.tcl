@@ -2,9 +2,7 @@
 # pdn.tcl : power grid from M1 rails to the M9 bump mesh
 # ----------------------------------------------------------------------------
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+source $flow_dir/supply.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

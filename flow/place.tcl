@@ -24,6 +24,12 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 global_placement -timing_driven -density $place_density
 
 # ----------------------------------------------------------------------------
+# Scan groups and chains
+# ----------------------------------------------------------------------------
+
+source $flow_dir/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

@@ -9,7 +9,7 @@ set lef_dir      $platform_dir/lef
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_2048x39 fakeram7_256x256}
 
 # ----------------------------------------------------------------------------
-# Libraries, slow corner
+# Libraries
 # ----------------------------------------------------------------------------
 
 set tech_lef  $lef_dir/asap7_tech_1x_201209.lef
@@ -18,17 +18,25 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
-set slow_libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib]
-foreach vt {RVT LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# One list per corner; the SRAMs have one typical view for both
+proc corner_libs {corner} {
+  global lib_dir macro_masters
+  set libs [list $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
+  foreach vt {RVT LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters {
+    lappend libs $lib_dir/$macro.lib
+  }
+  return $libs
 }
-foreach macro $macro_masters {
-  lappend slow_libs $lib_dir/$macro.lib
-}
+
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 
 # Cells that repair may not add: no scan twin for DFFHQx4, and xp cells
 # crowd M1 pin access
@@ -72,9 +80,8 @@ set cut_pitch_m8_m9  0.114
 # RC script leaves M8 and M9 at zero, which stops grid analysis
 set mesh_rc          {M8 8.4e-3 M9 8.9e-3}
 
-# Bumps over the block, VSS offset from VDD in x and y
+# One bump array over the block, VDD and VSS in a checkerboard
 set bump_pitch       50.0
-set bump_vss_offset  25.0
 set bump_pad_width   20.0
 
 # ----------------------------------------------------------------------------
@@ -102,3 +109,39 @@ set clock_layer_bottom   M4
 
 set place_density        0.70
 set place_threads        [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+set clock_mux_pattern  {u_clock_root.*.u_cell}
+set clock_gate_master  ICGx1_ASAP7_75t_R
+
+# SLVT throughout the trees: an RVT or LVT trunk cannot reach the far corner
+# within the insertion budget
+set clock_root_cell    BUFx16f_ASAP7_75t_SL
+set clock_tree_cell    BUFx12f_ASAP7_75t_SL
+set clock_cells        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew     40
+set clock_trunk_layer  M7
+set clock_trunk_layers M4:M7
+
+# Delay cells that bring early trees up to the latest one
+set clock_delay_cell   BUFx2_ASAP7_75t_SL
+set clock_balance_step 12
+
+# Hold repair aims this far past zero at both corners
+set hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_layer_bottom   M1
+set route_iterations     64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk : synthesis, floorplan and placement stages
+# flow.mk : layout stages from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 THREADS    ?= 8
@@ -11,17 +11,28 @@ RTL_FILES  := rtl/sse_pkg.sv $(filter-out rtl/sse_pkg.sv,$(sort $(wildcard rtl/*
 SYNTH_DIR     := $(LEVEL)/synth
 FLOORPLAN_DIR := $(LEVEL)/floorplan
 PLACE_DIR     := $(LEVEL)/place
+CTS_DIR       := $(LEVEL)/cts
+ROUTE_DIR     := $(LEVEL)/route
+FINAL_DIR     := $(LEVEL)/final
 
 NETLIST       := $(SYNTH_DIR)/sse.v
 FLOORPLAN_DEF := $(FLOORPLAN_DIR)/sse.def
 PLACED_DEF    := $(PLACE_DIR)/sse.def
+CTS_ODB       := $(CTS_DIR)/sse.odb
+ROUTED_ODB    := $(ROUTE_DIR)/sse.odb
+FINAL_DEF     := $(FINAL_DIR)/sse.def
+FINAL_GDS     := $(FINAL_DIR)/sse.gds
 
-.PHONY: synth floorplan place flow check-floorplan FORCE
+.PHONY: synth floorplan place cts route finish gds flow check-floorplan check-layout FORCE
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_DEF)
 place:     $(PLACED_DEF)
-flow:      place
+cts:       $(CTS_ODB)
+route:     $(ROUTED_ODB)
+finish:    $(FINAL_DEF)
+gds:       $(FINAL_GDS)
+flow:      gds
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -37,8 +48,12 @@ define stamp
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
-FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl pins.tcl scan_swap.tcl bumps.tcl)
-PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl)
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
+PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl)
+CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
+ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl route.tcl)
+FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
+GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -48,6 +63,18 @@ $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DEF) FORCE
 	$(call stamp,$(PLACE_INPUTS))
+
+$(CTS_DIR)/inputs.sha: $(PLACED_DEF) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_ODB) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED_ODB) FORCE
+	$(call stamp,$(FINISH_INPUTS))
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(GDS_INPUTS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -66,9 +93,38 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/inputs.sha
 
 $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) SDC_FILE=$(FLOW_SDC) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) \
-	  $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	  SCAN_CHAINS=$(PLACE_DIR)/sse.chains $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
-	@grep -E "^Design area|^worst slack|^tns" $(PLACE_DIR)/place.log
+	@grep -E "^scan|^Design area|^worst slack|^tns" $(PLACE_DIR)/place.log
+
+$(CTS_ODB): $(CTS_DIR)/inputs.sha
+	PLACED_ODB=$(PLACE_DIR)/sse.odb SDC_FILE=$(FLOW_SDC) RESULTS=$(CTS_DIR) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	  || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E "CTS-0901|^clock trunk|^Design area|^worst slack|^tns" $(CTS_DIR)/cts.log
+
+$(ROUTED_ODB): $(ROUTE_DIR)/inputs.sha
+	CTS_ODB=$(CTS_ODB) SDC_FILE=$(FLOW_SDC) RESULTS=$(ROUTE_DIR) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	  || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E "GRT-9011|^worst slack" $(ROUTE_DIR)/route.log
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	ROUTED_ODB=$(ROUTED_ODB) SDC_FILE=$(FLOW_SDC) RESULTS=$(FINAL_DIR) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	  || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
+	cp $(PLACE_DIR)/sse.chains $(FINAL_DIR)/sse.chains
+	@grep -E "^wiring faults|^unrouted|^Design area|^worst slack|^tns" $(FINAL_DIR)/finish.log
+
+CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeram7_2048x39.lef fakeram7_256x256.lef)
+CELL_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds \
+  asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ LEF_FILES="$(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	  $(PYTHON_EXE) flow/gds.py
 
 # ----------------------------------------------------------------------------
 # Checks

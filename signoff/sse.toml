@@ -2,18 +2,22 @@
 # sse.toml : sign-off configuration of the estimator level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/sse.limits.toml"
+include  = ["signoff/sse.limits.toml", "signoff/sse.power.toml"]
 design   = "design.json"
 patience = 3
+
+# Folder of the layout stages; another run's folder can be judged by -D
+[vars]
+layout = "build/sse"
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/sse/synth/sse.v"
-def   = "build/sse/final/sse.def"
-gds   = "build/sse/final/sse.gds"
+synth = "$layout/synth/sse.v"
+def   = "$layout/final/sse.def"
+gds   = "$layout/final/sse.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -56,3 +60,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "SEQ and NONSEQ transfers are served alike, so the slave needs only htrans[1], which tells a transfer from IDLE and BUSY"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.acknowledge", "u_cdc.irq_level", "u_cdc.request", "u_cdc.granted"]
+reason = "four-phase request and acknowledge, the interrupt level and the kernel-lock grant, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.stage"]
+reason = "the asynchronous core reset enters only its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cdc.fabric_running", "u_reset_sync.u_sync.stage[1]"]
+reason = "each domain sees the other's reset through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.staged_line", "u_ahb.staged_data", "u_cdc.request_index", "u_cdc.request_kernel",
+          "u_cdc.request_wdata", "u_cdc.request_write"]
+reason = "held by the fabric side from the request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.response_error", "u_cdc.response_rdata"]
+reason = "held by the core until the request falls; the fabric side takes them on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Generated files
+# ----------------------------------------------------------------------------
+
+# The bump feed points come from the floorplan stage
+[[rebuilt]]
+committed = "signoff/sse.power.toml"
+built     = "$layout/floorplan/power_sources.toml"

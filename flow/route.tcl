@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global and detailed routing, antennas, routed repair
+# ----------------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set flow_corners {SS FF}
+source $flow_dir/load.tcl
+
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+set_thread_count $place_threads
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route -congestion_report_file $::env(RESULTS)/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(RESULTS)/sse_global.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $::env(RESULTS)/drc.rpt \
+  -bottom_routing_layer $route_layer_bottom \
+  -top_routing_layer $signal_layer_top \
+  -droute_end_iter $route_iterations
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+repair_routed_timing \
+  -hold_margin $hold_margin \
+  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
+  -route_args "-output_drc $::env(RESULTS)/drc.rpt -droute_end_iter $route_iterations"
+
+write_db $::env(RESULTS)/sse.odb
