@@ -23,7 +23,8 @@ looked for:
 Only faults that could be shown with a failing case were recorded. Each one
 has been fixed in the specification, and the last column names the test or
 run that covers it. A row reads "open" until that test or run exists and
-passes.
+passes. A second review of the plan, made later by the same method, found the
+faults of section 3.
 
 2 Findings
 ==========
@@ -138,10 +139,10 @@ now in the specification.
        4,096 x K, so K = 16 leaves no iteration in a frame time and K = 64
        halves the lane rate.
      - serious
-     - At most 25 forward taps per pair, the normal operator as one
-       precomputed shift-invariant kernel on the grid, and a default
+     - At most 25 forward taps per pair, the normal operator as precomputed
+       kernels on the grid (one per position class, DR-21), and a default
        iteration count derived from the frame time.
-     - bench ``test=workload``: ``solve_cycles`` 63,226 against
+     - bench ``test=workload``: ``solve_cycles`` 63,603 against
        ``frame_cycles`` 65,536
 
    * - DR-11
@@ -172,8 +173,8 @@ now in the specification.
      - serious
      - ``hresetn`` is the fabric domain's synchronous reset, used directly
        and timed as an AHB-Lite input, and the core sees it through a fabric
-       register. The stream handshake registers at the pins clear
-       asynchronously on ``rst_n``. AHB accesses to core-side
+       register. The stream handshake registers at the pins clear within
+       three clock cycles of ``rst_n`` falling (DR-25). AHB accesses to core-side
        resources during a core reset are answered with ERROR.
      - bench ``test=reset_core``, ``reset_fabric``, ``reset_both``,
        ``reset_min`` (two random starts); AHB unit bench reset sweeps
@@ -240,7 +241,86 @@ now in the specification.
      - open (sign-off hold in shift and capture); the flow's constraints
        leave ``test_mode`` free
 
-3 Items found sound
+3 Second review
+===============
+
+The second review found the following faults, all in the plan as it then
+stood. Each has been fixed in the specification, and the RTL, model or flow
+follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+
+   * - DR-21
+     - One shift-invariant normal kernel is wrong near the grid edges. With
+       one pair, forward taps 1, 1 on a row of 16 cells and a true map of all
+       ones, the right-hand side at cell 0 is 2, but the kernel 1, 2, 1 gives
+       3 there, so the true map is no solution and the converged map
+       alternates. With 5 x 5 normal taps 176 of the 512 cells are affected.
+       A model written from the plan had the same error.
+     - serious
+     - One tap list per position class of an output word (top or bottom
+       row, west or east word, 12 classes), with a skip mask for single
+       cells, built by the host from A^T W A. The operator is exact for
+       3 x 3 forward kernels.
+     - ``make model-check`` compares the class lists with an explicitly
+       built A^T W A on 1 to 6 rows; solver unit bench on 1 to 32 rows;
+       every bench map against the model
+
+   * - DR-22
+     - VDD bumps on one 50 um grid and VSS bumps on a second grid offset by
+       25 um put 72 bumps over the block, 35 um apart. A 50 um array holds
+       about 36 in all, so each real bump carries twice the current that the
+       IR analysis assumed.
+     - serious
+     - One 50 um bump array with VDD and VSS in a checkerboard (18 VDD and
+       17 VSS bumps); sign-off's feed points come from it.
+     - floorplan stage (feed points, checked against the committed copy by
+       sign-off); sign-off ir and the shift IR script
+
+   * - DR-23
+     - At 7 lanes a frame is 1,170 rounds and 2 items. The plan filled the
+       last round from the next strip, whose bank is empty when the scanner
+       sends one frame and waits for its map, so the map never leaves.
+     - serious
+     - A round is cut short when the next strip's bank is not full at issue
+       time, and the next strip starts a fresh round. The RTL already cut
+       such rounds short; it now also waits for a result bank otherwise.
+     - crossbar unit bench with an isolated frame at 3 to 10 lanes;
+       schedule model; bench run with one frame and nothing after it
+
+   * - DR-24
+     - A kernel load of 31 lines takes at least 690 core cycles. A frame that
+       completes during the load starts the solver on a mixed kernel, and a
+       stale synchronized idle flag can answer a commit OKAY just as the
+       solver starts.
+     - serious
+     - Kernel-load lock: ``CTRL.kernel_lock`` holds off the next solve, the
+       core grants it while the solver is idle, and kernel writes are
+       accepted only while the fabric side sees the grant.
+     - AHB unit bench (lock sequence, frame during a load, commit ahead of
+       release, lock against frame races); bench ``test=ahb``
+
+   * - DR-25
+     - An asynchronous clear of ``s_axis_tready`` and ``m_axis_tvalid`` when
+       ``rst_n`` falls just before a clock edge moves the pins inside the
+       neighbours' setup window, so their flip-flops can disagree on whether
+       a beat was taken.
+     - serious
+     - Both registers clear synchronously from the synchronized reset, one
+       cycle ahead of the logic behind them, and open only after that logic
+       has left reset. No flip-flop has an asynchronous set or clear.
+     - AHB unit bench with ``rst_n`` falling at three points of the cycle;
+       bench reset runs
+
+4 Items found sound
 ===================
 
 The following points were checked by the same arithmetic and found to hold:
@@ -255,5 +335,5 @@ The following points were checked by the same arithmetic and found to hold:
 * 256 output beats for a frame of 32 strips,
 * at least 2.5 ns of setup and no hold risk between staggered shift groups,
 * the IR limit of 3% at 1.25 times the power, which is 2.4% at the workload's
-  own power, with an estimated 1.4 to 2.1% at the functional power and far
-  less in shift.
+  own power. The estimate of 1.4 to 2.1% at the functional power rested on
+  twice the real bump count (DR-22) and no longer stands.
