@@ -6,9 +6,11 @@
 SYNTH       := gatesyn
 SYNTH_RUN   := $(SYNTH) tools/synth.tcl
 
-# Place and route, an OpenROAD Tcl script run to its end
+# Place and route, an OpenROAD Tcl script run to its end, with the router's
+# own steps behind hooks
 PNR         := laypnr
 PNR_RUN     := $(PNR) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation and equivalence
 SIM         := poppy
