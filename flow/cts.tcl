@@ -29,9 +29,8 @@ clock_tree_synthesis \
   -root_buf $clock_root_cell \
   -tree_buf $clock_tree_cell \
   -buf_list $clock_cells \
-  -max_skew $clock_max_skew \
   -apply_ndr root_only \
-  -clone_clock_gates
+  {*}[hook_clock_tree_options $clock_max_skew]
 
 # The trunk, every net between tree cells above the leaf clusters, gets
 # double width and spacing.

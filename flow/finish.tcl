@@ -22,10 +22,10 @@ filler_placement $filler_cells
 source $flow_dir/supply.tcl
 check_placement
 
-set wiring_faults [check_wiring]
+set wiring_faults [hook_wiring_faults]
 puts "wiring faults: $wiring_faults"
 
-detailed_route -check_only -output_drc $::env(RESULTS)/drc.rpt
+hook_route_check $::env(RESULTS)/drc.rpt
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {

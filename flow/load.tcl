@@ -2,6 +2,8 @@
 # load.tcl : technology, cells and macros for every stage
 # ----------------------------------------------------------------------------
 
+source $::env(LAYOUT_HOOKS)
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+hook_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_thread_count $place_threads
 
@@ -56,9 +56,6 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-repair_routed_timing \
-  -hold_margin $hold_margin \
-  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -route_args "-output_drc $::env(RESULTS)/drc.rpt -droute_end_iter $route_iterations"
+hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $::env(RESULTS)/drc.rpt $route_iterations
 
 write_db $::env(RESULTS)/sse.odb

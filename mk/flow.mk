@@ -50,9 +50,9 @@ endef
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
 PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl)
-CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
-ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl route.tcl)
-FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
+CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
+ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl route.tcl)
+FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
 GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -129,6 +129,12 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+check-layout: $(FINAL_DEF)
+	@mkdir -p $(LEVEL)/check
+	FINAL_ODB=$(FINAL_DIR)/sse.odb SPEF_FILE=$(FINAL_DIR)/sse.spef SDC_FILE=$(FLOW_SDC) RESULTS=$(LEVEL)/check \
+	  $(PNR_RUN) scripts/check_layout.tcl > $(LEVEL)/check/check_layout.log 2>&1; status=$$?; \
+	  grep -E "^layout_|^PASS|^FAIL" $(LEVEL)/check/check_layout.log; exit $$status
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --netlist $(NETLIST) --floorplan $(FLOORPLAN_DEF) \

@@ -112,11 +112,11 @@ foreach net [$block getNets] {
 }
 judge layout_unrouted "unrouted nets $unrouted" [expr {$unrouted > 0}]
 
-set wiring_faults [check_wiring]
+set wiring_faults [hook_wiring_faults]
 judge layout_wiring "wiring faults $wiring_faults" [expr {$wiring_faults > 0}]
 
 set drc_report $::env(RESULTS)/drc_check.rpt
-detailed_route -check_only -output_drc $drc_report
+hook_route_check $drc_report
 set drc_file [open $drc_report]
 set drc_count [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
