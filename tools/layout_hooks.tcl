@@ -27,3 +27,7 @@ proc hook_wiring_faults {} {
 proc hook_route_check {drc_report} {
   detailed_route -check_only -output_drc $drc_report
 }
+
+proc hook_mend_wiring {} {
+  return [finish_route]
+}
