@@ -18,6 +18,9 @@ set_thread_count $place_threads
 # Fillers and checks
 # ----------------------------------------------------------------------------
 
+# Rings of wire that the router leaves are opened before the checks
+hook_mend_wiring
+
 filler_placement $filler_cells
 source $flow_dir/supply.tcl
 check_placement

@@ -6,6 +6,11 @@ include  = ["signoff/sse.limits.toml", "signoff/sse.power.toml"]
 design   = "design.json"
 patience = 3
 
+# The test controller keeps the four shift clocks at a fixed stagger, so a
+# path between scan groups in capture is a timed path, not a crossing.
+related_clocks = [["shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"]]
+
+
 # Folder of the layout stages; another run's folder can be judged by -D
 [vars]
 layout = "build/sse"
@@ -74,31 +79,39 @@ reason = "SEQ and NONSEQ transfers are served alike, so the slave needs only htr
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
+# The entries below hold in func, where core_clk and fabric_clk are
+# asynchronous. In capture both domains run on the shift clocks.
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.acknowledge", "u_cdc.irq_level", "u_cdc.request", "u_cdc.granted"]
+modes  = ["func"]
 reason = "four-phase request and acknowledge, the interrupt level and the kernel-lock grant, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_reset_sync.u_sync.stage"]
+modes  = ["func"]
 reason = "the asynchronous core reset enters only its synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_cdc.fabric_running", "u_reset_sync.u_sync.stage[1]"]
+modes  = ["func"]
 reason = "each domain sees the other's reset through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.staged_line", "u_ahb.staged_data", "u_cdc.request_index", "u_cdc.request_kernel",
           "u_cdc.request_wdata", "u_cdc.request_write"]
+modes  = ["func"]
 reason = "held by the fabric side from the request until the acknowledge; the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.response_error", "u_cdc.response_rdata"]
+modes  = ["func"]
 reason = "held by the core until the request falls; the fabric side takes them on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
