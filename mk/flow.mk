@@ -116,14 +116,14 @@ $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
 	cp $(PLACE_DIR)/sse.chains $(FINAL_DIR)/sse.chains
 	@grep -E "^wiring faults|^unrouted|^Design area|^worst slack|^tns" $(FINAL_DIR)/finish.log
 
-CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x128.lef fakeram_256x64.lef fakeram7_2048x39.lef fakeram7_256x256.lef)
-CELL_GDS  := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds \
+LAYOUT_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_R_220121a.gds \
   asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(FINAL_GDS): $(FINAL_DIR)/gds.sha
-	DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ LEF_FILES="$(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
+	DEF_FILE=$(FINAL_DEF) GDS_FILE=$@ LEF_FILES="$(LAYOUT_LEFS)" CELL_GDS="$(LAYOUT_GDS)" \
 	  $(PYTHON_EXE) flow/gds.py
 
 # ----------------------------------------------------------------------------
