@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import sys
 import xml.etree.ElementTree as tree
 
@@ -41,6 +42,16 @@ empty = [cell.name for cell in layout.each_cell()
          if cell.is_empty() and not cell.name.startswith("fakeram")]
 if empty:
     sys.exit(f"gds: cells without layout: {empty[:20]}")
+
+# A via that the reader could not resolve is dropped with a warning only, so
+# every via that the DEF's wiring names must have come through
+with open(def_file) as handle:
+    used = set(re.findall(r"\)\s+(\w+)\s*(?:\n|;)", handle.read()))
+layout_cells = {cell.name for cell in layout.each_cell()}
+lost = sorted(name for name in used
+              if name.upper().startswith("VIA") and f"VIA_{name}" not in layout_cells)
+if lost:
+    sys.exit(f"gds: vias of the DEF missing from the layout: {lost[:20]}")
 
 layout.write(gds_file)
 print(f"gds: {gds_file} top {top[0].name} cells {layout.cells()}")
