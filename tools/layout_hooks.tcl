@@ -6,7 +6,7 @@
 # where the installed router offers more. Another router replaces this file.
 
 proc hook_clock_tree_options {max_skew} {
-  return [list -max_skew $max_skew -clone_clock_gates]
+  return [list -max_skew $max_skew]
 }
 
 proc hook_extraction_rules {rules_file} {
