@@ -20,9 +20,9 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # Trees
 # ----------------------------------------------------------------------------
 
-# The trees start at the group and fabric muxes in the clock corner. Clock
-# gates are copied down to the leaf clusters, so that one weak gate does
-# not drive a deep subtree of its own.
+# The trees start at the group and fabric muxes in the clock corner. The
+# clock gates stay as synthesized, since copies of them cannot be paired
+# with the RTL's gates in the equivalence proof.
 create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
 
 clock_tree_synthesis \

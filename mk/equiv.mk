@@ -2,13 +2,15 @@
 # equiv.mk : equivalence of the netlists with the RTL
 # ----------------------------------------------------------------------------
 
-EQUIV_DIR      := build/equiv
+EQUIV_DIR      := $(LEVEL)/equiv
 PLACED_NETLIST := $(EQUIV_DIR)/place/sse.v
+ROUTED_NETLIST := $(FINAL_DIR)/sse.v
 
-.PHONY: equivalence equivalence-synth
+.PHONY: equivalence equivalence-placed equivalence-synth
 
-equivalence:       $(EQUIV_DIR)/place/proved
-equivalence-synth: $(EQUIV_DIR)/synth/proved
+equivalence:        $(EQUIV_DIR)/route/proved
+equivalence-placed: $(EQUIV_DIR)/place/proved
+equivalence-synth:  $(EQUIV_DIR)/synth/proved
 
 # ----------------------------------------------------------------------------
 # Placed netlist
@@ -31,6 +33,11 @@ EQUIV_INPUTS   := $(NETLIST) $(RTL_FILES) tools/equiv.sh
 $(EQUIV_DIR)/place/proved: $(PLACED_NETLIST) $(EQUIV_INPUTS)
 	@rm -f $@
 	$(EQUIV_RUN) $(PLACED_NETLIST) $(EQUIV_DIR)/place/run $(SYNTH_DIR)/stages $(THREADS) $(RTL_FILES)
+	@touch $@
+
+$(EQUIV_DIR)/route/proved: $(FINAL_DEF) $(EQUIV_INPUTS)
+	@rm -f $@
+	$(EQUIV_RUN) $(ROUTED_NETLIST) $(EQUIV_DIR)/route/run $(SYNTH_DIR)/stages $(THREADS) $(RTL_FILES)
 	@touch $@
 
 $(EQUIV_DIR)/synth/proved: $(EQUIV_INPUTS)
