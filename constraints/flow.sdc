@@ -16,12 +16,13 @@ set_clock_uncertainty -hold  8  [get_clocks fabric_clk]
 
 # The shift clocks reach the same trees through the group and fabric muxes.
 # They are declared here so that the fabric tree and group 0 share a clock
-# for hold repair, as they do in shift; they never run with the functional
-# clocks.
-create_clock -name shift_clk0 -period 10000 -waveform {0    5000}  [get_ports shift_clk0]
-create_clock -name shift_clk1 -period 10000 -waveform {2500 7500}  [get_ports shift_clk1]
-create_clock -name shift_clk2 -period 10000 -waveform {5000 10000} [get_ports shift_clk2]
-create_clock -name shift_clk3 -period 10000 -waveform {7500 12500} [get_ports shift_clk3]
+# for hold repair, as they do in test; they never run with the functional
+# clocks. They rise together as in capture, which is the harder case for
+# hold between groups; in shift the stagger only adds margin.
+create_clock -name shift_clk0 -period 10000 -waveform {0 5000} [get_ports shift_clk0]
+create_clock -name shift_clk1 -period 10000 -waveform {0 5000} [get_ports shift_clk1]
+create_clock -name shift_clk2 -period 10000 -waveform {0 5000} [get_ports shift_clk2]
+create_clock -name shift_clk3 -period 10000 -waveform {0 5000} [get_ports shift_clk3]
 
 set_clock_uncertainty -setup 300 [get_clocks shift_clk*]
 set_clock_uncertainty -hold  8   [get_clocks shift_clk*]
@@ -107,12 +108,13 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 # Core reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to every clock: it clears the pin handshake registers
-# at once and is resynchronized for the rest, so only its skew is bounded.
-set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous to every clock and enters only its synchronizer, so
+# only its delay to the first stage is bounded.
+set functional_clocks [get_clocks {core_clk fabric_clk}]
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n] -to $functional_clocks
 
 # No hold relation exists for an asynchronous input
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to $functional_clocks
 
 # ----------------------------------------------------------------------------
 # Crossings between core_clk and fabric_clk
@@ -133,14 +135,49 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
 # With scan_en at 0 the scan inputs are not selected, yet the check at SI is
 # unconditional; bound them as asynchronous inputs instead of a budget.
-set_max_delay 900 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 900 -ignore_clock_latency -from [get_ports scan_in[*]] -to $functional_clocks
 
 # A scan input carries no functional data, so it has no hold relation
-set_false_path -hold -from [get_ports scan_in[*]]
+set_false_path -hold -from [get_ports scan_in[*]] -to $functional_clocks
 
 # Scan outputs carry chain tails that nothing samples in this mode; bound
 # them as asynchronous outputs so that the chain tails stay short.
-set_max_delay 900 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay 900 -ignore_clock_latency -from $functional_clocks -to [get_ports scan_out[*]]
 
 # Nothing samples a scan output in this mode, so it has no hold relation
-set_false_path -hold -to [get_ports scan_out[*]]
+set_false_path -hold -from $functional_clocks -to [get_ports scan_out[*]]
+
+# ----------------------------------------------------------------------------
+# Ports in test
+# ----------------------------------------------------------------------------
+
+# The test controller drives and samples every port with 4 ns budgets, as in
+# the capture constraints, so that repair sees the ports' hold in test too.
+for {set group 0} {$group < 4} {incr group} {
+  set outside [at_mean_arrival shift_clk$group]
+  set scan_inputs  {}
+  set scan_outputs {}
+  for {set chain [expr {8 * $group}]} {$chain < 8 * $group + 8} {incr chain} {
+    lappend scan_inputs  [get_ports scan_in\[$chain\]]
+    lappend scan_outputs [get_ports scan_out\[$chain\]]
+  }
+  set_input_delay  {*}$outside -max 4000 -add_delay $scan_inputs
+  set_input_delay  {*}$outside -min 0    -add_delay $scan_inputs
+  set_output_delay {*}$outside -max 4000 -add_delay $scan_outputs
+  set_output_delay {*}$outside -min 0    -add_delay $scan_outputs
+}
+
+set test_outside [at_mean_arrival shift_clk0]
+set test_inputs [get_ports {
+  rst_n
+  s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready
+  hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
+}]
+set test_outputs [get_ports {
+  s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast
+  hrdata[*] hreadyout hresp irq
+}]
+set_input_delay  {*}$test_outside -max 4000 -add_delay $test_inputs
+set_input_delay  {*}$test_outside -min 0    -add_delay $test_inputs
+set_output_delay {*}$test_outside -max 4000 -add_delay $test_outputs
+set_output_delay {*}$test_outside -min 0    -add_delay $test_outputs

@@ -92,8 +92,8 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 # Core reset
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to every clock: it clears the pin handshake registers
-# at once and is resynchronized for the rest, so only its skew is bounded.
+# rst_n is asynchronous to every clock and enters only its synchronizer, so
+# only its delay to the first stage is bounded.
 set_max_delay 900 -ignore_clock_latency -from [get_ports rst_n]
 
 # No hold relation exists for an asynchronous input

@@ -33,6 +33,9 @@ source $flow_dir/scan_stitch.tcl
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port gets its own buffer, so that the outside sees one known pin
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
