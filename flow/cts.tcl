@@ -23,6 +23,15 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # The trees start at the group and fabric muxes in the clock corner. The
 # clock gates stay as synthesized, since copies of them cannot be paired
 # with the RTL's gates in the equivalence proof.
+# The clock ports sit beside the muxes. Their short nets stay unbuffered, so
+# that the functional and the shift clock reach every mux alike and one
+# balance after the muxes holds in both modes.
+set port_nets {}
+foreach port {clk hclk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
+  lappend port_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+}
+set_cts_config -skip_nets $port_nets
+
 create_ndr -name clock_trunk -width "$clock_trunk_layers *2" -spacing "$clock_trunk_layers *2"
 
 clock_tree_synthesis \
