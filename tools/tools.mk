@@ -14,6 +14,7 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Simulation and equivalence
 SIM         := poppy
+SIM_RUN     := $(SIM) sim --threads 2 --build-threads 2
 EQUIV       := eqcheck
 EQUIV_RUN   := bash tools/equiv.sh
 
