@@ -74,8 +74,7 @@ for {set group 0} {$group < 4} {incr group} {
 # Functional and control ports, shift_clk0
 # ----------------------------------------------------------------------------
 
-# Group 0 holds the fabric domain and every register until the scan stage
-# assigns groups; the test controller drives and samples these ports on it.
+# The test controller drives and samples these ports against shift_clk0.
 set group0_outside [at_mean_arrival shift_clk0]
 
 set test_inputs [get_ports {
@@ -92,3 +91,20 @@ set_input_delay  {*}$group0_outside -max 4000 $test_inputs
 set_input_delay  {*}$group0_outside -min 0    $test_inputs
 set_output_delay {*}$group0_outside -max 4000 $test_outputs
 set_output_delay {*}$group0_outside -min 0    $test_outputs
+
+# The controller holds every functional input steady through load and
+# unload and strobes no functional output, and scan_en keeps D from being
+# captured. Their registers sit in all four groups, so a register one group
+# after shift_clk0 would otherwise see its edge 2.5 ns after the reference,
+# short of the 4 ns budget: give these ports a second shift cycle for setup
+# and keep their hold check on the first edge.
+set functional_inputs  [get_ports {
+  rst_n
+  s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser m_axis_tready
+  hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
+}]
+
+set_multicycle_path -setup 2 -from $functional_inputs
+set_multicycle_path -hold  1 -from $functional_inputs
+set_multicycle_path -setup 2 -to   $test_outputs
+set_multicycle_path -hold  1 -to   $test_outputs

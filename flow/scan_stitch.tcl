@@ -17,7 +17,7 @@ if {![info exists ::env(SCAN_CHAINS)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 
 # Instance names hold escaped brackets; the chain file and the netlist do not
@@ -291,7 +291,6 @@ proc make_units {flops} {
 set free_units   [lsort -real -index 0 [make_units $core_flops]]
 set fabric_units [make_units $fabric_flops]
 
-
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
@@ -374,11 +373,70 @@ foreach unit $free_units group $free_groups {
     }
   }
 }
+# An SRAM joins the group that clocks most of the flip-flops feeding its
+# inputs, so that its clock pin and those launches share one tree; without
+# such flip-flops it takes the sector of its clock pin.
+set flop_groups {}
+foreach unit $free_units group $free_groups {
+  foreach flop [lindex $unit 2] {
+    dict set flop_groups $flop $group
+  }
+}
+foreach flop $fabric_flops {
+  dict set flop_groups $flop 0
+}
+foreach cluster $clusters group $cluster_groups {
+  foreach flop [lindex $cluster 2] {
+    dict set flop_groups $flop $group
+  }
+}
+
+proc feeder_groups {net depth} {
+  variable flop_groups
+  if {$net eq "NULL" || $depth > 3} {
+    return {}
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $flop_groups $inst]} {
+      return [list [dict get $flop_groups $inst]]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend found {*}[feeder_groups [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 set sram_groups [lrepeat $groups 0]
+set sram_by_feeders 0
 foreach sink $region_sinks {
   lassign $sink iterm point
+  set inst  [$iterm getInst]
   set group [group_of [angle $point]]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
+    set votes [lrepeat $groups 0]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getSigType] ne "CLOCK"} {
+        foreach feeder [feeder_groups [$input getNet] 0] {
+          lset votes $feeder [expr {[lindex $votes $feeder] + 1}]
+        }
+      }
+    }
+    set most [tcl::mathfunc::max {*}$votes]
+    if {$most > 0 && [llength [lsearch -all -exact $votes $most]] == 1} {
+      set group [lsearch -exact $votes $most]
+      incr sram_by_feeders
+    }
     lset sram_groups $group [expr {[lindex $sram_groups $group] + 1}]
   }
   if {$group != 0} {
@@ -593,7 +651,7 @@ for {set group 0} {$group < $groups} {incr group} {
 puts [format "scan chains: %d, lengths %d to %d, %d flip-flops, %.0f um of chain wire" \
   [llength $chains] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
   $flop_total $chain_wire]
-puts "scan clocks: $moved clock pins moved, [llength $clusters] clock gates, [llength $plain_flops] flip-flops without scan"
+puts "scan clocks: $moved clock pins moved, [llength $clusters] clock gates, [llength $plain_flops] flip-flops without scan, $sram_by_feeders SRAMs placed by their feeders"
 puts "scan enable: $tree_buffers buffers"
 
 }
