@@ -38,9 +38,15 @@ for {set bump_x [expr {$bump_pitch / 2}]} {$bump_x < $die_w} {set bump_x [expr {
     set under 0
     foreach strap [dict get $straps $net_name] {
       lassign $strap strap_x strap_bottom strap_top
-      if {abs($strap_x - $bump_x) <= $bump_pad_width / 2 && $bump_y >= $strap_bottom && $bump_y <= $strap_top} {
-        dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $bump_y]
-        incr under
+      if {abs($strap_x - $bump_x) > $bump_pad_width / 2} {
+        continue
+      }
+      for {set feed_y [expr {$bump_y - $bump_pad_width / 2 + $bump_feed_step / 2}]} \
+          {$feed_y < $bump_y + $bump_pad_width / 2} {set feed_y [expr {$feed_y + $bump_feed_step}]} {
+        if {$feed_y >= $strap_bottom && $feed_y <= $strap_top} {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+          incr under
+        }
       }
     }
     if {$under == 0} {

@@ -69,8 +69,8 @@ set mouth_depth      8.0
 set grid_m5 {0.120   5.40   1.00}
 set grid_m6 {0.288   5.40   1.50}
 set grid_m7 {0.544  10.80   3.00}
-set grid_m8 {1.600  10.00   2.50}
-set grid_m9 {1.600  10.00   2.50}
+set grid_m8 {2.000   6.40   1.60}
+set grid_m9 {2.000   6.40   1.60}
 
 # Via arrays between stacked straps at the cut pitches the rule deck accepts
 set cut_pitch_m6_m7  0.078
@@ -80,9 +80,12 @@ set cut_pitch_m8_m9  0.114
 # RC script leaves M8 and M9 at zero, which stops grid analysis
 set mesh_rc          {M8 8.4e-3 M9 8.9e-3}
 
-# One bump array over the block, VDD and VSS in a checkerboard
+# One bump array over the block, VDD and VSS in a checkerboard. A pad joins
+# each strap under it along its whole width, so the strap is fed at points
+# a feed step apart across the pad.
 set bump_pitch       50.0
 set bump_pad_width   20.0
+set bump_feed_step   4.0
 
 # ----------------------------------------------------------------------------
 # Pins
