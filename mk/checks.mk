@@ -40,10 +40,19 @@ check-lock:
 	signoff lock
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(CHECK_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CHECK_OUT)/function
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CHECK_OUT)/early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off of the layout that make builds, then the project's own
+# scripts on it; the own scripts run even where the command fails, and the
+# first failure decides the exit status.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) -k own-checks || status=1; exit $$status
+
+.PHONY: own-checks
+
+# In this order: the shift IR reads the shift simulation's activity
+own-checks: xcheck chain-check shift-sim check-layout clock-report cell-share ir-shift
