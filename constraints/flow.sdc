@@ -153,18 +153,16 @@ set_false_path -hold -from $functional_clocks -to [get_ports scan_out[*]]
 
 # The test controller drives and samples every port with 4 ns budgets, as in
 # the capture constraints, so that repair sees the ports' hold in test too.
+# The scan outputs are left out: a delay on them would also tighten their
+# functional bound above, and an output has no hold to repair.
 for {set group 0} {$group < 4} {incr group} {
   set outside [at_mean_arrival shift_clk$group]
-  set scan_inputs  {}
-  set scan_outputs {}
+  set scan_inputs {}
   for {set chain [expr {8 * $group}]} {$chain < 8 * $group + 8} {incr chain} {
-    lappend scan_inputs  [get_ports scan_in\[$chain\]]
-    lappend scan_outputs [get_ports scan_out\[$chain\]]
+    lappend scan_inputs [get_ports scan_in\[$chain\]]
   }
-  set_input_delay  {*}$outside -max 4000 -add_delay $scan_inputs
-  set_input_delay  {*}$outside -min 0    -add_delay $scan_inputs
-  set_output_delay {*}$outside -max 4000 -add_delay $scan_outputs
-  set_output_delay {*}$outside -min 0    -add_delay $scan_outputs
+  set_input_delay {*}$outside -max 4000 -add_delay $scan_inputs
+  set_input_delay {*}$outside -min 0    -add_delay $scan_inputs
 }
 
 set test_outside [at_mean_arrival shift_clk0]
