@@ -113,7 +113,8 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/flow.sdc"
+      "constraints/flow.sdc",
+      "constraints/flow_test.sdc"
     ]
   },
   "goal": {

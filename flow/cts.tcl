@@ -9,6 +9,7 @@ source $flow_dir/load.tcl
 
 read_db $::env(PLACED_ODB)
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(TEST_SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $place_threads
@@ -75,6 +76,7 @@ source $flow_dir/clock_balance.tcl
 # constraints are read again now that it stands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

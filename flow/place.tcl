@@ -8,6 +8,7 @@ source $flow_dir/load.tcl
 
 read_def $::env(FLOORPLAN_DEF)
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(TEST_SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_thread_count $place_threads

@@ -10,6 +10,7 @@ source $flow_dir/load.tcl
 read_db $::env(CTS_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 hook_extraction_rules $platform_dir/rcx_patterns.rules

@@ -5,6 +5,7 @@
 THREADS    ?= 8
 LEVEL      := build/sse
 FLOW_SDC   := constraints/flow.sdc
+TEST_SDC   := constraints/flow_test.sdc
 
 RTL_FILES  := rtl/sse_pkg.sv $(filter-out rtl/sse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -49,10 +50,10 @@ endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
-PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl)
-CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
-ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl route.tcl)
-FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
+PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(TEST_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl)
+CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
+ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl route.tcl)
+FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
 GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -92,25 +93,25 @@ $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/inputs.sha
 	@grep -E "^outline|^channels|^scan swap|^bumps" $(FLOORPLAN_DIR)/floorplan.log
 
 $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) SDC_FILE=$(FLOW_SDC) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) \
 	  SCAN_CHAINS=$(PLACE_DIR)/sse.chains $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E "^scan|^Design area|^worst slack|^tns" $(PLACE_DIR)/place.log
 
 $(CTS_ODB): $(CTS_DIR)/inputs.sha
-	PLACED_ODB=$(PLACE_DIR)/sse.odb SDC_FILE=$(FLOW_SDC) RESULTS=$(CTS_DIR) THREADS=$(THREADS) \
+	PLACED_ODB=$(PLACE_DIR)/sse.odb SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(CTS_DIR) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	  || { tail -30 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E "CTS-0901|^clock trunk|^Design area|^worst slack|^tns" $(CTS_DIR)/cts.log
 
 $(ROUTED_ODB): $(ROUTE_DIR)/inputs.sha
-	CTS_ODB=$(CTS_ODB) SDC_FILE=$(FLOW_SDC) RESULTS=$(ROUTE_DIR) THREADS=$(THREADS) \
+	CTS_ODB=$(CTS_ODB) SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(ROUTE_DIR) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
 	  || { tail -30 $(ROUTE_DIR)/route.log; exit 1; }
 	@grep -E "GRT-9011|^worst slack" $(ROUTE_DIR)/route.log
 
 $(FINAL_DEF): $(FINAL_DIR)/inputs.sha
-	ROUTED_ODB=$(ROUTED_ODB) SDC_FILE=$(FLOW_SDC) RESULTS=$(FINAL_DIR) THREADS=$(THREADS) \
+	ROUTED_ODB=$(ROUTED_ODB) SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(FINAL_DIR) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
 	  || { tail -30 $(FINAL_DIR)/finish.log; exit 1; }
 	cp $(PLACE_DIR)/sse.chains $(FINAL_DIR)/sse.chains
@@ -132,7 +133,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 
 check-layout: $(FINAL_DEF)
 	@mkdir -p $(LEVEL)/check
-	FINAL_ODB=$(FINAL_DIR)/sse.odb SPEF_FILE=$(FINAL_DIR)/sse.spef SDC_FILE=$(FLOW_SDC) RESULTS=$(LEVEL)/check \
+	FINAL_ODB=$(FINAL_DIR)/sse.odb SPEF_FILE=$(FINAL_DIR)/sse.spef SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(LEVEL)/check \
 	  $(PNR_RUN) scripts/check_layout.tcl > $(LEVEL)/check/check_layout.log 2>&1; status=$$?; \
 	  grep -E "^layout_|^PASS|^FAIL" $(LEVEL)/check/check_layout.log; exit $$status
 

@@ -14,6 +14,7 @@ source $flow_dir/load.tcl
 read_db $::env(FINAL_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $::env(SPEF_FILE)
