@@ -104,7 +104,14 @@ set functional_inputs  [get_ports {
   hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
 }]
 
-set_multicycle_path -setup 2 -from $functional_inputs
-set_multicycle_path -hold  1 -from $functional_inputs
-set_multicycle_path -setup 2 -to   $test_outputs
-set_multicycle_path -hold  1 -to   $test_outputs
+# Inputs reach only D pins, which scan_en deselects in every flip-flop
+set_multicycle_path -setup 2 -from $functional_inputs -comment "D pins deselected while scan_en is 1"
+
+# Hold stays on the launch edge of the held inputs
+set_multicycle_path -hold  1 -from $functional_inputs -comment "hold kept on the launch edge"
+
+# The controller strobes no functional output during shift
+set_multicycle_path -setup 2 -to   $test_outputs -comment "functional outputs not strobed in shift"
+
+# Hold stays on the launch edge of the unstrobed outputs
+set_multicycle_path -hold  1 -to   $test_outputs -comment "hold kept on the launch edge"

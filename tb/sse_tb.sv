@@ -560,6 +560,10 @@ module sse_tb;
     join
     repeat (SETTLE_HCLK) @(posedge hclk);
     armed = 1'b1;
+
+    // m_axis_tvalid keeps its random start state until the synchronized
+    // reset acts, so the sink takes nothing before
+    u_sink.hold(1'b0);
   endtask
 
   // Polls a core-side register until the fabric sees the core out of reset
@@ -1243,10 +1247,7 @@ module sse_tb;
     shift_clocking = 1'b1;
     test_mode      = 1'b1;
 
-    // m_axis holds its random start state until the synchronized reset acts
-    u_sink.hold(1'b1);
     bring_up();
-    u_sink.hold(1'b0);
     read_lanes();
     configure_case("basic");
     start_case(1, 0, 100);
@@ -1268,15 +1269,57 @@ module sse_tb;
     end
   endtask
 
-  task automatic zero_map(input string label);
+  // One frame whose map the specification fixes, every beat the same
+  task automatic fixed_map(input string label, input logic [63:0] value, input bit constant_input = 1'b0,
+                           input logic [255:0] beat = '0);
     restart_source(1, 0);
+    if (constant_input) begin
+      u_source.use_constant(beat);
+    end
     u_sink.restart(8 * case_strips, 100, 32'h7F4A7C15 ^ bench_state);
-    u_sink.expect_value(64'h0, 8 * case_strips);
+    u_sink.expect_value(value, 8 * case_strips);
     set_run(1'b1);
     u_source.queue(case_strips);
     wait_isolated_map(label);
     stop_and_idle(label);
   endtask
+
+  // Angle k has amplitude 16,000 at a phase of k/16 turn in the given
+  // direction, so every pair's correlation has the phase of angle_a - angle_b
+  function automatic logic [255:0] rotating_beat(input int direction);
+    logic [255:0] beat;
+    real          angle;
+    for (int k = 0; k < 8; k++) begin
+      angle = direction * k * 3.14159265358979 / 8.0;
+      beat[32*k +: 32] = {16'($rtoi(16000.0 * $sin(angle))), 16'($rtoi(16000.0 * $cos(angle)))};
+    end
+    return beat;
+  endfunction
+
+  // Forward taps of one coefficient at the cell itself, every normal list
+  // the identity
+  task automatic saturating_kernel(input logic [15:0] coefficient);
+    for (int line = 0; line < case_kernel_lines; line++) begin
+      case_kernel[line] = '0;
+      if (line < NORMAL_LINE && line % 4 == 0) begin
+        case_kernel[line][15:0] = coefficient;
+      end else if (line >= NORMAL_LINE) begin
+        case_kernel[line][15:0] = 16'd1;
+      end
+    end
+    write_kernel();
+  endtask
+
+  // Pair table reset values
+  function automatic logic [31:0] reset_pair(input int j);
+    int angle_a;
+    int angle_b;
+    int scale;
+    angle_a = j < 7 ? j : j < 13 ? j - 7 : j - 13;
+    angle_b = j < 7 ? j + 1 : j == 7 ? 2 : j < 13 ? j - 5 : j - 10;
+    scale   = j == 7 ? 512 : j == 13 ? 384 : 256;
+    return (32'(scale) << 16) | (32'(angle_b) << 4) | 32'(angle_a);
+  endfunction
 
   task automatic run_ahb();
     logic [31:0]  data;
@@ -1512,22 +1555,37 @@ module sse_tb;
     check_frame_count(3, "AHB run");
 
     // Solves that end before any update of x leave a map of zeros:
-    // ITERATIONS 0, every measurement below MAG_THRESHOLD (rr = 0), and a
-    // negative normal kernel (pq < 0 in the first iteration)
+    // ITERATIONS 0, every measurement below MAG_THRESHOLD (rr = 0), an input
+    // of zeros (zero correlations, rr = 0), and a negative normal kernel
+    // (pq < 0 in the first iteration)
     load_case("basic");
     write_setup();
+    fixed_map("input of zeros", 64'h0, 1'b1, '0);
     data = setup_value(SOLVE);
     reg_write(SOLVE, {data[31:8], 8'd0});
-    zero_map("ITERATIONS 0");
+    fixed_map("ITERATIONS 0", 64'h0);
     write_setup();
     reg_write(MAG_THRESHOLD, 32'h7_FFFF);
-    zero_map("every measurement below MAG_THRESHOLD");
+    fixed_map("every measurement below MAG_THRESHOLD", 64'h0);
     write_setup();
     for (int line = NORMAL_LINE; line < case_kernel_lines; line++) begin
       case_kernel[line][15:0] = -case_kernel[line][15:0];
     end
     write_kernel();
-    zero_map("negative normal kernel");
+    fixed_map("negative normal kernel", 64'h0);
+
+    // Saturated cells: one forward tap at the cell itself, N = I and the
+    // reset pair table (angle_a below angle_b) give x = b, uniform and far
+    // beyond the 32-bit range, negative or positive with the direction of the
+    // phase across the angles. Taps of 256 give x an exponent of 10, taps of
+    // 32,767 one of 17, a shift of 32 or more.
+    for (int j = 0; j < 16; j++) begin
+      reg_write(PAIR_BASE + 16'(4 * j), reset_pair(j));
+    end
+    saturating_kernel(16'd256);
+    fixed_map("cells below the range", {2{32'h8000_0000}}, 1'b1, rotating_beat(1));
+    saturating_kernel(16'd32767);
+    fixed_map("cells above the range", {2{32'h7FFF_FFFF}}, 1'b1, rotating_beat(-1));
 
     // A misplaced tlast raises stream_error
     reg_write(IRQ_ENABLE, 32'h4);

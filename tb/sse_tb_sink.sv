@@ -50,7 +50,7 @@ module sse_tb_sink (
     map_beats       = 8;
     ready_percent   = 100;
     ready_state     = 32'h6A09E667;
-    hold_low        = 1'b0;
+    hold_low        = 1'b1;
     received        = 0;
     maps            = 0;
     mismatches      = 0;

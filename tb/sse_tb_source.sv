@@ -23,6 +23,8 @@ module sse_tb_source (
   logic [255:0] file_beats [FILE_BEATS];
 
   bit          from_file;
+  bit           from_constant;
+  logic [255:0] constant_beat;
   int          file_strips;
   logic [31:0] prng_state;
   int          frame_strips;
@@ -46,6 +48,8 @@ module sse_tb_source (
     tlast           = 1'b0;
     tuser           = 1'b0;
     from_file       = 1'b0;
+    from_constant   = 1'b0;
+    constant_beat   = '0;
     file_strips     = 0;
     prng_state      = 32'h1;
     frame_strips    = 1;
@@ -78,13 +82,22 @@ module sse_tb_source (
   // a sample, sample 0 of a beat first
   task automatic load_file(input string name, input int strips);
     $readmemh(name, file_beats, 0, strips * STRIP_BEATS - 1);
-    from_file   = 1'b1;
-    file_strips = strips;
+    from_file     = 1'b1;
+    from_constant = 1'b0;
+    file_strips   = strips;
   endtask
 
   task automatic use_prng(input logic [31:0] seed);
-    from_file  = 1'b0;
-    prng_state = seed;
+    from_file     = 1'b0;
+    from_constant = 1'b0;
+    prng_state    = seed;
+  endtask
+
+  // Every beat the same
+  task automatic use_constant(input logic [255:0] beat);
+    from_file     = 1'b0;
+    from_constant = 1'b1;
+    constant_beat = beat;
   endtask
 
   // A new segment starts at beat 0 of a frame and drops tvalid at once, as
@@ -114,6 +127,8 @@ module sse_tb_source (
     logic [255:0] data;
     if (from_file) begin
       data = file_beats[(strip_count % file_strips) * STRIP_BEATS + beat];
+    end else if (from_constant) begin
+      data = constant_beat;
     end else begin
       for (int k = 0; k < 8; k++) begin
         prng_state     = xorshift(prng_state);
