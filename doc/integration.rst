@@ -47,8 +47,10 @@ that it enters on.
 ========
 
 ``rst_n`` is the core reset. It may be asserted at any time, asynchronously,
-and it is synchronized inside the block for release, so it needs no
-synchronizer in the chip. ``hresetn`` is the fabric reset and must be asserted
+and it is synchronized inside the block for both edges, so it needs no
+synchronizer in the chip. ``s_axis_tready`` and ``m_axis_tvalid`` fall at
+the third rising ``clk`` edge after ``rst_n`` falls and change only at
+``clk`` edges, so the neighbours see clocked handshakes throughout. ``hresetn`` is the fabric reset and must be asserted
 and released synchronously to ``hclk``, as the AHB system does. Both clocks
 must run while either reset is low.
 
@@ -65,8 +67,9 @@ After both resets the host brings the block up as follows:
 #. poll ``STATUS`` until it answers OKAY, which shows the core out of reset
    (about 10 to 12 fabric cycles after ``rst_n`` rises),
 #. write ``FRAME_STRIPS``, ``SOLVE``, ``MAG_THRESHOLD`` and the pair table,
-#. write the forward and normal kernels, one whole line at a time, ending each
-   line with word 7,
+#. set ``CTRL.kernel_lock``, poll ``STATUS`` until ``kernel_granted`` is 1,
+   write the forward and normal kernels, one whole line at a time, ending each
+   line with word 7, and clear ``CTRL.kernel_lock``,
 #. set ``IRQ_ENABLE`` and then ``CTRL.run``.
 
 Configuration may be changed only while ``STATUS.busy`` is 0, so the host
@@ -91,9 +94,30 @@ chip's test controller must follow this protocol:
   budget in shift and capture.
 
 Every SRAM is disabled while ``scan_en`` is 1. Any clock gate is transparent
-while ``test_mode`` is 1, and ``test_mode`` also blocks the asynchronous clear
-of ``s_axis_tready`` and ``m_axis_tvalid``, so ``rst_n`` acts as a synchronous
-input in test and is timed in capture.
+while ``test_mode`` is 1. No flip-flop has an asynchronous set or clear, so
+``rst_n`` acts as a synchronous input in test and is timed in capture.
+
+The chain definitions (``sse.chains``) are plain text, one block a chain in
+chain order, as in this example::
+
+    chain 0
+      scan_in    scan_in[0]
+      scan_out   scan_out[0]
+      group      0
+      clock      shift_clk0
+      length     466
+      out_parity 0
+      flop     0 0 u_solver.g_mac[2].u_mac.product_high[10]$_DFF_P_
+      flop     1 1 u_solver.g_mac[2].u_mac.product_high[12]$_DFF_P_
+      ...
+    end
+
+A ``flop`` line gives the position in shift order (0 is fed from
+``scan_in``), the parity (inversions from ``scan_in`` to that flop's SI,
+modulo 2) and the instance name as the netlist gives it without escapes. A
+flop holds the bit that entered it XOR its parity. ``out_parity`` is the
+parity from ``scan_in`` to ``scan_out``, the length modulo 2, so a stream
+comes out after ``length`` shift edges, inverted where ``out_parity`` is 1.
 
 5 Pins and boundary timing
 ==========================
@@ -123,23 +147,27 @@ every port has a 4 ns budget.
 6 Hand-off views
 ================
 
-The views delivered to the chip are listed in the following table. They are
-will be built by make from a clean checkout once the layout is routed. Today
-make builds the synthesized netlist (``make synth``, ``build/sse/synth/sse.v``)
-and the placed layout (``make place``, ``build/sse/place/sse.def``). The
-targets of the other views are not written yet.
+The views delivered to the chip are listed in the following table. ``make
+handoff`` builds them from a clean checkout into ``build/sse/handoff/``, each
+also by its own target (``handoff-gds``, ``handoff-lef``, ``handoff-liberty``,
+``handoff-netlist``, ``handoff-spef``, ``handoff-sdc``). The Liberty views are
+written one corner a session, from the functional constraints without the
+port driving cells, which the chip's own drivers replace.
 
 ============================  ==================================================
 View                          Content
 ============================  ==================================================
-GDS                           routed layout with the SRAM macros merged
+GDS                           routed layout with the cell layouts merged; the
+                              SRAM macros stand as their LEF abstracts, since
+                              the kit has no layout for them
 LEF                           abstract with pins, obstructions on M1 to M7 and
                               the M8 and M9 power mesh
 Liberty                       timing model of the block at SS and FF, one file a
                               corner
 Netlist                       routed Verilog netlist, with the scan chain
                               definitions (order, group, inversions)
-SPEF                          extracted parasitics at SS and FF
+SPEF                          extracted parasitics (one set of RC rules serves
+                              the slow and the fast corner)
 SDC                           constraints for func, shift and capture
 ============================  ==================================================
 

@@ -754,16 +754,32 @@ scan stage splits the core flip-flops over the four group clocks by placement.
 6.2 Groups and trees
 --------------------
 
-Group membership is decided from placement. The four groups are contiguous
-regions with equal flip-flop counts, and a clock gate stays in one group with
-all of its flip-flops. The fabric domain belongs to group 0. The fabric tree is
-built to the same insertion delay as the core group trees, within 30 ps,
-because its flip-flops shift with group 0 and must meet that group's 60 ps
-skew (DR-11).
+Group membership is decided from placement, after global placement and
+before repair. The four groups are sectors of angle around the group muxes at
+the southwest corner, with equal flip-flop counts (3,735 or 3,736 at LANES =
+8). Sectors, not vertical slabs, because the fabric domain, which belongs to
+group 0, is placed along the south edge, and because groups 1 to 3 then reach
+about equally far from the corner (450 to 490 um). A clock gate stays in one
+group with all of its flip-flops, the stages of a synchronizer stay together,
+and an SRAM clock pin joins the group of most of the flip-flops that feed its
+inputs.
+
+Each mux output drives one tree. The nets from the clock ports to the muxes
+are left unbuffered, so that the functional and the shift clock reach every
+mux alike and one balance after the muxes holds in both modes. The tree
+builder balances each tree on its own; a balancing step then adds delay cells
+after the muxes of the early trees until every tree's mean arrival lies
+within one delay cell (about 15 ps at SS) of the latest. The fabric tree is
+balanced with the core group trees in this way, within 30 ps, because its
+flip-flops shift with group 0 and must meet that group's 60 ps skew (DR-11).
+The flow's constraints declare the shift clocks beside the functional ones,
+so that hold repair also sees the test modes.
 
 A unit that gates its clock does so through ``sse_clock_gate`` (an ICG cell)
 with ``test_mode`` on its test enable, so the gate is transparent in test, and
-the gate sits at a leaf of the tree. The crossbar has two gates a lane, 16 at
+the gate is placed beside the flip-flops it gates, at the foot of its own
+subtree. The tree builder does not copy the gates, because the equivalence
+proof cannot pair copies with the RTL's gates. The crossbar has two gates a lane, 16 at
 8 lanes: one for the lane's 192 transport flip-flops, enabled by a per-lane
 flop set one cycle before the lane's load slot, and one for its 192 operand
 flip-flops, enabled by the operand load flop; each group loads once in four
@@ -812,6 +828,12 @@ about 7 ps (DR-18). The registers that launch into SRAM inputs are therefore
 RVT, and with a lead of at least 22 ps they meet the hold without delay chains.
 The lead also gives the read path the same extra time. Hold cells at SRAM pins
 are budgeted at about 1.6% of cell area.
+
+The layout does not give the lead yet: the tree builder balances the SRAM
+clock pins with the registers, and hold repair meets the SRAM input hold with
+hold cells instead. Moving a pin up its tree lengthened its wire more than it
+skipped tree cells. The clock script reports the lead, and the miss is listed
+as open.
 
 6.5 Modes
 ---------
@@ -1046,16 +1068,20 @@ M1/M2  0.018       row         followpins
 M5     0.120       5.40        1.00
 M6     0.288       5.40        1.50
 M7     0.544       10.80       3.00
-M8     1.600       10.00       2.50
-M9     1.600       10.00       2.50
+M8     2.000       6.40        1.60
+M9     2.000       6.40        1.60
 =====  ==========  ==========  ===========
 
 Over each SRAM, M5 straps at the core pitch connect to the macro's M4 supply
-pins. VDD bumps sit at (25 + 50i, 25 + 50j) um over the die and VSS bumps at
-(50 + 50i, 50 + 50j) um, offset by 25 um in x and y. Each bump feeds the M9
-straps of its net within 10 um of its centre (a pad 20 um across), and these
-feed points are the sources of the IR analysis. The 362.99 x 243.54 um die
-has 35 VDD and 28 VSS bumps, each feeding two straps.
+pins. The bumps form one array at a 50 um pitch over the die, starting
+25 um in from the south-west corner, with VDD and VSS alternating in a
+checkerboard, so bumps of one rail stand 70.7 um apart (DR-22). The
+363.0 x 243.5 um die holds 18 VDD and 17 VSS bumps. A pad 20 um across joins
+every M9 strap of its net under it along its whole width, so each strap is fed
+at points 4 um apart across the pad (285 VDD and 255 VSS points), and these
+points are the sources of the IR analysis. The M8 and M9 straps are 2.0 um
+wide, the layers' widest, because each rail has half the bumps of two
+separate arrays.
 
 7.6 IR drop
 -----------
