@@ -19,9 +19,39 @@ top-level bench           resets shorter than their minimum                     
 ``tests/run_bench.sh``    a run list with a failing run                           exit 1
 ``make check-floorplan``  an SRAM turned FS, ``haddr[0]`` at x = 300 um           both misses printed, exit 1
 ``make equivalence``      one XOR2 changed to XNOR2 in the netlist                no proof (exit 2), counted as a failure
+``make model-check``      normal operator as one shift-invariant kernel           NORMAL FAIL, 20 entries, x[0] 2 against 1
+solver unit bench         class bits forced to 0, skip mask ignored               unit bench fails
+AHB unit bench            old kernel rule, lock not driven, late commit           each fails its check
+crossbar unit bench       round waits for the next strip's bank (plan's rule)     "drain stopped at 1022 of 1024 results"
+top-level bench           asynchronous clear of ``s_axis_tready``                 "changed away from a rising core edge"
+top-level bench           grant without the solver idle                           "kernel granted during a solve"
+top-level bench           solver never starts (lock tied 1)                       "isolated frame ... map incomplete"
+``make xcheck``           ``m_axis_tlast`` or ``hresp`` without reset             19,069 and 1 misses, FAILED
+``make xcheck``           ``SIM_RUN`` empty or naming no simulator                exit 1
+``make chain-check``      SI rewired, flops swapped, a flop left out, parity      exit 1 for each; a truncated file exit 2
+                          flipped, wrong group clock, SE on ``test_mode``,
+                          chain ending on a synchronizer, lengths 6% apart
+``make shift-sim``        one SI rewired; a flop left out of the chain file       mismatches on chain 5; X at ``scan_out``
+``make shift-sim``        ``scan_en`` falling 4.4 ns into a shift cycle           protocol monitor fails, chains 16 to 31
+                                                                                  one shift short
+``make clock-report``     chain file with every group rotated; no SPEF            14,925 flops on the wrong clock; FAIL
+``make cell-share``       hold prefix matching most cells; all cells SLVT         51% hold area; 79.6% SLVT; FAIL
+``make ir-shift``         one bump a rail; VCD annotating 2 of 396,258 pins       15.2% and 12.7%; FAIL
+``make check-layout``     supplies not connected again after new cells            1,796,876 supply faults, FAIL
+GDS merge                 LEF list without the technology LEF                     "vias of the DEF missing", exit 1
 ========================  ======================================================  ============================================
 
 The altered copies lived only in the build folder and are not part of the
-repository. The equivalence checker did not reach a counterexample on the
+repository. The supply fault of the layout check was a real one, in the first
+routed trial: the cells added after the floorplan were not connected to the
+supplies, and the finish stage now connects them again. The equivalence checker did not reach a counterexample on the
 changed netlist within its budget; it ended without a proof, which the stage
 treats as a failure, as it treats a time-out.
+
+The four multicycle paths of the shift constraints are inside one clock
+for the registers of group 0. They rest on structure rather than on a bench:
+in shift every flip-flop's SE is on the ``scan_en`` tree (the chain check
+traces each SE pin to the port) and ``scan_en`` is 1, so no flip-flop
+captures a functional input, and the test controller strobes no functional
+output in shift (interface protocol). The shift simulation holds the
+functional inputs steady; it does not assert that they stay so.

@@ -6,9 +6,9 @@ Runs
 ====
 
 Every run below is of the full design at LANES = 8, through the stage named,
-at the 901 ps core clock. Slack is at SS (0.63 V, 100 C) in functional mode
-with scan flip-flops, clock gates, 5% derates, the 27 ps setup uncertainty,
-ideal clocks and placement parasitics. The SRAMs have typical views only, so
+at the 901 ps core clock. Up to p07, slack is at SS (0.63 V, 100 C) in
+functional mode with scan flip-flops, clock gates, 5% derates, the 27 ps
+setup uncertainty, ideal clocks and placement parasitics. The SRAMs have typical views only, so
 every slack that ends at a macro pin is an estimate. Hold is read with ideal
 clocks and no hold repair, which comes after the clock tree. Overflow and DRC
 are counted from global and detailed routing, which no run has reached yet.
@@ -24,7 +24,21 @@ p04     committed constraints        place    +20.6     -392.6    -6.5        n/
 p05     fabric reset registered      place    +24.4     0         -6.5        n/a       n/a    79,408      53,564
 p06     busy, rounding, solver regs  place    +27.9     0         -6.5        n/a       n/a    76,354      53,312
 p07     clock gates                  place    +25.4     0         -6.5        n/a       n/a    78,525      53,410
+p08     scan, trees, routing, GDS    GDS      +16.2     0         +5.0        0         0      78,100      53,373
+p09     p08 from committed scripts   GDS      +15.0     0         +5.5        0         0      78,100      53,373
+p10     clock gates not copied       GDS      +9.6      0         +5.1        0         0      78,100      53,373
+p11     port nets, test hold         cts      stopped   n/a       n/a         n/a       n/a    78,100      53,373
+p12     test SDC out of synthesis    GDS      +22.7     0         +6.5        0         0      78,192      53,375
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+
+From p08 on, the stage is GDS, slack is read on the flow's own extraction of
+the routed layout with propagated clocks (setup at SS, hold at FF, flow
+constraints), overflow is the global route's at its end and DRC is the
+router's count. A first p12, with the test budgets on the scan outputs and
+the shift clocks in synthesis's constraints, was stopped at global routing
+(-26.2 ps placed); the table shows the p12 that was run again. The sign-off
+figures of p12 are in ``signoff.rst``; the record of p08 to p12 is
+``p08_first_pass.rst``.
 
 Run p07 was also timed in every mode at both corners (``make timing-report``,
 ideal clocks, placement parasitics, no hold repair yet). Setup is met
