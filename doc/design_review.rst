@@ -102,7 +102,9 @@ now in the specification.
      - Insertion budget of 60 + 230 + 50 + 40 ps, SLVT trunk cells counted in
        the SLVT share, trunk on M7 at double width and spacing, clock wire
        estimated on M7, clock gates at the leaves.
-     - open (clock tree synthesis not yet run)
+     - clock script on run p13 with sign-off parasitics: insertion 326.1 ps
+       at SS and 224.1 ps at FF; core skew 64.1 ps at SS misses 60 ps
+       (pending)
 
    * - DR-7
      - A 130,000-cell netlist passes the size ceiling of 160,000 but does not
@@ -152,7 +154,8 @@ now in the specification.
      - serious
      - The fabric tree is built to the insertion delay of the core group
        trees, within 30 ps.
-     - open (clock tree synthesis and the shift-group skew script)
+     - clock script on run p13 with sign-off parasitics: fabric 21.1 ps from
+       the group means at SS, group 0 skew in shift 21.5 ps
 
    * - DR-12
      - Referenced to ``shift_clk0``, ``scan_en`` falls at about 4.4 ns,
@@ -162,8 +165,9 @@ now in the specification.
      - ``scan_en`` changes only in a dead cycle with no shift clock pulse,
        and its 4 ns input delay counts from the start of that cycle. Capture
        mode then times it for every group.
-     - open (scan shift simulation); the protocol is in the interface
-       specification
+     - shift simulation of the routed netlist (run p13) follows the protocol
+       and fails when ``scan_en`` falls inside a shift cycle; the protocol is
+       in the interface specification
 
    * - DR-13
      - A resynchronized ``hresetn`` keeps the AHB slave in reset for two
@@ -222,7 +226,9 @@ now in the specification.
      - SRAM clock lead of at least 22 ps at FF, RVT registers launching into
        SRAM inputs, and hold cells at SRAM pins budgeted at about 1.6% of
        cell area.
-     - open (clock tree synthesis, hold at FF)
+     - open: the clock script on run p13 reads the SRAM clocks 41 ps behind
+       their feeders at FF; the input hold is met by hold cells instead
+       (pending)
 
    * - DR-19
      - AHB-Lite pins overlapped the clock and test corner, and slowness

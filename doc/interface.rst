@@ -179,9 +179,9 @@ Address         Name                Access    Reset         Fields
                                                             [4] kernel_granted
 0x000C          ``IRQ_ENABLE``      RW        0             [1] frame_done, [2] stream_error
 0x0010          ``FRAME_STRIPS``    RW cfg    32            [5:0] strips a frame, 1 to 32
-0x0014          ``SOLVE``           RW cfg    0x0019_0909   [7:0] ITERATIONS 0 to 255 (reset 9), [12:8]
+0x0014          ``SOLVE``           RW cfg    0x001E_0908   [7:0] ITERATIONS 0 to 255 (reset 8), [12:8]
                                                             FORWARD_TAPS 1 to 25 (reset 9), [20:16]
-                                                            NORMAL_TAPS 1 to 25 (reset 25)
+                                                            NORMAL_TAPS 1 to 31 (reset 30)
 0x0018          ``MAG_THRESHOLD``   RW cfg    0             [18:0] magnitude threshold
 0x001C          ``FRAME_COUNT``     RO        0             [31:0] maps sent since reset, wraps
 0x0040 + 4j     ``PAIR[j]``         RW cfg    see below     [2:0] angle_a, [6:4] angle_b, [25:16] scale,
@@ -238,7 +238,8 @@ core reset. Every write to ``CTRL`` writes both bits, so a write that changes
 current ``run``.
 
 A write to ``FRAME_STRIPS`` of 0 or above 32 is answered with ERROR and changes
-nothing, and so is a write to ``SOLVE`` with either tap count 0 or above 25.
+nothing, and so is a write to ``SOLVE`` with either tap count 0 or
+``FORWARD_TAPS`` above 25.
 Every ``ITERATIONS`` value is accepted, and 0 gives a map of zeros. A
 configuration write while ``STATUS.busy`` is 1 gives the same ERROR.
 
