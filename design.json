@@ -46,17 +46,17 @@
     },
     {
       "port": "shift_clk1",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "shift_clk2",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     },
     {
       "port": "shift_clk3",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

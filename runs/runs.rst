@@ -29,6 +29,7 @@ p09     p08 from committed scripts   GDS      +15.0     0         +5.5        0 
 p10     clock gates not copied       GDS      +9.6      0         +5.1        0         0      78,100      53,373
 p11     port nets, test hold         cts      stopped   n/a       n/a         n/a       n/a    78,100      53,373
 p12     test SDC out of synthesis    GDS      +22.7     0         +6.5        0         0      78,192      53,375
+p13     p12 again, clean folder      GDS      +22.7     0         +6.5        0         0      78,192      53,375
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 From p08 on, the stage is GDS, slack is read on the flow's own extraction of
@@ -37,8 +38,16 @@ constraints), overflow is the global route's at its end and DRC is the
 router's count. A first p12, with the test budgets on the scan outputs and
 the shift clocks in synthesis's constraints, was stopped at global routing
 (-26.2 ps placed); the table shows the p12 that was run again. The sign-off
-figures of p12 are in ``signoff.rst``; the record of p08 to p12 is
-``p08_first_pass.rst``.
+figures of p13, the same layout built again in an empty folder, are in
+``signoff.rst``; the record of p08 to p13 is ``p08_first_pass.rst``.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 127c843, the last RTL change, which answered the
+second review of the plan. Every layout from p08 on is built from it. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and is recorded here.
 
 Run p07 was also timed in every mode at both corners (``make timing-report``,
 ideal clocks, placement parasitics, no hold repair yet). Setup is met

@@ -145,11 +145,15 @@ module sse_tb;
     end
   end
 
-  // In test mode hclk, clk and shift_clk0 carry one clock, so that the bench
-  // parts stay on the edges the core and fabric use
+  // In test mode hclk, clk and the shift clocks carry one clock, pulsed
+  // aligned as in capture, so that the bench parts stay on the edges the core
+  // and fabric use and every scan group of a netlist is clocked
   always @(hclk) begin
     if (shift_clocking) begin
       shift_clk0 = hclk;
+      shift_clk1 = hclk;
+      shift_clk2 = hclk;
+      shift_clk3 = hclk;
     end
   end
 
