@@ -76,4 +76,9 @@ routed netlist clocks groups 1 to 3 from ``shift_clk1`` to ``shift_clk3``, which
 no run toggled. The run now pulses all four aligned, as in capture; the
 checks that this changes were run again (``--only design,bench,gatesim``)::
 
-GATESIM_RERUN
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  bench        20 of 20 items passed, 117 s
+    PASS  gatesim      24 of 24 items passed, 1382 s
+
+The whole run has not been repeated since that fix; its other checks do not
+read the bench.
