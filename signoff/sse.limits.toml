@@ -110,3 +110,9 @@ macro_mw.fakeram_256x64   = 1.5
 figure = "strip_lane_cycles"
 value  = "bench_strip_cycles * bench_lanes"
 max    = 16384
+
+# The outline fixed at RTL freeze: a 3:2 die of 363.2 x 243.5 um, whose core
+# holds the synthesized cells and the SRAMs at 63% utilization.
+[[goal]]
+figure = "die_area_um2"
+max    = 88460
