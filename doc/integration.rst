@@ -10,19 +10,114 @@ Sound-speed estimator integration
 =======
 
 The estimator is delivered as one hard block, ``sse``, in ASAP7, with 27 SRAM
-macros inside. With the present netlist its core is 358.99 x 239.22 um and its
-die 363.31 x 243.54 um, and the outline is recomputed from each netlist.
-Signals use M1 to M7 inside the block, and the block's power mesh uses
+macros inside. Signals use M1 to M7 inside the block, and its power mesh uses
 M8 and M9. The ports, protocols and registers are specified in Sound-speed
 estimator interfaces, and the function, the floorplan and the budgets in
 Sound-speed estimator specification.
 
-2 Clocks
+The outline is recomputed from every netlist. The figures in these notes come
+from run p13, the layout that the whole sign-off judged, and each names the
+check that gave it. The size of the block is given in the following table.
+
+=====================  ======================  ==================
+Item                   Run p13                 Source
+=====================  ======================  ==================
+Die                    363.20 x 243.54 um      sign-off figures
+Core                   358.88 x 239.22 um      sign-off figures
+SRAM macros            27, 43,026 um2          sign-off figures
+Standard cells         94,382, 13,612 um2      sign-off figures
+Utilization (routed)   66.4%                   sign-off figures
+=====================  ======================  ==================
+
+The floorplan of run p13 is shown below. The SRAM macros are drawn in grey
+blue, the flip-flops in the colour of their unit, and the pins as marks in the
+colour of their interface. The combinational cells carry no unit names after
+synthesis and are drawn in grey.
+
+.. figure:: images/sse_floorplan.png
+
+   Placed layout of run p13 without wires (``make floorplan-image``).
+
+2 Ports and boundary timing
+===========================
+
+2.1 Pin windows
+---------------
+
+The pins sit in windows on three edges, as given in the following table, with
+x measured from the die's west edge and y from its south edge. The
+specification gives the stream and AHB-Lite windows in core coordinates,
+which are 2.16 um smaller. Pins are on M4 on the west edge and on M5 on the
+north and south edges, and the east edge has none.
+
+==========================  ==========  ======================================  =====  ================================
+Interface                   Edge        Window                                  Pins   Pins in run p13
+==========================  ==========  ======================================  =====  ================================
+Beamformer stream           north, M5   angles k and k+4 above the channel of   260    x = 21.5 to 29.9, 66.6 to 72.7,
+                                        angle column k%4 (10 um wide),                 111.2 to 117.5 and 156.2 to
+                                        handshake in column 0's window                 165.4 um
+Slowness stream             south, M5   x = 142.2 to 222.2 um                   67     x = 142.2 to 181.0 um
+AHB-Lite and ``irq``        south, M5   x = 47.2 to 127.2 um                    92     x = 118.5 to 127.1 um, and
+                                                                                       ``htrans[0]`` at 47.2 um
+Clocks, resets and test     west, M4    y = 0 to 40 um                          41     y = 36.1 to 39.9 um
+``scan_out``                south, M5   x = 0 to 40 um                          32     x = 37.0 to 39.9 um
+==========================  ==========  ======================================  =====  ================================
+
+The AHB-Lite window holds ``hresetn`` as well. The clock, reset and test pins
+are ``clk``, ``hclk``, ``shift_clk0`` to ``shift_clk3``, ``rst_n``,
+``test_mode``, ``scan_en`` and ``scan_in``, in that order from the south.
+``htrans[0]`` is not read, because the block serves SEQ and NONSEQ transfers
+alike, so the pin placer put it apart from the others.
+
+2.2 Budgets in each mode
+------------------------
+
+Every budget is a maximum input or output delay with a minimum of 0, counted
+from the mean arrival of the named clock at the block's registers
+(section 3.3). The budgets of each mode are given in the following table.
+
+========================  ==============  ==============================  ==============================  ==============================
+Ports                     Clock in func   func                            shift                           capture
+========================  ==============  ==============================  ==============================  ==============================
+Beamformer stream         ``core_clk``    360 ps each way                 4 ns, ``shift_clk0``, setup     4 ns, ``shift_clk0``
+                                                                          over two shift cycles
+Slowness stream           ``core_clk``    405 ps each way                 4 ns, ``shift_clk0``, setup     4 ns, ``shift_clk0``
+                                                                          over two shift cycles
+AHB-Lite and ``irq``      ``fabric_clk``  1.25 ns each way                4 ns, ``shift_clk0``, setup     4 ns, ``shift_clk0``
+                                                                          over two shift cycles
+``rst_n``                 none            0.9 ns to its synchronizer,     4 ns, ``shift_clk0``, setup     4 ns, ``shift_clk0``
+                                          no hold check                   over two shift cycles
+``test_mode``             none            held at 0                       held at 1                       held at 1
+``scan_en``               none            held at 0                       held at 1                       4 ns, ``shift_clk0``, from the
+                                                                                                          start of a dead cycle
+``scan_in[c]``            none            0.9 ns, no hold check           4 ns, clock of group c/8        4 ns, clock of group c/8
+``scan_out[c]``           none            0.9 ns, no hold check           4 ns, clock of group c/8        4 ns, clock of group c/8
+========================  ==============  ==============================  ==============================  ==============================
+
+``hresetn`` is timed as an AHB-Lite input. The 0.9 ns bounds ignore clock
+latency. In shift the test controller holds the functional inputs steady and
+strobes no functional output, so those ports have two shift cycles for setup
+and keep their hold check on the first edge.
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` in every mode.
+Every output is assumed to drive 4 fF, except the AHB-Lite outputs and
+``irq``, which drive 10 fF in func. Sign-off found three ports that meet logic
+without a buffer (run p13). ``clk`` and ``shift_clk0`` drive their clock muxes
+directly, so that both modes see one balance after the muxes, and repair
+removed the port buffer of ``s_axis_tvalid``. This miss is still open.
+
+3 Clocks
 ========
 
-The clocks enter at the southwest corner, where the block's own clock root
-selects between the functional and the test clocks. The chip
-provides them as listed in the following table.
+3.1 Sources
+-----------
+
+The clocks enter at the southwest corner, where the block's clock root
+selects between the functional and the test clocks. Four group muxes select
+``clk`` while ``test_mode`` is 0 and ``shift_clkG`` while it is 1, and a fifth
+selects ``hclk`` or ``shift_clk0`` for the fabric domain. The nets from the
+clock pins to the muxes are not buffered, and each mux drives one tree. The
+chip provides the clocks as listed in the following table.
 
 ================  =====================  =========  =========================================
 Port              Source                 Period     Notes
@@ -35,34 +130,120 @@ Port              Source                 Period     Notes
 ``shift_clk3``    chip test controller   10 ns      7.5 ns after ``shift_clk0`` in shift
 ================  =====================  =========  =========================================
 
-The insertion delay from ``clk`` to every flip-flop and SRAM clock pin is at
-most 380 ps at SS, with 60 ps of skew, and the Liberty model carries the
-measured latency for the chip's clock balancing. The fabric tree is built to
-the same insertion delay, and every shift group has the same 60 ps skew with
-the group means within 100 ps. The shift clocks pulse aligned in capture. No
-clock is divided inside the block, and every port is timed against the clock
-that it enters on.
+The shift clocks pulse aligned in capture. No clock is divided inside the
+block, and every port is timed against the clock that it enters on.
 
-3 Resets
+3.2 Insertion delay and skew
+----------------------------
+
+The clock script (``make clock-report``) measured the trees of run p13 with
+sign-off's parasitics. Its latency is the late rising arrival at a clock pin,
+with the 5% derate, less the arrival at the clock port. The following table
+gives the range, the mean and the skew of each clock's sinks at SS and FF.
+
+================================  ======  ===========================  =========  ===========================  =========
+Clock and sinks                   Sinks   SS min / mean / max (ps)     SS skew    FF min / mean / max (ps)     FF skew
+================================  ======  ===========================  =========  ===========================  =========
+``clk``, core flip-flops          14,571  262.0 / 287.9 / 326.1        64.1       170.8 / 194.0 / 224.1        53.3
+``clk``, SRAM clock pins          27      269.8 / 287.8 / 315.7        45.9       180.2 / 196.9 / 223.1        42.9
+``hclk``, fabric flip-flops       371     275.4 / 277.9 / 279.8        4.3        176.9 / 179.9 / 181.6        4.7
+``shift_clk0``, group 0 core      3,364   259.0 / 271.1 / 280.5        21.5       167.8 / 178.9 / 189.4        21.7
+``shift_clk0``, fabric            371     275.6 / 278.0 / 279.9        4.3        176.3 / 179.3 / 181.1        4.7
+``shift_clk1``, group 1           3,736   255.8 / 271.8 / 294.2        38.5       170.6 / 183.3 / 199.6        29.1
+``shift_clk2``, group 2           3,735   266.8 / 291.3 / 312.8        46.0       182.3 / 197.4 / 210.5        28.2
+``shift_clk3``, group 3           3,736   263.7 / 292.4 / 319.5        55.8       174.5 / 200.4 / 220.1        45.5
+================================  ======  ===========================  =========  ===========================  =========
+
+The same script judged the trees against the specification's limits, as
+given in the following table (run p13).
+
+=============================================  ============  ===========  ===========  ======================
+Check                                          Limit         SS           FF           Result
+=============================================  ============  ===========  ===========  ======================
+Core skew, ``clk``                             60 ps         64.1 ps      53.3 ps      miss at SS, open
+Insertion, flip-flops and SRAMs, ``clk``       380 ps        326.1 ps     224.1 ps     met
+Fabric mean against the core group means       30 ps         21.1 ps      24.6 ps      met
+Skew of each shift group, worst group          60 ps         55.8 ps      45.5 ps      met
+Spread of the shift group means                100 ps        20.6 ps      21.4 ps      met
+=============================================  ============  ===========  ===========  ======================
+
+The SRAM clock pins hang on their region's register tree and arrive up to
+44.4 ps (SS) and 41.0 ps (FF) after their earliest feeding flip-flop (run
+p13). The SRAMs' input hold is met by hold cells at their inputs, and
+sign-off's hold check covers it.
+
+3.3 Clock balance at the top
+----------------------------
+
+The port budgets of section 2.2 count from the mean clock arrival that
+sign-off's clock check reports, given in the following table with the skew
+over the registers at the ports of each clock (run p13).
+
+================  ==================  ==================  ===============================
+Clock             Mean at SS (ps)     Mean at FF (ps)     Skew of port registers, SS (ps)
+================  ==================  ==================  ===============================
+``core_clk``      266.9               180.8               23.4
+``fabric_clk``    258.7               168.1               1.9
+``shift_clk0``    252.4               167.0               8.9
+``shift_clk1``    252.5               171.3               5.5
+``shift_clk2``    269.8               183.8               18.3
+``shift_clk3``    271.9               187.4               23.7
+================  ==================  ==================  ===============================
+
+The chip must balance the clock of each neighbour against these arrivals, the
+stream neighbours against ``core_clk`` and the AHB fabric against
+``fabric_clk``. The shift clocks are listed for the shift mode, and the same
+means hold in capture. The four shift clocks must reach the block's pins
+aligned in capture and 2.5 ns apart in shift. Sign-off timed the paths
+between scan groups with no skew between the four pins, and the worst hold
+slack in capture is +5.5 ps at FF (run p13), so any skew between the pins
+must be budgeted against the hold of those paths.
+
+4 Resets
 ========
 
 ``rst_n`` is the core reset. It may be asserted at any time, asynchronously,
 and it is synchronized inside the block for both edges, so it needs no
 synchronizer in the chip. ``s_axis_tready`` and ``m_axis_tvalid`` fall at
 the third rising ``clk`` edge after ``rst_n`` falls and change only at
-``clk`` edges, so the neighbours see clocked handshakes throughout. ``hresetn`` is the fabric reset and must be asserted
-and released synchronously to ``hclk``, as the AHB system does. Both clocks
-must run while either reset is low.
+``clk`` edges, so the neighbours see clocked handshakes throughout.
+``hresetn`` is the fabric reset and must be asserted and released
+synchronously to ``hclk``, as the AHB system does. Both clocks must run while
+either reset is low, and no flip-flop has an asynchronous set or clear.
 
-A reset of one domain alone is allowed at any time. A core reset discards the
-frames in flight and stops the output stream, and a fabric reset leaves the
-core running on its configuration. The order in which the two resets are
-released is free. ``rst_n`` must stay low for at least 17 core cycles
-(15.3 ns) with both clocks running, and ``hresetn`` for at least 5 fabric
-cycles (12.5 ns) with ``clk`` running. The specification derives both lengths
-from the synchronizers and the crossing handshake.
+The minimum length of each reset is given in the following table. The
+specification derives both from the synchronizers and the crossing handshake.
 
-After both resets the host brings the block up as follows:
+===========  =========================  ===========================================
+Reset        Minimum length             Condition
+===========  =========================  ===========================================
+``rst_n``    17 core cycles (15.3 ns)   low, with ``clk`` and ``hclk`` running
+``hresetn``  5 fabric cycles (12.5 ns)  sampled low at 5 rising ``hclk`` edges,
+                                        with ``clk`` running
+===========  =========================  ===========================================
+
+A reset of one domain alone is allowed at any time, and the order in which
+the two resets are released is free. The effect of each reset is given in the
+following table.
+
+=================  ==========================================================================
+Reset              Effect
+=================  ==========================================================================
+``rst_n`` alone    Every core register takes its reset value, the kernel lock and its grant
+                   included. Strips, results, measurements and a map in flight are
+                   discarded, and the output stream stops without ``m_axis_tlast``. The
+                   kernel SRAM keeps its lines. AHB accesses to core-side registers and
+                   the kernel are answered with ERROR until the fabric sees the reset end.
+``hresetn`` alone  The AHB slave, the staging line and ``irq`` are cleared, and ``hreadyout``
+                   is high with OKAY from the first edge that samples the reset. The core
+                   keeps running on its configuration, and a kernel lock keeps its grant.
+                   A core-side access in flight is abandoned without an answer.
+both               Each domain behaves as for its own reset, each reset with its own
+                   minimum length.
+=================  ==========================================================================
+
+The cycle-by-cycle detail is given in Sound-speed estimator interfaces,
+section 8.9. After both resets the host brings the block up as follows:
 
 #. poll ``STATUS`` until it answers OKAY, which shows the core out of reset
    (about 10 to 12 fabric cycles after ``rst_n`` rises),
@@ -75,30 +256,64 @@ After both resets the host brings the block up as follows:
 Configuration may be changed only while ``STATUS.busy`` is 0, so the host
 clears ``CTRL.run`` and waits for ``STATUS.busy`` to fall before a change.
 
-4 Test mode
+5 Test mode
 ===========
 
+5.1 Protocol
+------------
+
 The block has full scan with 32 placement-ordered chains, eight per shift
-group. Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/8, and
-it inverts at every flop (QN outputs), as the chain definitions record. The
-chip's test controller must follow this protocol:
+group, and every flip-flop is a scan flip-flop. The chip's test controller
+must follow this protocol:
 
 * ``test_mode`` is 1 throughout shift and capture and is changed only with the
   clocks stopped,
+* in shift the four clocks run at 10 ns, each rising 2.5 ns after the previous
+  group's,
+* in capture all four pulse aligned, because the groups are clocked by their
+  own shift clocks and a pulse of ``shift_clk0`` alone captures nothing in
+  groups 1 to 3,
 * ``scan_en`` changes only in a dead cycle, a 10 ns cycle in which no shift
   clock pulses, and settles within 4 ns of that cycle's start,
-* in shift the four clocks run at 10 ns, each 2.5 ns after the previous
-  group's,
-* in capture they pulse aligned,
-* every scan, stream and AHB-Lite port is driven and sampled with a 4 ns
-  budget in shift and capture.
+* every scan, stream and AHB-Lite port is driven and sampled with the 4 ns
+  budgets of section 2.2.
 
-Every SRAM is disabled while ``scan_en`` is 1. Any clock gate is transparent
-while ``test_mode`` is 1. No flip-flop has an asynchronous set or clear, so
-``rst_n`` acts as a synchronous input in test and is timed in capture.
+The last edge before a change of ``scan_en`` is then group 3's, 2.5 ns before
+the dead cycle, and the first edge after it is group 0's, 6 ns after the
+latest arrival, so every group sees ``scan_en`` stable between its edges.
+Every SRAM is disabled while ``scan_en`` is 1 and keeps its contents. Any clock
+gate is transparent while ``test_mode`` is 1. ``rst_n`` acts as a synchronous
+input in test and is timed in capture.
 
-The chain definitions (``sse.chains``) are plain text, one block a chain in
-chain order, as in this example::
+The shift simulation of the routed netlist of run p13 (``make shift-sim``)
+followed this protocol through every chain with 0 mismatches and 0 protocol
+violations.
+
+5.2 Chains
+----------
+
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/8 and shifts on
+that group's clock. Every flip-flop inverts (QN output), so a chain's output
+parity is its length modulo 2. The chains of run p13 (``sse.chains``) are
+given in the following table.
+
+=======  ===========  ==============  ======  ==========  ===========
+Group    Chains       Clock           Length  Out parity  Flip-flops
+=======  ===========  ==============  ======  ==========  ===========
+0        0            ``shift_clk0``  466     0           3,735
+0        1 to 7       ``shift_clk0``  467     1
+1        8 to 15      ``shift_clk1``  467     1           3,736
+2        16           ``shift_clk2``  466     0           3,735
+2        17 to 23     ``shift_clk2``  467     1
+3        24 to 31     ``shift_clk3``  467     1           3,736
+=======  ===========  ==============  ======  ==========  ===========
+
+The 14,942 flip-flops include the 371 of the fabric domain, which shift in
+group 0. The order changes with every layout, so the test program must be
+generated from the chain definitions delivered with the netlist.
+
+The chain definitions are plain text, one block a chain in chain order, as in
+this example::
 
     chain 0
       scan_in    scan_in[0]
@@ -107,42 +322,16 @@ chain order, as in this example::
       clock      shift_clk0
       length     466
       out_parity 0
-      flop     0 0 u_solver.g_mac[2].u_mac.product_high[10]$_DFF_P_
-      flop     1 1 u_solver.g_mac[2].u_mac.product_high[12]$_DFF_P_
+      flop     0 0 u_solver.g_mac[2].u_mac.product_high[19]$_DFF_P_
+      flop     1 1 u_solver.g_mac[2].u_mac.product_high[18]$_DFF_P_
       ...
     end
 
 A ``flop`` line gives the position in shift order (0 is fed from
 ``scan_in``), the parity (inversions from ``scan_in`` to that flop's SI,
 modulo 2) and the instance name as the netlist gives it without escapes. A
-flop holds the bit that entered it XOR its parity. ``out_parity`` is the
-parity from ``scan_in`` to ``scan_out``, the length modulo 2, so a stream
-comes out after ``length`` shift edges, inverted where ``out_parity`` is 1.
-
-5 Pins and boundary timing
-==========================
-
-The pins sit on the sides listed in the following table, with x measured from
-the block's west edge and y from its south edge.
-
-========================  ======  ========================================  ==================
-Interface                 Edge    Window                                    Budget in func
-========================  ======  ========================================  ==================
-Beamformer stream         north   angles k and k+4 above the channel of     360 ps each way
-                                  angle column k%4, handshake in column 0
-Slowness stream           south   x = 140 to 220 um                         405 ps each way
-AHB-Lite and irq          south   x = 45 to 125 um                          1.25 ns each way
-Clocks and test inputs    west    y = 0 to 40 um                            see below
-Scan outputs              south   x = 0 to 40 um                            see below
-========================  ======  ========================================  ==================
-
-The clocks and test inputs are ``clk``, ``hclk``, ``shift_clk0`` to
-``shift_clk3``, ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``. Budgets
-count from the mean clock arrival. Every input is assumed driven by a
-``BUFx4_ASAP7_75t_R``, and every output drives at least 4 fF (10 fF on
-AHB-Lite in func). In func, ``rst_n`` is asynchronous and the scan ports are
-idle, so each carries only a maximum delay of 0.9 ns. In shift and capture
-every port has a 4 ns budget.
+flop holds the bit that entered it XOR its parity, and a stream comes out
+after ``length`` shift edges, inverted where ``out_parity`` is 1.
 
 6 Hand-off views
 ================
@@ -178,19 +367,95 @@ tools that build each view are listed in ``tools/README.rst``.
 7 Power and IR drop
 ===================
 
-The block is fed from bumps over its whole area. VDD bumps sit at
-(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the die's
-southwest corner, 35 and 28 of them on the present die. Each
-bump feeds the M9 straps of its net under its pad (taken as 20 um across). The
-chip's bump plan must place them there.
+7.1 Bumps
+---------
+
+The block is fed from one bump array over its whole area, at a 50 um pitch
+starting 25 um from the die's southwest corner, with VDD and VSS alternating
+in a checkerboard. The bump at (25 + 50i, 25 + 50j) um is VDD where i + j is
+even and VSS where it is odd. The die of run p13 holds 7 columns and 5 rows,
+as given in the following table.
+
+=========  =====  =====  =====  =====  =====  =====  =====
+y (um)     x 25   x 75   x 125  x 175  x 225  x 275  x 325
+=========  =====  =====  =====  =====  =====  =====  =====
+225        VDD    VSS    VDD    VSS    VDD    VSS    VDD
+175        VSS    VDD    VSS    VDD    VSS    VDD    VSS
+125        VDD    VSS    VDD    VSS    VDD    VSS    VDD
+75         VSS    VDD    VSS    VDD    VSS    VDD    VSS
+25         VDD    VSS    VDD    VSS    VDD    VSS    VDD
+=========  =====  =====  =====  =====  =====  =====  =====
+
+That is 18 VDD and 17 VSS bumps. Each pad, taken as 20 um across, joins every
+M9 strap of its net under it, at points 4 um apart along the strap. These
+are the feed points of the IR analysis, 285 for VDD and 255 for VSS (run p13),
+and the floorplan stage writes them for every layout. The chip's bump plan
+must place the bumps there.
+
+7.2 Static IR drop
+------------------
 
 The specification allows a static drop of 3% per rail at 1.25 times the
-power, which is 2.4% at the block's own workload power, in both the
-functional and the shift case. That drop is measured from the block's bumps
-to its cells. The chip's own drop, from the supply to those bumps, adds to it,
-so the chip's IR budget must hold the sum of the two levels. The block's
-functional power has not been measured yet, because it needs the routed
-netlist and its parasitics. Of it, the SRAMs, counted at 3 mW for each
-256x128, 2048x39 and 256x256 macro and 1.5 mW for each 256x64 macro, make
-72 mW (an estimate). In shift every SRAM is disabled and counts 0.2 mW, and
-the shift power will come from the shift simulation's activity.
+power, which is 2.4% at the power of the case itself. The drop is measured
+from the block's bumps to its cells. The chip's own drop, from the supply to
+those bumps, adds to it, so the chip's IR budget must hold the sum of the two
+levels. The two cases of run p13 are given in the following table. Power and
+drop are at the case's own power, and the drop at 1.25 times it is scaled
+linearly.
+
+==========  ======  ==========  =========  ========  ===========  ============  =====================
+Case        Rail    Power (mW)  Drop (mV)  Drop (%)  At 1.25 x    Share of 3%   Worst cell at (um)
+==========  ======  ==========  =========  ========  ===========  ============  =====================
+func        VDD     199.6       9.5        1.36      1.70%        57%           (74.7, 239.0)
+func        VSS     199.6       11.2       1.61      2.01%        67%           (20.9, 239.2)
+shift       VDD     14.1        1.32       0.19      0.24%        8%            (75.1, 155.2)
+shift       VSS     14.1        1.23       0.18      0.22%        7%            (120.4, 152.3)
+==========  ======  ==========  =========  ========  ===========  ============  =====================
+
+The functional rows come from sign-off's ir check, with the power of its power
+check, and the shift rows from the shift IR script (``make ir-shift``), with
+the activity of the shift simulation. Both cases use the same feed points.
+The functional drop sets the grid, and its worst cells stand at the north
+edge, beyond the last bump row. Where the chip holds one 3% budget per rail
+for both levels, the block's functional drop leaves 1.30% of it on VDD and
+0.99% on VSS for the chip's drop up to the bumps, at 1.25 times the power.
+
+7.3 SRAM power states
+---------------------
+
+The SRAM macros have no power-down or retention state. Each is powered from
+the block's mesh at all times and is either enabled or disabled by its chip
+enable, as given in the following table.
+
+==========  ====================================  ===========================================
+State       When                                  Power counted
+==========  ====================================  ===========================================
+enabled     func and capture, at the owner's      3 mW for each 256x128, 2048x39 and 256x256
+            accesses                              macro and 1.5 mW for each 256x64 macro
+                                                  (72 mW in all), and sign-off adds the
+                                                  power that the Liberty views state
+disabled    shift, forced by ``scan_en`` at 1     0.2 mW each, 5.4 mW in all
+==========  ====================================  ===========================================
+
+The macros keep their contents in both states. Reset does not clear them.
+
+7.4 Power in each mode
+----------------------
+
+The power of each mode is given in the following table.
+
+=======  ===========  ===================  ==========  ==========================================
+Mode     Total (mW)   Standard cells (mW)  SRAMs (mW)  Source
+=======  ===========  ===================  ==========  ==========================================
+func     199.6        43.3                 156.4       sign-off power check, run p13, bench run
+                                                       ``test=workload`` at TT
+shift    14.1         8.7                  5.4         shift IR script, run p13, shift simulation
+                                                       of the routed netlist at TT
+capture  n/a          n/a                  n/a         not measured
+=======  ===========  ===================  ==========  ==========================================
+
+In func the standard cells split into 19.3 mW sequential, 14.9 mW
+combinational and 9.1 mW clock, and in shift into 3.2, 4.4 and 1.1 mW. The
+functional activity comes from a simulation without cell delays, so glitch
+power is left out. The SRAM views are typical only, so the SRAM power, the
+functional total and both IR cases are estimates.
