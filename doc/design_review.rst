@@ -81,7 +81,9 @@ now in the specification.
      - serious
      - The products are registered. Only the 40-bit add with its clear mux
        stays in one cycle, in the lanes and in the solver.
-     - placed timing at SS, run p07 (ideal clocks); sign-off slack open
+     - placed timing at SS, run p07 (ideal clocks); sign-off slack check on
+       run p13 passes 54 of 54, with func setup +28.8 ps at SS (from a
+       lane's product register to its complex sum) and hold +5.5 ps at FF
 
    * - DR-5
      - With 105 ps clock-to-QN and 33 ps setup for an RVT scan flop at SS,
@@ -92,7 +94,9 @@ now in the specification.
        inside a leaf cluster (700 ps before the clock-to-QN was derated),
        with RVT scan flops assumed.
      - placed timing at SS with scan flip-flops, OCV and uncertainty, run
-       p07: WNS +25.3 ps; sign-off slack open
+       p07: WNS +25.3 ps; sign-off slack check on run p13 with propagated
+       clocks passes 54 of 54, func setup +28.8 ps at SS and hold +5.5 ps at
+       FF
 
    * - DR-6
      - An RVT clock trunk over the 600 um from the southwest corner to the
@@ -223,12 +227,12 @@ now in the specification.
      - A 30 ps SRAM clock lead at SS is about 16 ps at FF. With an SLVT launch
        flop the SRAM's 50 ps input hold then misses by about 7 ps.
      - minor
-     - SRAM clock lead of at least 22 ps at FF, RVT registers launching into
-       SRAM inputs, and hold cells at SRAM pins budgeted at about 1.6% of
-       cell area.
-     - open: the clock script on run p13 reads the SRAM clocks 41 ps behind
-       their feeders at FF; the input hold is met by hold cells instead
-       (pending)
+     - RVT registers launch into the SRAM inputs, and hold cells at those
+       inputs meet the SRAMs' 50 ps input hold, counted in the hold-buffer
+       share. The SRAM clock lead of at least 22 ps at FF is no longer a
+       target (DR-26).
+     - sign-off hold at FF on run p13: +5.5 ps (slack check, 54 of 54);
+       cell-share script on run p13: hold buffers 4.79% of cell area
 
    * - DR-19
      - AHB-Lite pins overlapped the clock and test corner, and slowness
@@ -244,8 +248,9 @@ now in the specification.
      - minor
      - The flow's own SDC leaves ``test_mode`` free, so repair sees the
        gated flip-flops in both states.
-     - open (sign-off hold in shift and capture); the flow's constraints
-       leave ``test_mode`` free
+     - sign-off slack check on run p13 passes 54 of 54, with hold in shift
+       and in capture +39.8 ps at SS and +5.5 ps at FF; the flow's
+       constraints leave ``test_mode`` free
 
 3 Second review
 ===============
@@ -326,7 +331,36 @@ follows it.
      - AHB unit bench with ``rst_n`` falling at three points of the cycle;
        bench reset runs
 
-4 Items found sound
+4 Layout findings
+=================
+
+The following fault of the specification was found on the routed layout and
+fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+
+   * - DR-26
+     - The trees built as specified, with each SRAM clock pin on its
+       region's register tree, put the SRAM clock pins up to 41.0 ps behind
+       their earliest feeding flip-flop at FF (clock script, run p13). The
+       lead of at least 22 ps of DR-18 cannot be had without delay chains on
+       the flip-flop trees.
+     - minor
+     - Hold cells at the SRAM inputs meet the 50 ps input hold. They are
+       counted in the hold-buffer share, which must stay under 7% of cell
+       area with margin.
+     - sign-off hold at FF on run p13: +5.5 ps (slack check, 54 of 54);
+       cell-share script on run p13: hold buffers 4.79% of cell area
+
+5 Items found sound
 ===================
 
 The following points were checked by the same arithmetic and found to hold:

@@ -816,24 +816,32 @@ are counted in the SLVT share (DR-6). Clock tree synthesis estimates clock
 wires on M7. Nearer loads are balanced to the same insertion delay within the
 60 ps skew.
 
-6.4 SRAM clock lead
--------------------
+6.4 SRAM clocks and input hold
+------------------------------
 
-SRAM clock pins hang on the register tree of their region, at least 22 ps
-ahead of the flip-flops that feed them at FF (30 to 50 ps at SS). The hold
-slack at an SRAM input is the launch clock-to-Q plus the wire plus the lead,
-less the SRAM's 50 ps input hold and the 8 ps hold uncertainty. A 30 ps lead
-at SS shrinks to about 16 ps at FF, and an SLVT launch flop then misses by
-about 7 ps (DR-18). The registers that launch into SRAM inputs are therefore
-RVT, and with a lead of at least 22 ps they meet the hold without delay chains.
-The lead also gives the read path the same extra time. Hold cells at SRAM pins
-are budgeted at about 1.6% of cell area.
+SRAM clock pins hang on the register tree of their region and are balanced
+with its flip-flops. The SRAMs' 50 ps input hold is met by hold cells at their
+inputs, which are counted in the hold-buffer share of under 7% of cell area.
+Hold buffers, those at the SRAM inputs included, take 4.79% of cell area in
+run p13 (cell-share script). The registers that launch into SRAM inputs are
+RVT scan flip-flops, like every flip-flop of run p13.
 
-The layout does not give the lead yet: the tree builder balances the SRAM
-clock pins with the registers, and hold repair meets the SRAM input hold with
-hold cells instead. Moving a pin up its tree lengthened its wire more than it
-skipped tree cells. The clock script reports the lead, and the miss is listed
-as open.
+The hold slack at an SRAM input is the launch clock-to-Q plus the wire plus
+the SRAM clock's lead over the launching flip-flop, less the SRAM's 50 ps
+input hold and the 8 ps hold uncertainty. A lead of 30 ps at SS shrinks to
+about 16 ps at FF, and an SLVT launch flop then misses by about 7 ps (DR-18).
+A lead of at least 22 ps at FF would meet the hold without hold cells, but it
+needs every SRAM's tap earlier than the taps of all the flip-flops that feed
+it, and the balanced trees do not give that. The feeders of an SRAM lie
+across its region and sit within the core skew of each other, and an SRAM
+pin moved up its tree lengthened its wire more than it skipped tree cells.
+In run p13 the SRAM clock pins arrive up to 41.0 ps after their earliest
+feeding flip-flop at FF (clock script). A 22 ps lead would therefore need the
+clocks of those feeders about 63 ps later, through delay chains on their
+trees. The earliest feeder of the worst SRAM arrives at 178.3 ps and the
+earliest core flip-flop at 170.8 ps, so the core skew would reach about 70 ps
+against its 60 ps target (53.3 ps at FF in run p13). Hold cells cost area,
+but they leave the trees balanced for the core skew target (DR-26).
 
 6.5 Modes
 ---------
@@ -1145,8 +1153,8 @@ Solver MACs        two 16 by 8 partial products, sum, accumulate alone       sig
 Crossbar latency   operand register at most 5 cycles after the address       testbench assertion
 Core clock         skew 60 ps, insertion 380 ps, at SS and FF                clock script
 Shift groups       skew 60 ps, group means within 100 ps                     clock script
-SRAM input hold    SRAM clock at least 22 ps ahead at FF                     sign-off timing
-Hold buffers       under 7% of cell area, 1.6% of it at SRAM pins            hold-buffer script
+SRAM input hold    50 ps, met by hold cells at the SRAM inputs               sign-off timing
+Hold buffers       under 7% of cell area, SRAM input hold cells included     hold-buffer script
 SLVT               at most 35% of cells, clock trunk included                cell-mix script
 Cells              80,000 planned, at most 110,000 synthesized               synthesis log
 Throughput         strip interval 16,384/LANES cycles                        testbench figures
