@@ -1100,15 +1100,43 @@ at a fixed supply, so the limit at the workload's own power is
 
    3% / 1.25 = 2.4%
 
-The functional case uses the sustained correlate-and-solve workload from the
-testbench, with every SRAM active. The SRAMs count 16 x 3 + 4 x 3 + 1 x 3 mW
-for the 256x128, 2048x39 and 256x256 macros and 6 x 1.5 mW for the 256x64
-macros, which is 72 mW. The shift case uses the activity of the shift
-simulation, in which every SRAM is disabled and counts 0.2 mW, 5.4 mW in all.
-Because half of a group's flip-flops can switch on one shift edge, the shift
-case may set the grid. Both figures rest on the SRAMs' typical views and are
-estimates. The drop measured here is the block's own, from its bumps to its
-cells, and it adds to the chip's drop up to the bumps.
+The drop is the block's own, from its bumps to its cells, and it adds to the
+chip's drop up to the bumps. Two cases are analysed with the feed points of
+section 7.5 at the typical corner (0.7 V).
+
+* Functional. The sustained correlate-and-solve workload of the testbench
+  (``test=workload``), with every SRAM active. The SRAMs are counted at
+  16 x 3 + 4 x 3 + 1 x 3 mW for the 256x128, 2048x39 and 256x256 macros and
+  6 x 1.5 mW for the 256x64 macros, 72 mW, and sign-off adds what their
+  Liberty views state. Sign-off's power and ir checks measure this case.
+* Shift. The activity of the shift simulation of the routed netlist, in which
+  every SRAM is disabled and counts 0.2 mW, 5.4 mW in all. The shift IR script
+  measures this case.
+
+The two cases of run p13 compare as given in the following table, per rail,
+at the case's own power and at 1.25 times it.
+
+=========  ====  ==========  =========  ========  =================  =================================
+Case       Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25 x power    Source
+=========  ====  ==========  =========  ========  =================  =================================
+func       VDD   199.6       9.5        1.36      11.9 mV, 1.70%     sign-off ir and power, run p13
+func       VSS   199.6       11.2       1.61      14.1 mV, 2.01%     sign-off ir and power, run p13
+shift      VDD   14.1        1.32       0.19      1.65 mV, 0.24%     shift IR script, run p13
+shift      VSS   14.1        1.23       0.18      1.54 mV, 0.22%     shift IR script, run p13
+=========  ====  ==========  =========  ========  =================  =================================
+
+The functional case sets the grid. Its drop is seven to nine times the shift
+drop on each rail (2.01% against 0.22% on VSS at 1.25 times the power), and
+its worst cells stand at the north edge, above the last bump row at
+y = 225 um. Static drop follows the mean current, and the functional power is
+14 times the shift power. In shift the SRAMs, which draw 156.4 mW of the
+functional 199.6 mW, are disabled, and the flip-flops switch at the 10 ns
+shift period instead of the 901 ps core period. A group's flip-flops switching
+together on one shift edge raise the peak current, not the mean, and the
+stagger of the four groups spreads those edges over the shift cycle. No
+dynamic drop analysis was run. The functional drop leaves 0.79% of the 2.4%
+on VSS and 1.04% on VDD. Both cases rest on the SRAMs' typical views, so
+their figures are estimates.
 
 8 Budgets
 =========
