@@ -108,7 +108,11 @@ module sse_cordic_tb;
   // --------------------------------------------------------------------------
 
   // Pass 0 runs with no gaps and no back-pressure and measures the rates;
-  // pass 1 adds random gaps at the input and random back-pressure.
+  // pass 1 adds random gaps at the input and random back-pressure. Pass 2
+  // runs with no gaps and holds the measurement before each frame's last
+  // one until the last one has waited in the unwrap for LAST_HOLD cycles.
+  localparam int LAST_HOLD = 3;
+
   int pass;
   int sent;
   int cordic_seen;
@@ -117,6 +121,11 @@ module sse_cordic_tb;
   int cycle;
   int first_accept;
   int first_result;
+  int held;
+  int last_holds;
+  bit before_last;
+
+  assign before_last = meas_seen + 1 < vectors && expected[meas_seen + 1][87];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -133,9 +142,10 @@ module sse_cordic_tb;
     if (rst) begin
       in_valid   <= 1'b0;
       meas_ready <= 1'b0;
+      held       <= 0;
     end else begin
       if (!in_valid || in_ready) begin
-        if (sent < vectors && (pass == 0 || $urandom_range(3) != 0)) begin
+        if (sent < vectors && (pass != 1 || $urandom_range(3) != 0)) begin
           in_valid      <= 1'b1;
           in_data       <= inputs[sent][63:0];
           in_item       <= inputs[sent][71:64];
@@ -146,7 +156,19 @@ module sse_cordic_tb;
           in_valid <= 1'b0;
         end
       end
-      meas_ready <= (pass == 0) || ($urandom_range(2) != 0);
+      if (pass == 2) begin
+        if (meas_valid && before_last && cordic_seen > meas_seen + 1) begin
+          held <= held + 1;
+        end else begin
+          held <= 0;
+        end
+        if (meas_valid && before_last && held == LAST_HOLD) begin
+          last_holds <= last_holds + 1;
+        end
+        meas_ready <= !(meas_valid && before_last) || held >= LAST_HOLD;
+      end else begin
+        meas_ready <= (pass == 0) || ($urandom_range(2) != 0);
+      end
     end
   end
 
@@ -224,6 +246,8 @@ module sse_cordic_tb;
   int start_cycle;
 
   task automatic run_pass(input int which);
+    int frame_ends;
+
     rst          = 1'b1;
     pass         = which;
     sent         = 0;
@@ -231,6 +255,7 @@ module sse_cordic_tb;
     meas_seen    = 0;
     first_accept = -1;
     first_result = -1;
+    last_holds   = 0;
     repeat (4) @(posedge clk);
     rst         = 1'b0;
     start_cycle = cycle;
@@ -243,6 +268,17 @@ module sse_cordic_tb;
       errors = errors + 1;
       $display("MISMATCH pass %0d: %0d of %0d CORDIC results and %0d measurements",
                which, cordic_seen, vectors, meas_seen);
+    end
+    if (which == 2) begin
+      frame_ends = 0;
+      for (int n = 0; n < vectors; n++) begin
+        frame_ends += int'(expected[n][87]);
+      end
+      $display("FIGURE frame_last_holds %0d of %0d", last_holds, frame_ends);
+      if (frame_ends == 0 || last_holds != frame_ends) begin
+        errors = errors + 1;
+        $display("MISMATCH pass 2: %0d of %0d frame ends held inside the unwrap", last_holds, frame_ends);
+      end
     end
     if (which == 0) begin
       $display("FIGURE cordic_latency %0d", first_result - first_accept);
@@ -266,6 +302,7 @@ module sse_cordic_tb;
     busy_cycles = 0;
     run_pass(0);
     run_pass(1);
+    run_pass(2);
     $display("FIGURE busy_cycles %0d", busy_cycles);
     if (busy_cycles == 0) begin
       errors = errors + 1;

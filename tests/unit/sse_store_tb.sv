@@ -133,6 +133,55 @@ module sse_store_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Macro writes
+  // --------------------------------------------------------------------------
+
+  // A macro is written only with a measurement that the store has accepted,
+  // once and at its own slot. This is checked at the macro pins, because a
+  // read that also writes changes only a slot that the reader has passed,
+  // and no later read shows it.
+  logic [3:0]  pin_enable;
+  logic [3:0]  pin_write;
+  logic [10:0] pin_addr  [4];
+  logic [38:0] pin_wdata [4];
+
+  for (genvar m = 0; m < 4; m++) begin : g_pins
+    assign pin_enable[m] = u_store.g_macro[m].u_sram.u_macro.ce_in;
+    assign pin_write[m]  = u_store.g_macro[m].u_sram.u_macro.we_in;
+    assign pin_addr[m]   = u_store.g_macro[m].u_sram.u_macro.addr_in;
+    assign pin_wdata[m]  = u_store.g_macro[m].u_sram.u_macro.wd_in;
+  end
+
+  logic [51:0] unwritten [$];
+  int          macro_writes;
+  int          stray_writes;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      unwritten.delete();
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        if (pin_enable[m] && pin_write[m]) begin
+          if (unwritten.size() != 0 && unwritten[0] == {2'(m), pin_addr[m], pin_wdata[m]}) begin
+            void'(unwritten.pop_front());
+            macro_writes <= macro_writes + 1;
+          end else begin
+            stray_writes <= stray_writes + 1;
+            errors       <= errors + 1;
+            if (stray_writes < 5) begin
+              $display("MISMATCH macro %0d written at %h with %h at cycle %0d, no accepted measurement there",
+                       m, pin_addr[m], pin_wdata[m], cycle);
+            end
+          end
+        end
+      end
+      if (meas_valid && meas_ready) begin
+        unwritten.push_back({meas_slot, meas_data});
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Busy
   // --------------------------------------------------------------------------
 
@@ -249,6 +298,10 @@ module sse_store_tb;
       errors = errors + 1;
       $display("MISMATCH %0d strips: writer stopped in frame %0d", strips, write_frame);
     end
+    if (unwritten.size() != 0) begin
+      errors = errors + 1;
+      $display("MISMATCH %0d strips: %0d accepted measurements never written", strips, unwritten.size());
+    end
     if (stalled - stalled_before == 0) begin
       errors = errors + 1;
       $display("MISMATCH %0d strips: the interlock never stalled the writer", strips);
@@ -267,6 +320,8 @@ module sse_store_tb;
     read_frame    = 0;
     busy_errors   = 0;
     idle_cycles   = 0;
+    macro_writes  = 0;
+    stray_writes  = 0;
 
     run_case(1, 8, 6, 200, 3000);
     run_case(10, 3, 3, 100, 2000);
@@ -277,6 +332,11 @@ module sse_store_tb;
       $display("MISMATCH no read and write met on one macro");
     end
     $display("FIGURE busy_idle_cycles %0d", idle_cycles);
+    $display("FIGURE macro_writes %0d stray_writes %0d", macro_writes, stray_writes);
+    if (macro_writes != reads_checked) begin
+      errors = errors + 1;
+      $display("MISMATCH %0d macro writes for %0d slots read", macro_writes, reads_checked);
+    end
     if (idle_cycles == 0) begin
       errors = errors + 1;
       $display("MISMATCH busy never fell");
