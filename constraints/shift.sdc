@@ -105,13 +105,17 @@ set functional_inputs  [get_ports {
 }]
 
 # Inputs reach only D pins, which scan_en deselects in every flip-flop
+# Asserted by shift_tb check inputs_ignored (make shift-sim)
 set_multicycle_path -setup 2 -from $functional_inputs -comment "D pins deselected while scan_en is 1"
 
 # Hold stays on the launch edge of the held inputs
+# Asserted by shift_tb check inputs_ignored (make shift-sim)
 set_multicycle_path -hold  1 -from $functional_inputs -comment "hold kept on the launch edge"
 
 # The controller strobes no functional output during shift
+# Asserted by shift_tb checks outputs_strobe and outputs_loaded (make shift-sim)
 set_multicycle_path -setup 2 -to   $test_outputs -comment "functional outputs not strobed in shift"
 
 # Hold stays on the launch edge of the unstrobed outputs
+# Asserted by shift_tb check outputs_strobe (make shift-sim)
 set_multicycle_path -hold  1 -to   $test_outputs -comment "hold kept on the launch edge"

@@ -17,11 +17,12 @@ def read_chains(path):
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "chain" and len(words) == 2:
-            chain = {"index": int(words[1]), "parities": []}
+            chain = {"index": int(words[1]), "parities": [], "flops": []}
         elif chain is None:
             raise ValueError(f"{path}:{number}: line outside a chain")
         elif words[0] == "flop" and len(words) == 4:
             chain["parities"].append(int(words[2]))
+            chain["flops"].append(words[3])
         elif words[0] in ("length", "out_parity", "group") and len(words) == 2:
             chain[words[0]] = int(words[1])
         elif words[0] == "end":

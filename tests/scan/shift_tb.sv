@@ -26,6 +26,15 @@ module shift_tb;
   // Steady shift recorded for the shift IR drop, in shift cycles
   localparam int  ACTIVITY_SHIFTS  = 32;
 
+  localparam int  INPUT_BITS       = 318;
+  localparam int  OUTPUT_BITS      = 102;
+
+  // The controller samples functional outputs against a shift_clk0 slot,
+  // 4 ns before it, and the multicycle gives them the second slot after the
+  // launch. Samples fall 4, 2 and 0 ns before the slot.
+  localparam int  STROBE_CYCLES    = 2;
+  localparam real STROBE_NS [3]    = '{4.0, 2.0, 0.0};
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -34,6 +43,21 @@ module shift_tb;
   logic              scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
+
+  logic              rst_n         = 1'b1;
+  logic [255:0]      s_axis_tdata  = '0;
+  logic              s_axis_tvalid = 1'b0;
+  logic              s_axis_tlast  = 1'b0;
+  logic              s_axis_tuser  = 1'b0;
+  logic              m_axis_tready = 1'b0;
+  logic              hresetn       = 1'b1;
+  logic              hsel          = 1'b0;
+  logic              hwrite        = 1'b0;
+  logic              hready        = 1'b1;
+  logic [15:0]       haddr         = '0;
+  logic [1:0]        htrans        = '0;
+  logic [2:0]        hsize         = '0;
+  logic [31:0]       hwdata        = '0;
 
   wire               s_axis_tready;
   wire  [63:0]       m_axis_tdata;
@@ -47,7 +71,7 @@ module shift_tb;
   sse dut (
     .clk           (1'b0),
     .hclk          (1'b0),
-    .rst_n         (1'b1),
+    .rst_n         (rst_n),
     .shift_clk0    (shift_clk[0]),
     .shift_clk1    (shift_clk[1]),
     .shift_clk2    (shift_clk[2]),
@@ -56,23 +80,23 @@ module shift_tb;
     .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out),
-    .s_axis_tdata  (256'd0),
-    .s_axis_tvalid (1'b0),
-    .s_axis_tlast  (1'b0),
-    .s_axis_tuser  (1'b0),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
     .s_axis_tready (s_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tready (1'b0),
-    .hresetn       (1'b1),
-    .hsel          (1'b0),
-    .hwrite        (1'b0),
-    .hready        (1'b1),
-    .haddr         (16'd0),
-    .htrans        (2'd0),
-    .hsize         (3'd0),
-    .hwdata        (32'd0),
+    .m_axis_tready (m_axis_tready),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .hwrite        (hwrite),
+    .hready        (hready),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
     .hrdata        (hrdata),
     .hreadyout     (hreadyout),
     .hresp         (hresp),
@@ -93,6 +117,16 @@ module shift_tb;
 
   int          compared    [CHAINS];
   int          misses;
+
+  // Register behind each functional output: chain, position and the
+  // inversion from the bit shifted in to the port
+  wire  [OUTPUT_BITS-1:0] functional_outputs = {
+    s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tlast, hrdata, hreadyout, hresp, irq
+  };
+  string       output_name      [OUTPUT_BITS];
+  int          output_chain     [OUTPUT_BITS];
+  int          output_position  [OUTPUT_BITS];
+  bit          output_inversion [OUTPUT_BITS];
 
   // ==========================================================================
   // Schedule
@@ -120,6 +154,7 @@ module shift_tb;
   int pulse_cycle  = -1;
   int change_cycle = -1;
   int violations;
+  int edges [GROUPS];
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_monitor
     always @(posedge shift_clk[group]) begin
@@ -129,6 +164,7 @@ module shift_tb;
         violations++;
       end
       pulse_cycle = cycle_of($realtime);
+      edges[group]++;
     end
   end
 
@@ -144,10 +180,98 @@ module shift_tb;
   end
 
   // ==========================================================================
+  // Functional inputs
+  // ==========================================================================
+
+  // Check inputs_ignored. Every functional input takes a new random value
+  // 1.25 ns after each group's slot, so every edge of every group meets a
+  // value that changed 1.25 ns before it, later than the 4 ns input delay
+  // allows. A path from a functional input into a chain then scrambles the
+  // unload.
+  bit random_inputs;
+  int input_changes;
+
+  task automatic randomize_inputs();
+    rst_n = 1'($urandom);
+    for (int word = 0; word < 8; word++) begin
+      s_axis_tdata[32 * word +: 32] = $urandom;
+    end
+    {s_axis_tvalid, s_axis_tlast, s_axis_tuser, m_axis_tready} = 4'($urandom);
+    {hresetn, hsel, hwrite, hready, htrans, hsize} = 9'($urandom);
+    haddr  = 16'($urandom);
+    hwdata = $urandom;
+    input_changes++;
+  endtask
+
+  task automatic run_inputs();
+    for (int cycle = 0; cycle < schedule.size(); cycle++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        #(cycle_start(cycle) + (group + 0.5) * STAGGER_NS - $realtime);
+        randomize_inputs();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Functional outputs
+  // ==========================================================================
+
+  // Check outputs_strobe. The bench, as the test controller, samples the
+  // functional outputs only in the window of a shift_clk0 slot at least two
+  // cycles after the last shift cycle, so a dead cycle always lies between.
+  // Check outputs_loaded. At each sample every functional output equals the
+  // register value that the load shifted into its flip-flop.
+  int strobes;
+  int output_samples;
+  int strobe_violations;
+  int output_misses;
+
+  task automatic sample_outputs(real slot);
+    int chain;
+    int entered;
+    bit expected;
+    if (pulse_cycle > cycle_of(slot) - STROBE_CYCLES) begin
+      $display("ERROR [outputs_strobe] functional outputs sampled at %0.1f ns for the slot of cycle %0d, after a shift edge in cycle %0d; the multicycle needs the slot %0d cycles after it",
+               $realtime, cycle_of(slot), pulse_cycle, STROBE_CYCLES);
+      strobe_violations++;
+    end
+    for (int index = 0; index < OUTPUT_BITS; index++) begin
+      chain    = output_chain[index];
+      entered  = edges[chain / CHAINS_PER_GROUP] - 1 - output_position[index];
+      expected = (entered < 0) ? 1'b0 : stream[chain][entered] ^ output_inversion[index];
+      if (entered < 0 || functional_outputs[index] !== expected) begin
+        output_misses++;
+        if (output_misses <= 20) begin
+          $display("ERROR [outputs_loaded] %s at %0.1f ns is %b, loaded %s (chain %0d flip-flop %0d)",
+                   output_name[index], $realtime, functional_outputs[index],
+                   (entered < 0) ? "nothing yet" : $sformatf("%b", expected), chain, output_position[index]);
+        end
+      end
+    end
+    output_samples++;
+  endtask
+
+  // A strobe follows every burst of shift cycles, at the first slot the
+  // multicycle allows, or on request one cycle earlier.
+  task automatic run_strobes(bit early);
+    real slot;
+    for (int cycle = STROBE_CYCLES; cycle <= schedule.size(); cycle++) begin
+      if (schedule[cycle - STROBE_CYCLES] == SHIFT && schedule[cycle - STROBE_CYCLES + 1] != SHIFT) begin
+        slot = cycle_start(early ? cycle - 1 : cycle);
+        foreach (STROBE_NS[sample]) begin
+          #(slot - STROBE_NS[sample] - $realtime);
+          sample_outputs(slot);
+        end
+        strobes++;
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Shift clock and data of one group
   // ==========================================================================
 
-  task automatic drive_inputs(int group);
+  task automatic drive_scan_in(int group);
     for (int chain = group * CHAINS_PER_GROUP; chain < (group + 1) * CHAINS_PER_GROUP; chain++) begin
       bit value;
       value = bit'($urandom_range(1));
@@ -158,7 +282,7 @@ module shift_tb;
 
   // After edge number shift, the last flip-flop holds the bit that entered
   // length - 1 edges earlier.
-  task automatic check_outputs(int group, int shift);
+  task automatic check_scan_out(int group, int shift);
     for (int chain = group * CHAINS_PER_GROUP; chain < (group + 1) * CHAINS_PER_GROUP; chain++) begin
       int entered;
       bit expected;
@@ -182,7 +306,7 @@ module shift_tb;
     real slot;
     if (schedule[0] == SHIFT) begin
       #(cycle_start(0) + group * STAGGER_NS - (PERIOD_NS - PORT_DELAY_NS) - $realtime);
-      drive_inputs(group);
+      drive_scan_in(group);
     end
     for (int cycle = 0; cycle < schedule.size(); cycle++) begin
       slot = cycle_start(cycle) + group * STAGGER_NS;
@@ -192,13 +316,13 @@ module shift_tb;
       end
       #(PORT_DELAY_NS);
       if (cycle + 1 < schedule.size() && schedule[cycle + 1] == SHIFT) begin
-        drive_inputs(group);
+        drive_scan_in(group);
       end
       #(HIGH_NS - PORT_DELAY_NS);
       shift_clk[group] = 1'b0;
       #(PERIOD_NS - PORT_DELAY_NS - HIGH_NS);
       if (schedule[cycle] == SHIFT) begin
-        check_outputs(group, shift);
+        check_scan_out(group, shift);
         shift++;
       end
     end
@@ -219,20 +343,71 @@ module shift_tb;
   // Test
   // ==========================================================================
 
+  // Position of each functional output in functional_outputs
+  function automatic void name_outputs();
+    string names [$] = '{"irq", "hresp", "hreadyout"};
+    for (int bit_index = 0; bit_index < 32; bit_index++) names.push_back($sformatf("hrdata[%0d]", bit_index));
+    names.push_back("m_axis_tlast");
+    names.push_back("m_axis_tvalid");
+    for (int bit_index = 0; bit_index < 64; bit_index++) names.push_back($sformatf("m_axis_tdata[%0d]", bit_index));
+    names.push_back("s_axis_tready");
+    foreach (names[index]) output_name[index] = names[index];
+  endfunction
+
+  function automatic void read_outputs(string file);
+    int    fd;
+    int    found [string];
+    int    index [string];
+    string name;
+    int    chain;
+    int    position;
+    int    inversion;
+    name_outputs();
+    foreach (output_name[bit_index]) index[output_name[bit_index]] = bit_index;
+    fd = $fopen(file, "r");
+    if (fd == 0) begin
+      $fatal(1, "output table %s not readable", file);
+    end
+    while ($fscanf(fd, "%s %d %d %d", name, chain, position, inversion) == 4) begin
+      if (!index.exists(name) || found.exists(name) || chain < 0 || chain >= CHAINS
+          || position < 0 || position >= length[chain]) begin
+        $fatal(1, "output table %s: bad line for %s", file, name);
+      end
+      output_chain[index[name]]     = chain;
+      output_position[index[name]]  = position;
+      output_inversion[index[name]] = inversion[0];
+      found[name] = 1;
+    end
+    $fclose(fd);
+    if (found.num() != OUTPUT_BITS) begin
+      $fatal(1, "output table %s has %0d of the %0d functional outputs", file, found.num(), OUTPUT_BITS);
+    end
+  endfunction
+
   initial begin
     string table_file;
+    string outputs_file;
     string activity_file;
     int    seed;
     bit    violate;
+    bit    early;
     bit    recording;
+    bit    inputs_ok;
+    bit    strobe_ok;
+    bit    loaded_ok;
 
     if (!$value$plusargs("chains=%s", table_file)) begin
       $fatal(1, "no chain table: +chains=FILE");
     end
+    if (!$value$plusargs("outputs=%s", outputs_file)) begin
+      $fatal(1, "no output table: +outputs=FILE");
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    violate = $test$plusargs("violate_dead_cycle");
+    violate       = $test$plusargs("violate_dead_cycle");
+    early         = $test$plusargs("strobe_early");
+    random_inputs = !$test$plusargs("steady_inputs");
     void'($urandom(seed));
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -248,6 +423,7 @@ module shift_tb;
       inverted[chain] = chain_table[chain][16];
       longest         = (length[chain] > longest) ? length[chain] : longest;
     end
+    read_outputs(outputs_file);
 
     // Load, scan_en low over two dead cycles, then unload while loading
     // again. A run for activity instead shifts on after the load and stops
@@ -305,6 +481,8 @@ module shift_tb;
       run_group(2);
       run_group(3);
       run_enable();
+      if (random_inputs) run_inputs();
+      run_strobes(early);
     join
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -315,7 +493,23 @@ module shift_tb;
     end
     $display("shift: %0d chains, longest %0d, %0d bits compared on chain 0, %0d misses, %0d protocol violations",
              CHAINS, longest, compared[0], misses, violations);
-    if (misses != 0 || violations != 0) begin
+
+    // Named checks for the shift multicycles
+    inputs_ok = misses == 0 && input_changes == GROUPS * schedule.size();
+    strobe_ok = strobe_violations == 0 && strobes == 2;
+    loaded_ok = output_misses == 0 && strobes > 0 && output_samples == $size(STROBE_NS) * strobes;
+    if (!random_inputs) begin
+      $display("check inputs_ignored: NOT RUN, functional inputs steady");
+    end else begin
+      $display("check inputs_ignored: %s, %0d functional input bits random, %0d changes, %0d unload misses",
+               inputs_ok ? "PASS" : "FAIL", INPUT_BITS, input_changes, misses);
+    end
+    $display("check outputs_strobe: %s, %0d strobes, %0d of %0d samples too soon after a shift edge",
+             strobe_ok ? "PASS" : "FAIL", strobes, strobe_violations, output_samples);
+    $display("check outputs_loaded: %s, %0d functional outputs in %0d samples, %0d misses",
+             loaded_ok ? "PASS" : "FAIL", OUTPUT_BITS, output_samples, output_misses);
+
+    if (misses != 0 || violations != 0 || !strobe_ok || !loaded_ok || (random_inputs && !inputs_ok)) begin
       $display("SHIFT FAIL");
       $fatal(1, "shift simulation failed");
     end
