@@ -974,6 +974,71 @@ The fabric domain itself needs one edge for its synchronous clear. The
 metastable margins in both lengths are derived and cannot be shown in
 simulation.
 
+6.8 Timing exceptions
+---------------------
+
+Only shift has multicycle paths, and no mode has a false path inside one
+clock. The four multicycle paths of shift start or end at the functional
+ports, which are timed against ``shift_clk0``, so those from and to the
+registers of group 0 lie inside one clock. Each is covered by a named check of
+the shift simulation of the routed netlist (``make shift-sim``), as the
+following table shows.
+
+===============================  ============================================  ======================================
+Exception in shift               Reason                                        Covered by
+===============================  ============================================  ======================================
+setup 2 from functional inputs   D pins deselected while ``scan_en`` is 1      ``inputs_ignored``
+hold 1 from functional inputs    hold kept on the launch edge                  ``inputs_ignored``
+setup 2 to functional outputs    no functional output strobed in shift         ``outputs_strobe``, ``outputs_loaded``
+hold 1 to functional outputs     hold kept on the launch edge                  ``outputs_strobe``
+===============================  ============================================  ======================================
+
+The three checks assert the following.
+
+==================  ==========================================================================
+Check               Assertion
+==================  ==========================================================================
+inputs_ignored      Every functional input bit (318 of them) takes a new random value 1.25 ns
+                    after each group's slot in every cycle, so that every shift edge meets a
+                    value that has just changed, and every chain still unloads exactly the
+                    bits loaded into it.
+outputs_strobe      The bench, as the test controller, samples the functional outputs only in
+                    the 4 ns before a ``shift_clk0`` slot that lies two or more cycles after the
+                    last shift cycle, so a dead cycle always lies between.
+outputs_loaded      At each of these samples, every functional output (102 bits) equals the
+                    value that the load shifted into the register driving it.
+==================  ==========================================================================
+
+Before the runs, the shift simulation traces the netlist. Every functional
+input must reach only D pins of scan flip-flops (723 in run p13) and no SE, SI
+or clock pin, no clock gate, no SRAM pin and no output, and every functional
+output must be a path of buffers and inverters from the QN of the register
+named after it. A netlist that breaks either rule is refused. The simulation
+has no delays, so it shows that nothing on these paths reaches a chain or the
+controller's sample, and the timing analysis with the multicycles shows that
+the outputs settle in time. ``outputs_strobe`` checks the bench's own
+sampling, so a test program must keep the same rule.
+
+The exceptions of func bound ports and crossings that no single clock launches
+and captures, and capture has none. They need no proof of a path, for the
+reasons given in the following table.
+
+=================================  ==========================================================================
+Exception in func                  Why no proof is needed
+=================================  ==========================================================================
+0.9 ns bound, no hold, ``rst_n``   An asynchronous input without an input delay, which only the first stage
+                                   of its synchronizer takes (section 6.6).
+0.9 ns bound, no hold, crossings   Between two asynchronous clocks. Data crosses under a request and
+                                   acknowledge, and every control signal passes the two stages of
+                                   ``sse_sync``, which the crossing check of the sign-off follows.
+0.9 ns bound, no hold, scan_in     Unclocked in func and deselected by ``scan_en`` = 0. Shift and capture
+                                   time these ports against their group clocks.
+0.9 ns bound, no hold, scan_out    Nothing samples a chain tail in func. Shift and capture time these ports.
+=================================  ==========================================================================
+
+The flow's own SDC repeats these bounds with the functional clocks named, for
+repair only, and is not a sign-off mode.
+
 7 Floorplan and power
 =====================
 

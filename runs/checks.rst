@@ -3,6 +3,11 @@
 .. ----------------------------------------------------------------------------
 
 Own checks
+==========
+
+Each of the project's own checks was seen to fail on the bad input given in
+the following table.
+
 ========================  ======================================================  ============================================
 Check                     Bad input                                               Result
 ========================  ======================================================  ============================================
@@ -34,6 +39,15 @@ top-level bench           solver never starts (lock tied 1)                     
 ``make shift-sim``        one SI rewired; a flop left out of the chain file       mismatches on chain 5; X at ``scan_out``
 ``make shift-sim``        ``scan_en`` falling 4.4 ns into a shift cycle           protocol monitor fails, chains 16 to 31
                                                                                   one shift short
+``make shift-sim``        ``hwdata[5]`` XORed into one SI of chain 5; that        port table refuses each ("reaches pin SI",
+                          flop's SE on ``hready``; ``m_axis_tdata[7]`` XORed      "reaches pin SE", "reaches output"), exit 1
+                          with ``hsel``
+shift ``inputs_ignored``  the SI and SE netlists above, run past the port table   241 and 137 unload misses on chain 5, FAIL;
+                                                                                  the steady-input run passes both
+shift ``outputs_loaded``  the ``m_axis_tdata[7]`` netlist, with the port table    3 of 6 samples miss, FAIL; the steady-input
+                          of run p13                                              run passes
+shift ``outputs_strobe``  ``+strobe_early``: samples one cycle sooner, in the     6 of 6 samples too soon, FAIL; the other
+                          last shift cycle                                        checks pass
 ``make clock-report``     chain file with every group rotated; no SPEF            14,925 flops on the wrong clock; FAIL
 ``make cell-share``       hold prefix matching most cells; all cells SLVT         51% hold area; 79.6% SLVT; FAIL
 ``make ir-shift``         one bump a rail; VCD annotating 2 of 396,258 pins       15.2% and 12.7%; FAIL
@@ -49,9 +63,13 @@ changed netlist within its budget; it ended without a proof, which the stage
 treats as a failure, as it treats a time-out.
 
 The four multicycle paths of the shift constraints are inside one clock
-for the registers of group 0. They rest on structure rather than on a bench:
-in shift every flip-flop's SE is on the ``scan_en`` tree (the chain check
-traces each SE pin to the port) and ``scan_en`` is 1, so no flip-flop
-captures a functional input, and the test controller strobes no functional
-output in shift (interface protocol). The shift simulation holds the
-functional inputs steady; it does not assert that they stay so.
+for the registers of group 0. They are asserted by three named checks of the
+shift simulation of run p13: ``inputs_ignored`` drives every functional input
+at random between the group edges and requires an exact unload,
+``outputs_strobe`` requires that the bench samples the functional outputs
+only after a dead cycle, and ``outputs_loaded`` requires that they then show
+the loaded registers. Before the runs, the port table refuses a netlist in
+which a functional input reaches anything but a D pin, or a functional output
+anything but a buffer path from its register. The altered netlists lived in
+the build folder only. The bench's ``+strobe_early`` stays in as the bad input
+of ``outputs_strobe``.
