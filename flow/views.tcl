@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : timing and abstract views for chip integration
+# views.tcl : timing view of the block at one corner
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [info script]]
@@ -10,16 +10,15 @@ source $flow_dir/settings.tcl
 set corner $::env(CORNER)
 set flow_corners [list $corner]
 source $flow_dir/load.tcl
+set_thread_count $::env(THREADS)
 
 read_db $::env(FINAL_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $::env(SPEF_FILE)
 
-write_timing_model -library_name sse_$corner -cell_name sse $::env(RESULTS)/sse_$corner.lib
+# The constraints carry no driving cell, which the model would count into
+# every arc from the clock ports
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/sse.lef
-}
+write_timing_model -library_name sse_$corner -cell_name sse $::env(LIB_FILE)
