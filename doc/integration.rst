@@ -336,33 +336,177 @@ after ``length`` shift edges, inverted where ``out_parity`` is 1.
 6 Hand-off views
 ================
 
-The views delivered to the chip are listed in the following table. ``make
-handoff`` builds them from a clean checkout into ``build/sse/handoff/``, each
-also by its own target (``handoff-gds``, ``handoff-lef``, ``handoff-liberty``,
-``handoff-netlist``, ``handoff-spef``, ``handoff-sdc``). The Liberty views are
-written one corner a session, from the functional constraints without the
-port driving cells, which the chip's own drivers replace.
+6.1 Files
+---------
 
-============================  ==================================================
-View                          Content
-============================  ==================================================
-GDS                           routed layout with the cell layouts merged; the
-                              SRAM macros stand as their LEF abstracts, since
-                              the kit has no layout for them
-LEF                           abstract with pins, obstructions on M1 to M7 and
-                              the M8 and M9 power mesh
-Liberty                       timing model of the block at SS and FF, one file a
-                              corner
-Netlist                       routed Verilog netlist, with the scan chain
-                              definitions (order, group, inversions)
-SPEF                          extracted parasitics (one set of RC rules serves
-                              the slow and the fast corner)
-SDC                           constraints for func, shift and capture
-============================  ==================================================
+The views of the block are written from the routed database of a layout by
+``make handoff`` into the layout's ``handoff/`` folder, ``build/sse/handoff/``
+for the default build. Each view also has its own target (``handoff-gds``,
+``handoff-lef``, ``handoff-liberty``, ``handoff-netlist``, ``handoff-spef`` and
+``handoff-sdc``). The targets of the abstract, the Liberty views, the netlist
+and the constraints run their checks too, so a view that fails its check
+stops make. Every timing session loads one corner. The figures of this
+section come from run p13 (``make handoff LEVEL=build/p13``). The folder holds
+the files listed in the following table, with ``SHA256SUMS`` over them and the
+checks' logs in ``logs/``.
 
-The timing and power of the SRAM macros rest on their typical-only views, so
-the Liberty model and every figure derived from the macros are estimates. The
-tools that build each view are listed in ``tools/README.rst``.
+================================  =============  ==========================================================
+File                              View           Content
+================================  =============  ==========================================================
+``sse.gds``                       GDS            routed layout with the cell layouts merged, the file that
+                                                 sign-off's drc and lvs judged. The SRAM macros stand as
+                                                 their LEF abstracts, since the kit has no layout for them.
+``sse.lef``                       LEF abstract   outline, signal pins, supply pins under the bump pads and
+                                                 obstructions (section 6.2)
+``sse_SS.lib``, ``sse_FF.lib``    Liberty        timing model of the block at each corner (section 6.3),
+                                                 without power
+``sse.v``                         netlist        routed Verilog netlist
+``sse.chains``                    scan chains    the definitions of the 32 chains in the format of section
+                                                 5.2
+``sse_SS.spef``, ``sse_FF.spef``  SPEF           parasitics of the routed layout at each sign-off corner
+                                                 (section 6.5)
+``MODE_CORNER.sdc``               SDC            stand-alone constraints of func, shift and capture at SS
+                                                 and FF, six files (section 6.4)
+================================  =============  ==========================================================
+
+6.2 Abstract
+------------
+
+The abstract has the die's outline, 363.204 x 243.54 um, with its origin at
+the die's southwest corner. Every signal pin sits on the die's edge with the
+shape and layer that the DEF gives it, as counted in the following table.
+
+========  ======  ============
+Edge      Layer   Signal pins
+========  ======  ============
+north     M5      260
+south     M5      191
+west      M4      41
+east      none    0
+========  ======  ============
+
+The supply pins are placed where the bumps feed the mesh. ``VDD`` and ``VSS``
+have one port for each bump of their net, and the port holds the part of each
+M9 strap of the net that the bump's 20 um pad covers, the strap's width by
+the pad's height, clipped at the strap's ends. The ports of run p13 are given
+in the following table, with the feed points of the bump file that fall under
+them.
+
+========  ======  ======  =======  ==========================
+Pin       Bumps   Ports   Shapes   Feed points under the pin
+========  ======  ======  =======  ==========================
+``VDD``   18      18      57       285 of 285
+``VSS``   17      17      51       255 of 255
+========  ======  ======  =======  ==========================
+
+Obstructions cover the whole die on M1 to M9, the supply pins and the signal
+pins included, so the chip routes nothing over the block and reaches each
+signal pin from beyond its edge. The abstract has not yet been used in a
+chip-level route.
+
+6.3 Liberty
+-----------
+
+Each view is written in a session with only its corner loaded, from that
+corner's stand-alone functional constraints without the port driving cells.
+The setup and hold checks of the view carry the block's derates (5%, and 10%
+on the SRAMs), and the clock uncertainty is left to the chip. The delay arcs,
+clock-to-output and the clock tree paths, are nominal, so the chip must time
+them with the same 5% cell derates, as the check of section 6.6 does.
+
+The views model func alone, with ``test_mode`` and ``scan_en`` at 0, so the
+shift clocks have no arcs. ``rst_n``, ``scan_in`` and ``scan_out``, which func
+bounds only by maximum delays of 0.9 ns, come out with setup and
+clock-to-output arcs against ``clk``. Those arcs are not checked, and the chip
+must time these ports by their bounds of section 2.2.
+
+With the router used here, a view written with the driving cells is the same
+file as one written without them. A session with both corners loaded refuses
+to write a view until a corner is named, and a fast view so written takes the
+slow corner's minimum periods. The views are therefore written one corner a
+session, and without driving cells, so that they also hold with another
+writer.
+
+6.4 Constraints
+---------------
+
+The mode constraints of the block take each port budget from the mean clock
+arrival at the registers, which the sign-off helper finds on the layout at
+read time. The hand-off copies stand alone. In each, the register clock pin
+that the helper chose for each clock is written out, together with its late
+and early arrival, and the clocks are set propagated, as the helper did. A
+copy therefore holds for its layout and corner only, and it needs the routed
+netlist, since the references are registers inside the block. The registers
+were chosen with the flow's parasitics read before the constraints. Their
+arrivals lie within 2.8 ps of the mean arrivals that sign-off reports with its
+own extraction (section 3.3).
+
+A copy with a plain delay in place of each reference register does not give
+the same slacks. It loses the common-path credit between the reference
+register and the registers at the outputs, 37.7 ps on the AHB-Lite outputs at
+SS.
+
+6.5 Parasitics
+--------------
+
+The SPEF files are the flow's extraction of the routed layout with the kit's
+extraction rules. Sign-off uses one set of RC rules for both corners, so
+``sse_SS.spef`` and ``sse_FF.spef`` hold the same parasitics. Sign-off extracts
+again with the same rules in its own extractor, which found 130.3 pF of wire
+capacitance against 141.8 pF in the hand-off files, 8.8% less. The views and
+the constraints are written from the hand-off files, so they agree with each
+other and are slightly pessimistic against sign-off's timing.
+
+6.6 Checks
+----------
+
+Each view was checked as given in the following table.
+
+========  ==========================  ==================================  ========================
+View      Checked against             Criterion                           Result, run p13
+========  ==========================  ==================================  ========================
+GDS       the GDS that sign-off's     same SHA-256                        equal
+          drc and lvs read
+LEF       the routed DEF and the      each signal pin's layer and shape,  0 faults
+          bump feed points of         the pins per edge and layer, one
+          sign-off's power file       M9 port a bump on the DEF's
+                                      straps, every feed point under a
+                                      pin of its net, obstructions on M1
+                                      to M9
+Liberty   flat timing of the routed   setup and hold at 316 inputs and    largest port difference
+          netlist with its SPEF at    the latest and earliest             0.45 ps at SS and 0.36
+          the same corner and under   clock-to-output at 102 outputs,     ps at FF, minimum period
+          the same constraints        for each clock, within 5 ps, and    of ``clk`` 4.9 ps (SS)
+                                      each clock's minimum period within  and 3.5 ps (FF) above
+                                      10 ps                               the flat one
+chains    the delivered netlist       the chain check of ``make           32 chains, 14,942
+                                      chain-check``                       flip-flops, passes
+netlist   the RTL                     equivalence proof (``make           proved
+                                      equivalence``)
+SDC       the mode constraints as     setup and hold slack of every port  0.000 ps worst
+          read with the sign-off      within 1 ps                         difference in all six
+          helper, same layout and                                         files
+          corner
+SPEF      nothing beyond its use in                                       not checked
+          the checks above
+========  ==========================  ==================================  ========================
+
+The Liberty check times the flat design and the view in two sessions, with
+every clocked port's delay at 0 and no clock uncertainty, so that a slack
+reads as a time at the port. The view's minimum period of ``clk`` stands 3 to
+5 ps above the timer's figure on the flat design, for a reason not yet found,
+so the periods have a tolerance of their own. Each check was seen to fail on a bad input, as
+recorded with the project's other checks.
+
+6.7 Estimates
+-------------
+
+The SRAM macros have typical views only, which the constraints derate by 10%
+at both corners, so every arc through an SRAM is an estimate. None of the
+836 worst port paths of the Liberty check starts or ends at an SRAM at either
+corner, so no port figure of the views rests on them. The SRAM clock pins'
+capacitance, which also comes from the typical views, loads the clock trees,
+so the clock tree paths of the views are estimates to that extent.
 
 7 Power and IR drop
 ===================

@@ -53,6 +53,14 @@ shift ``outputs_strobe``  ``+strobe_early``: samples one cycle sooner, in the   
 ``make ir-shift``         one bump a rail; VCD annotating 2 of 396,258 pins       15.2% and 12.7%; FAIL
 ``make check-layout``     supplies not connected again after new cells            1,796,876 supply faults, FAIL
 GDS merge                 LEF list without the technology LEF                     "vias of the DEF missing", exit 1
+``make handoff-lef``      the router's own abstract, one supply pin a net         VDD 1 port for 18 bumps, VSS 1 for 17, FAIL
+``make handoff-lef``      ``clk`` 0.5 um off its edge, one VDD port left out      21 faults (edge counts, 17 ports for 18 bumps), FAIL
+``make compare-views``    SS view written without the 5% derates                  634 of 838 figures beyond tolerance (up to 48.6 ps), FAIL
+``make compare-views``    the SS view timed at FF                                 761 of 838 figures beyond tolerance, FAIL
+``make compare-views``    FF view written with both corners loaded                minimum periods of SS, 340.1 and 507.8 ps off, FAIL
+``make compare-sdc``      ``func_SS.sdc`` with another ``core_clk`` register      654 of 905 slacks beyond 1 ps (up to 10.2 ps), FAIL
+``make compare-sdc``      plain delays in place of the reference registers        70 AHB-Lite output slacks 37.7 ps off, FAIL
+``make compare-sdc``      the original ``func.sdc``, which loads the helper       "still load the sign-off helper", FAIL
 ========================  ======================================================  ============================================
 
 The altered copies lived only in the build folder and are not part of the
@@ -73,3 +81,8 @@ which a functional input reaches anything but a D pin, or a functional output
 anything but a buffer path from its register. The altered netlists lived in
 the build folder only. The bench's ``+strobe_early`` stays in as the bad input
 of ``outputs_strobe``.
+
+The hand-off checks were run on the views of run p13 (Hand-off views of run p13),
+each bad input written beside them in a scratch folder. A view written with
+the port driving cells could not serve as a bad input, since the router
+writes the same file with and without them.
