@@ -433,6 +433,13 @@ group then sees ``scan_en`` stable between its last edge before the change and
 its first edge after it. A change of ``scan_en`` outside a dead cycle is
 outside the specification.
 
+Functional inputs may change at any time during shift, because ``scan_en``
+deselects every D pin. Functional outputs follow the flip-flops that drive them
+and are not valid during shift. The test controller reads them only after at
+least one dead cycle that follows the last shift cycle, within the 4 ns before
+the next ``shift_clk0`` edge. The shift mode's multicycle paths from the
+functional inputs and to the functional outputs rest on these two rules.
+
 8.9 Resets
 ----------
 
