@@ -20,6 +20,15 @@ proc hook_repair_routed {hold_margin rules_file drc_report iterations} {
     -route_args "-output_drc $drc_report -droute_end_iter $iterations"
 }
 
+proc hook_even_routed_clocks {max_skew rules_file drc_report iterations} {
+  repair_clock_tree \
+    -max_skew $max_skew \
+    -rounds 4 \
+    -more_rounds \
+    -extract_args "-ext_model_file $rules_file" \
+    -route_args "-output_drc $drc_report -droute_end_iter $iterations"
+}
+
 proc hook_wiring_faults {} {
   return [check_wiring]
 }
