@@ -60,9 +60,22 @@ foreach inst [$block getInsts] {
 
 # Latencies are compared in the functional mode, where the group trees carry
 # core_clk from one port; the shift clocks' staggered edges would count
-# otherwise.
+# otherwise. After the tree the wires are estimated from placement, after
+# global routing from the routes, which see the far trunks' detours, and
+# after detailed routing they are extracted.
+if {![info exists balance_estimate]} {
+  set balance_estimate -placement
+}
+proc balance_parasitics {} {
+  global balance_estimate platform_dir
+  if {$balance_estimate eq "extracted"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics $balance_estimate
+  }
+}
 set_case_analysis 0 [get_ports test_mode]
-estimate_parasitics -placement
+balance_parasitics
 
 set means {}
 set target 0.0
@@ -80,12 +93,29 @@ foreach {name entry} $means {
   set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
                      [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
   set added 0
+
+  # On a routed design the cells go in together, by their measured step,
+  # since the wires cannot be extracted again until they are placed and
+  # routed
+  if {$balance_estimate eq "extracted"} {
+    if {$target - $mean > $clock_balance_step} {
+      set added [expr {int(round(($target - $mean) / $clock_delay_step))}]
+    }
+    for {set cell 0} {$cell < $added} {incr cell} {
+      set root [[$mux findITerm Y] getNet]
+      insert_buffer -buffer_cell $clock_delay_cell -net [$root getName] -location $location \
+        -buffer_name clock_balance -net_name clock_balance
+    }
+    puts [format "clock balance: %-28s delay cells %2d mean %6.1f ps (target %.1f)" $name $added $mean $target]
+    continue
+  }
+
   while {$target - $mean > $clock_balance_step} {
     set root [[$mux findITerm Y] getNet]
     insert_buffer -buffer_cell $clock_delay_cell -net [$root getName] -location $location \
       -buffer_name clock_balance -net_name clock_balance
     incr added
-    estimate_parasitics -placement
+    balance_parasitics
     set mean [mean_arrival $sinks]
   }
   puts [format "clock balance: %-28s delay cells %2d mean %6.1f ps (target %.1f)" $name $added $mean $target]

@@ -24,12 +24,17 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 # The trees start at the group and fabric muxes in the clock corner. The
 # clock gates stay as synthesized, since copies of them cannot be paired
 # with the RTL's gates in the equivalence proof.
-# The clock ports sit beside the muxes. Their short nets stay unbuffered, so
-# that the functional and the shift clock reach every mux alike and one
-# balance after the muxes holds in both modes.
+# The clock ports and their port buffers sit beside the muxes. These short
+# nets get no tree, so that the functional and the shift clock reach every
+# mux alike and one balance after the muxes holds in both modes.
 set port_nets {}
-foreach port {clk hclk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
-  lappend port_nets [get_full_name [get_nets -of_objects [get_ports $port]]]
+foreach port $clock_ports {
+  set net [get_nets -of_objects [get_ports $port]]
+  lappend port_nets [get_full_name $net]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+    lappend port_nets [get_full_name [get_nets -of_objects $output]]
+  }
 }
 set_cts_config -skip_nets $port_nets
 

@@ -4,8 +4,14 @@
 
 source $::env(LAYOUT_HOOKS)
 
+# The stages that build the database read the cells with keep-outs around
+# their own V1 cuts, which cell_lefs.py writes into the build folder; the
+# later stages take them from the database
 read_lef $tech_lef
 foreach lef $cell_lefs {
+  if {[info exists ::env(CELL_LEF_DIR)]} {
+    set lef $::env(CELL_LEF_DIR)/[file tail $lef]
+  }
   read_lef $lef
 }
 foreach macro $macro_masters {

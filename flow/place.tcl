@@ -37,6 +37,38 @@ source $flow_dir/scan_stitch.tcl
 # Every port gets its own buffer, so that the outside sees one known pin
 buffer_ports
 
+# buffer_ports leaves the clock inputs alone. Each clock port gets one clock
+# buffer beside its pin, ahead of the muxes that it feeds, in every mode.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set core     [$block getCoreArea]
+foreach port $clock_ports {
+  set bterm [$block findBTerm $port]
+  set pin   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_port_cell -location [list $x $y] \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# Repair keeps every port buffer as it is, since setup repair took one out
+# where it found the port's load light
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers: $port_buffers held"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -118,6 +118,8 @@ set place_threads        [expr {[info exists ::env(THREADS)] ? $::env(THREADS) :
 # ----------------------------------------------------------------------------
 
 set clock_mux_pattern  {u_clock_root.*.u_cell}
+set clock_ports        {clk hclk shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+set clock_port_cell    BUFx12f_ASAP7_75t_SL
 set clock_gate_master  ICGx1_ASAP7_75t_R
 
 # SLVT throughout the trees: an RVT or LVT trunk cannot reach the far corner
@@ -125,13 +127,22 @@ set clock_gate_master  ICGx1_ASAP7_75t_R
 set clock_root_cell    BUFx16f_ASAP7_75t_SL
 set clock_tree_cell    BUFx12f_ASAP7_75t_SL
 set clock_cells        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_max_skew     40
+set clock_max_skew     25
 set clock_trunk_layer  M7
 set clock_trunk_layers M4:M7
 
 # Delay cells that bring early trees up to the latest one
 set clock_delay_cell   BUFx2_ASAP7_75t_SL
-set clock_balance_step 12
+set clock_balance_step 6
+
+# What one delay cell at a mux adds to its tree's mean, as measured on
+# global routes
+set clock_delay_step   15.5
+
+# Skew limit for evening out the routed trees, late against early arrivals
+# with the derates, which reads about 12 ps above the late spread of the
+# core flip-flops
+set routed_clock_skew  45
 
 # Hold repair aims this far past zero at both corners
 set hold_margin        5
@@ -140,7 +151,7 @@ set hold_margin        5
 # Routing
 # ----------------------------------------------------------------------------
 
-set route_layer_bottom   M1
+set route_layer_bottom   M2
 set route_iterations     64
 
 # ----------------------------------------------------------------------------

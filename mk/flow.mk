@@ -17,6 +17,8 @@ ROUTE_DIR     := $(LEVEL)/route
 FINAL_DIR     := $(LEVEL)/final
 
 NETLIST       := $(SYNTH_DIR)/sse.v
+CELL_LEF_DIR  := $(LEVEL)/lef
+CELL_LEFS     := $(CELL_LEF_DIR)/cells.sha
 FLOORPLAN_DEF := $(FLOORPLAN_DIR)/sse.def
 PLACED_DEF    := $(PLACE_DIR)/sse.def
 CTS_ODB       := $(CTS_DIR)/sse.odb
@@ -49,17 +51,17 @@ define stamp
 endef
 
 SYNTH_INPUTS     := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
-FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) $(CELL_LEFS) $(addprefix flow/,settings.tcl load.tcl floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
 PLACE_INPUTS     := $(FLOORPLAN_DEF) $(FLOW_SDC) $(TEST_SDC) $(addprefix flow/,settings.tcl load.tcl place.tcl scan_stitch.tcl)
 CTS_INPUTS       := $(PLACED_DEF) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl cts.tcl clock_balance.tcl)
-ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl route.tcl)
+ROUTE_INPUTS     := $(CTS_ODB) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl route.tcl clock_balance.tcl)
 FINISH_INPUTS    := $(ROUTED_ODB) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
 GDS_INPUTS       := $(FINAL_DEF) flow/gds.py
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
-$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) $(CELL_LEFS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DEF) FORCE
@@ -81,19 +83,28 @@ $(FINAL_DIR)/gds.sha: $(FINAL_DEF) FORCE
 # Stages
 # ----------------------------------------------------------------------------
 
+# Cell abstracts for the layout stages, from the kit's
+KIT_CELL_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
+$(CELL_LEFS): flow/cell_lefs.py $(KIT_CELL_LEFS)
+	@mkdir -p $(CELL_LEF_DIR)
+	python3 flow/cell_lefs.py $(CELL_LEF_DIR) $(KIT_CELL_LEFS)
+	@sha256sum $(CELL_LEF_DIR)/*.lef > $@
+
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(SYNTH_RUN) $(SYNTH_DIR) $(THREADS) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area" $(SYNTH_DIR)/synth.log
 
 $(FLOORPLAN_DEF): $(FLOORPLAN_DIR)/inputs.sha
-	NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS=$(FLOORPLAN_DIR) \
+	NETLIST=$(NETLIST) SDC_FILE=$(FLOW_SDC) RESULTS=$(FLOORPLAN_DIR) CELL_LEF_DIR=$(CELL_LEF_DIR) \
 	  $(PNR_RUN) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
 	  || { tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep -E "^outline|^channels|^scan swap|^bumps" $(FLOORPLAN_DIR)/floorplan.log
 
 $(PLACED_DEF): $(PLACE_DIR)/inputs.sha
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) \
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) RESULTS=$(PLACE_DIR) THREADS=$(THREADS) CELL_LEF_DIR=$(CELL_LEF_DIR) \
 	  SCAN_CHAINS=$(PLACE_DIR)/sse.chains $(PNR_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || { tail -30 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E "^scan|^Design area|^worst slack|^tns" $(PLACE_DIR)/place.log
