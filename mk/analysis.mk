@@ -75,3 +75,14 @@ ir-shift:
 	  WORK_DIR=$(ANALYSIS_DIR)/ir_shift THREADS=2 \
 	  $(OPENROAD) -no_init -exit scripts/ir_shift.tcl > $(ANALYSIS_DIR)/ir_shift.log 2>&1
 	$(call show_verdict,$(ANALYSIS_DIR)/ir_shift.log)
+
+# ----------------------------------------------------------------------------
+# Router V1 cuts beside the cells' own, over the whole die
+# ----------------------------------------------------------------------------
+
+.PHONY: via-proximity
+
+ANALYSIS_GDS ?= build/sse/final/sse.gds
+
+via-proximity:
+	$(PYTHON_EXE) scripts/via_proximity.py $(ANALYSIS_GDS)

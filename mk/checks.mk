@@ -48,11 +48,13 @@ signoff-early: place
 # The whole sign-off of the layout that make builds, then the project's own
 # scripts on it; the own scripts run even where the command fails, and the
 # first failure decides the exit status.
+SIGNOFF_JOBS ?= 4
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 .PHONY: own-checks
 
 # In this order: the shift IR reads the shift simulation's activity
-own-checks: xcheck chain-check shift-sim check-layout clock-report cell-share ir-shift
+own-checks: xcheck chain-check shift-sim check-layout clock-report cell-share ir-shift equivalence
