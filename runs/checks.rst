@@ -61,6 +61,7 @@ GDS merge                 LEF list without the technology LEF                   
 ``make compare-sdc``      ``func_SS.sdc`` with another ``core_clk`` register      654 of 905 slacks beyond 1 ps (up to 10.2 ps), FAIL
 ``make compare-sdc``      plain delays in place of the reference registers        70 AHB-Lite output slacks 37.7 ps off, FAIL
 ``make compare-sdc``      the original ``func.sdc``, which loads the helper       "still load the sign-off helper", FAIL
+``make via-proximity``    the GDS of run p13, routed with the kit's cell LEFs     424 router V1 cuts within 23 nm, FAIL
 ========================  ======================================================  ============================================
 
 The altered copies lived only in the build folder and are not part of the
