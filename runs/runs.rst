@@ -30,6 +30,11 @@ p10     clock gates not copied       GDS      +9.6      0         +5.1        0 
 p11     port nets, test hold         cts      stopped   n/a       n/a         n/a       n/a    78,100      53,373
 p12     test SDC out of synthesis    GDS      +22.7     0         +6.5        0         0      78,192      53,375
 p13     p12 again, clean folder      GDS      +22.7     0         +6.5        0         0      78,192      53,375
+p13r    p13's tree, route from M2    GDS      +23.5     0         +5.7        0         0      78,192      53,375
+p14     port buffers, tree means     GDS      +11.5     0         +6.0        0         0      78,192      53,375
+p15     p14, V1 keep-outs            GDS      +9.6      0         +5.5        0         0      78,192      53,375
+p16     p15, routed trees evened     GDS      +6.7      0         +5.0        0         0      78,192      53,375
+p17     p16, fabric matched routed   GDS      +6.7      0         +5.0        0         0      78,192      53,375
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 From p08 on, the stage is GDS, slack is read on the flow's own extraction of
@@ -40,6 +45,11 @@ the shift clocks in synthesis's constraints, was stopped at global routing
 (-26.2 ps placed); the table shows the p12 that was run again. The sign-off
 figures of p13, the same layout built again in an empty folder, are in
 ``signoff.rst``; the record of p08 to p13 is ``p08_first_pass.rst``.
+
+Runs p13r to p17 closed the misses of p13's sign-off. p13r routed p13's
+clock tree database again with signal routing from M2; p14 to p17 are whole
+flows. The DRC class is recorded in ``p15_via_keepouts.rst`` and the port
+buffers, the core skew and the SRAM clock lead in ``p16_clock_closure.rst``.
 
 RTL freeze
 ----------
