@@ -48,10 +48,13 @@ signoff-early: place
 # The whole sign-off of the layout that make builds, then the project's own
 # scripts on it; the own scripts run even where the command fails, and the
 # first failure decides the exit status.
-SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 .PHONY: own-checks
