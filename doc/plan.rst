@@ -764,14 +764,20 @@ group with all of its flip-flops, the stages of a synchronizer stay together,
 and an SRAM clock pin joins the group of most of the flip-flops that feed its
 inputs.
 
-Each mux output drives one tree. The nets from the clock ports to the muxes
-are left unbuffered, so that the functional and the shift clock reach every
-mux alike and one balance after the muxes holds in both modes. The tree
-builder balances each tree on its own; a balancing step then adds delay cells
-after the muxes of the early trees until every tree's mean arrival lies
-within one delay cell (about 15 ps at SS) of the latest. The fabric tree is
-balanced with the core group trees in this way, within 30 ps, because its
-flip-flops shift with group 0 and must meet that group's 60 ps skew (DR-11).
+Each mux output drives one tree. Every clock port has one clock buffer
+(``BUFx12f``, SLVT) beside its pin, which drives all the muxes of that port,
+and the tree builder leaves the nets of the port and its buffer alone, so that
+the functional and the shift clock reach every mux alike and one balance
+after the muxes holds in both modes. The port buffer takes about 20 ps of the
+60 ps budget of port and mux. The tree builder balances each tree on its own;
+a balancing step then adds delay cells after the muxes of the early trees
+until every tree's mean arrival lies within about half a delay cell (6 ps) of
+the latest, first on the placement estimate and again on the global routes.
+After detailed routing the trees are evened out on extracted wires, and the
+fabric tree's mean is matched to the groups' once more with delay cells at
+its mux (about 15.5 ps each at SS). The fabric tree is balanced with the core
+group trees in this way, within 30 ps, because its flip-flops shift with
+group 0 and must meet that group's 60 ps skew (DR-11).
 The flow's constraints declare the shift clocks beside the functional ones,
 so that hold repair also sees the test modes.
 
