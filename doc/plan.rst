@@ -1138,6 +1138,14 @@ tracks.
 --------------
 
 Signals use M1 to M7, and power uses the M8 and M9 mesh with straps below it.
+Detailed routing draws signal wires from M2 up, and M1 only inside the cells'
+pins. Scan flip-flops and full adders draw V1 cuts and M2 of their own, and
+the rule deck wants 23 nm between the corners of two V1 cuts under M2 end
+caps, where the technology LEF gives the router 18 nm. The layout stages
+therefore read the cells with each of their own V1 cuts also drawn as an
+obstruction 5 nm larger on every side, so that the router keeps its cuts
+clear of them.
+
 The straps are given in the following table.
 
 =====  ==========  ==========  ===========
