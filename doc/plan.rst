@@ -1098,6 +1098,14 @@ Solver              90.9 to 253.4   0 to 69.1 (kernel 84)   kernel and vector SR
 Fabric and test     0 to 90.9       0 to 69.1               clock root, scan ports, AHB slave, crossing
 ==================  ==============  ======================  ===========================================
 
+In the closing layout (``make floorplan-image``) the units settle as expected
+with one exception. The solver's logic also fills the fabric and test corner
+west of the vector SRAMs, and the AHB slave and the crossing settle east of
+them, between the vector SRAMs and the kernel (x about 185 to 230 um, y about
+35 to 100 um), beside the solver that their kernel writes feed. The clock
+root stays at the clock pins: the port buffers and the five muxes lie within
+5 um of the pins, about 36 um up the west edge.
+
 7.3 Channels and taps
 ---------------------
 

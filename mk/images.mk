@@ -2,8 +2,7 @@
 # images.mk : pictures for the documents
 # ----------------------------------------------------------------------------
 
-# The committed picture is of run p13's placed layout:
-#   make floorplan-image FLOORPLAN_IMAGE_DEF=build/p13/place/sse.def
+# The committed pictures are of the closing run's placed and routed layout
 FLOORPLAN_IMAGE_DEF ?= $(PLACED_DEF)
 FLOORPLAN_IMAGE     := doc/images/sse_floorplan.png
 
@@ -12,3 +11,12 @@ FLOORPLAN_IMAGE     := doc/images/sse_floorplan.png
 floorplan-image: $(FLOORPLAN_IMAGE_DEF) flow/floorplan_image.py
 	DEF_FILE=$(FLOORPLAN_IMAGE_DEF) LEF_FILES="$(LAYOUT_LEFS)" IMAGE_FILE=$(FLOORPLAN_IMAGE) \
 	  $(PYTHON_EXE) flow/floorplan_image.py
+
+# The routed layout, supply wires hidden
+LAYOUT_IMAGE := doc/images/sse_layout.png
+
+.PHONY: layout-image
+
+layout-image: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(LAYOUT_IMAGE) IMAGE_RESOLUTION=0.5 \
+	  openroad -exit flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 || { tail -20 $(FINAL_DIR)/image.log; exit 1; }
