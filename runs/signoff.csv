@@ -4,18 +4,18 @@ sse,bench_frame_cycles,65536
 sse,bench_lanes,8
 sse,bench_solve_cycles,63603.3
 sse,bench_strip_cycles,2048
-sse,cell_area_um2,13611.5
+sse,cell_area_um2,13669.8
 sse,core_area_um2,85852.2
 sse,die_area_um2,88454.7
 sse,excepted_endpoints,3278
 sse,exceptions,19
-sse,hold_slack_ns,0.005507
+sse,hold_slack_ns,0.003538
 sse,max_delays_ns,0.9
 sse,multicycles,3
 sse,period_ns,0.901
-sse,power_mw,199.632
-sse,setup_slack_ns,0.028799
+sse,power_mw,199.302
+sse,setup_slack_ns,0.016627
 sse,strip_lane_cycles,16384
 sse,synth_cells,78165
 sse,timed_endpoints,114392
-sse,wire_length_um,784508
+sse,wire_length_um,788316
