@@ -16,27 +16,28 @@ estimator interfaces, and the function, the floorplan and the budgets in
 Sound-speed estimator specification.
 
 The outline is recomputed from every netlist. The figures in these notes come
-from run p13, the layout that the whole sign-off judged, and each names the
-check that gave it. The size of the block is given in the following table.
+from run p18, the closing layout, which ``make signoff`` built from a clean
+checkout and the whole sign-off passed, and each names the check that gave
+it. The size of the block is given in the following table.
 
 =====================  ======================  ==================
-Item                   Run p13                 Source
+Item                   Run p18                 Source
 =====================  ======================  ==================
-Die                    363.20 x 243.54 um      sign-off figures
-Core                   358.88 x 239.22 um      sign-off figures
-SRAM macros            27, 43,026 um2          sign-off figures
-Standard cells         94,382, 13,612 um2      sign-off figures
-Utilization (routed)   66.4%                   sign-off figures
+Die                    363.20 x 243.54 um      sign-off placement
+Core                   358.88 x 239.22 um      sign-off placement
+SRAM macros            27, 43,026 um2          sign-off placement
+Standard cells         95,152, 13,670 um2      sign-off placement
+Utilization (routed)   66.5%                   sign-off placement
 =====================  ======================  ==================
 
-The floorplan of run p13 is shown below. The SRAM macros are drawn in grey
+The floorplan of run p18 is shown below. The SRAM macros are drawn in grey
 blue, the flip-flops in the colour of their unit, and the pins as marks in the
 colour of their interface. The combinational cells carry no unit names after
 synthesis and are drawn in grey.
 
 .. figure:: images/sse_floorplan.png
 
-   Placed layout of run p13 without wires (``make floorplan-image``).
+   Placed layout of run p18 without wires (``make floorplan-image``).
 
 2 Ports and boundary timing
 ===========================
@@ -51,7 +52,7 @@ which are 2.16 um smaller. Pins are on M4 on the west edge and on M5 on the
 north and south edges, and the east edge has none.
 
 ==========================  ==========  ======================================  =====  ================================
-Interface                   Edge        Window                                  Pins   Pins in run p13
+Interface                   Edge        Window                                  Pins   Pins in run p18
 ==========================  ==========  ======================================  =====  ================================
 Beamformer stream           north, M5   angles k and k+4 above the channel of   260    x = 21.5 to 29.9, 66.6 to 72.7,
                                         angle column k%4 (10 um wide),                 111.2 to 117.5 and 156.2 to
@@ -101,10 +102,11 @@ and keep their hold check on the first edge.
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` in every mode.
 Every output is assumed to drive 4 fF, except the AHB-Lite outputs and
-``irq``, which drive 10 fF in func. Sign-off found three ports that meet logic
-without a buffer (run p13). ``clk`` and ``shift_clk0`` drive their clock muxes
-directly, so that both modes see one balance after the muxes, and repair
-removed the port buffer of ``s_axis_tvalid``. This miss is still open.
+``irq``, which drive 10 fF in func. Every port meets a buffer of its own
+inside the block. Each clock port drives one ``BUFx12f`` clock buffer (SLVT)
+beside its pin, ahead of its muxes, and the other ports have the buffers that
+placement inserts, which repair keeps. Sign-off's electrical check found no
+port that meets logic without a buffer on run p18.
 
 3 Clocks
 ========
@@ -115,9 +117,12 @@ removed the port buffer of ``s_axis_tvalid``. This miss is still open.
 The clocks enter at the southwest corner, where the block's clock root
 selects between the functional and the test clocks. Four group muxes select
 ``clk`` while ``test_mode`` is 0 and ``shift_clkG`` while it is 1, and a fifth
-selects ``hclk`` or ``shift_clk0`` for the fabric domain. The nets from the
-clock pins to the muxes are not buffered, and each mux drives one tree. The
-chip provides the clocks as listed in the following table.
+selects ``hclk`` or ``shift_clk0`` for the fabric domain. Each clock pin
+drives one ``BUFx12f`` clock buffer beside it, which feeds every mux of that
+port, and each mux drives one tree. The tree builder leaves the nets of the
+port and its buffer alone, so the functional and the shift clock reach every
+mux alike and one balance after the muxes holds in both modes. The chip
+provides the clocks as listed in the following table.
 
 ================  =====================  =========  =========================================
 Port              Source                 Period     Notes
@@ -136,40 +141,46 @@ block, and every port is timed against the clock that it enters on.
 3.2 Insertion delay and skew
 ----------------------------
 
-The clock script (``make clock-report``) measured the trees of run p13 with
-sign-off's parasitics. Its latency is the late rising arrival at a clock pin,
-with the 5% derate, less the arrival at the clock port. The following table
-gives the range, the mean and the skew of each clock's sinks at SS and FF.
+The clock script (``make clock-report``) measured the trees of run p18 with
+sign-off's parasitics, in func and in shift at SS and FF. Its latency is the
+late rising arrival at a clock pin, with the 5% derate, less the arrival at
+the clock port, so it includes the port buffer. The following table gives
+the range, the mean and the skew of each clock's sinks at SS and FF.
 
 ================================  ======  ===========================  =========  ===========================  =========
 Clock and sinks                   Sinks   SS min / mean / max (ps)     SS skew    FF min / mean / max (ps)     FF skew
 ================================  ======  ===========================  =========  ===========================  =========
-``clk``, core flip-flops          14,571  262.0 / 287.9 / 326.1        64.1       170.8 / 194.0 / 224.1        53.3
-``clk``, SRAM clock pins          27      269.8 / 287.8 / 315.7        45.9       180.2 / 196.9 / 223.1        42.9
-``hclk``, fabric flip-flops       371     275.4 / 277.9 / 279.8        4.3        176.9 / 179.9 / 181.6        4.7
-``shift_clk0``, group 0 core      3,364   259.0 / 271.1 / 280.5        21.5       167.8 / 178.9 / 189.4        21.7
-``shift_clk0``, fabric            371     275.6 / 278.0 / 279.9        4.3        176.3 / 179.3 / 181.1        4.7
-``shift_clk1``, group 1           3,736   255.8 / 271.8 / 294.2        38.5       170.6 / 183.3 / 199.6        29.1
-``shift_clk2``, group 2           3,735   266.8 / 291.3 / 312.8        46.0       182.3 / 197.4 / 210.5        28.2
-``shift_clk3``, group 3           3,736   263.7 / 292.4 / 319.5        55.8       174.5 / 200.4 / 220.1        45.5
+``clk``, core flip-flops          14,571  305.5 / 322.6 / 359.4        53.8       194.7 / 212.3 / 247.9        53.2
+``clk``, SRAM clock pins          27      316.6 / 329.6 / 343.3        26.7       207.6 / 218.1 / 231.1        23.5
+``hclk``, fabric flip-flops       371     326.6 / 328.2 / 329.8        3.2        203.2 / 206.0 / 207.9        4.7
+``shift_clk0``, group 0 core      3,364   303.4 / 320.6 / 339.1        35.7       192.9 / 205.2 / 217.6        24.7
+``shift_clk0``, fabric            371     325.3 / 326.9 / 328.5        3.2        201.9 / 204.7 / 206.6        4.7
+``shift_clk1``, group 1           3,736   307.6 / 318.7 / 333.8        26.1       198.7 / 208.8 / 221.3        22.7
+``shift_clk2``, group 2           3,735   307.8 / 318.6 / 345.1        37.3       199.9 / 211.9 / 232.1        32.1
+``shift_clk3``, group 3           3,736   307.0 / 322.4 / 356.5        49.5       200.6 / 214.8 / 245.7        45.1
 ================================  ======  ===========================  =========  ===========================  =========
 
-The same script judged the trees against the specification's limits, as
-given in the following table (run p13).
+The ``clk`` and ``hclk`` rows come from the func logs and the shift clock
+rows from the shift logs. The same script judged the trees against the
+specification's limits, as given in the following table (run p18).
 
 =============================================  ============  ===========  ===========  ======================
 Check                                          Limit         SS           FF           Result
 =============================================  ============  ===========  ===========  ======================
-Core skew, ``clk``                             60 ps         64.1 ps      53.3 ps      miss at SS, open
-Insertion, flip-flops and SRAMs, ``clk``       380 ps        326.1 ps     224.1 ps     met
-Fabric mean against the core group means       30 ps         21.1 ps      24.6 ps      met
-Skew of each shift group, worst group          60 ps         55.8 ps      45.5 ps      met
-Spread of the shift group means                100 ps        20.6 ps      21.4 ps      met
+Core skew, ``clk``                             60 ps         53.8 ps      53.2 ps      met
+Insertion, flip-flops and SRAMs, ``clk``       380 ps        359.4 ps     247.9 ps     met
+Fabric mean against the core group means       30 ps         7.3 ps       11.0 ps      met
+Skew of each shift group, worst group          60 ps         49.5 ps      45.1 ps      met
+Spread of the shift group means                100 ps        3.8 ps       9.6 ps       met
 =============================================  ============  ===========  ===========  ======================
 
+Sign-off's clock check passed all 36 items on run p18. Its clock skew
+figure is 49.4 ps, and the largest clock slew at a register is 39.8 ps at TT
+against its 60 ps limit.
+
 The SRAM clock pins hang on their region's register tree and arrive up to
-44.4 ps (SS) and 41.0 ps (FF) after their earliest feeding flip-flop (run
-p13). The SRAMs' input hold is met by hold cells at their inputs, and
+32.6 ps (SS) and 18.8 ps (FF) after their earliest feeding flip-flop (run
+p18). The SRAMs' input hold is met by hold cells at their inputs, and
 sign-off's hold check covers it.
 
 3.3 Clock balance at the top
@@ -177,26 +188,28 @@ sign-off's hold check covers it.
 
 The port budgets of section 2.2 count from the mean clock arrival that
 sign-off's clock check reports, given in the following table with the skew
-over the registers at the ports of each clock (run p13).
+over the registers at the ports of each clock (run p18). The shift clocks
+are given for the shift mode.
 
 ================  ==================  ==================  ===============================
 Clock             Mean at SS (ps)     Mean at FF (ps)     Skew of port registers, SS (ps)
 ================  ==================  ==================  ===============================
-``core_clk``      266.9               180.8               23.4
-``fabric_clk``    258.7               168.1               1.9
-``shift_clk0``    252.4               167.0               8.9
-``shift_clk1``    252.5               171.3               5.5
-``shift_clk2``    269.8               183.8               18.3
-``shift_clk3``    271.9               187.4               23.7
+``core_clk``      300.0               198.4               10.4
+``fabric_clk``    305.7               192.7               1.5
+``shift_clk0``    299.4               192.1               15.9
+``shift_clk1``    297.2               195.6               9.6
+``shift_clk2``    296.2               198.2               13.6
+``shift_clk3``    299.9               200.8               12.4
 ================  ==================  ==================  ===============================
 
 The chip must balance the clock of each neighbour against these arrivals, the
 stream neighbours against ``core_clk`` and the AHB fabric against
-``fabric_clk``. The shift clocks are listed for the shift mode, and the same
-means hold in capture. The four shift clocks must reach the block's pins
+``fabric_clk``. The same means hold in capture. There sign-off counts every
+register of a group as a port register of its shift clock, and their skew
+reaches 32.4 ps on ``shift_clk3`` at SS. The four shift clocks must reach the block's pins
 aligned in capture and 2.5 ns apart in shift. Sign-off timed the paths
 between scan groups with no skew between the four pins, and the worst hold
-slack in capture is +5.5 ps at FF (run p13), so any skew between the pins
+slack in capture is +3.5 ps at FF (run p18), so any skew between the pins
 must be budgeted against the hold of those paths.
 
 4 Resets
@@ -285,7 +298,7 @@ Every SRAM is disabled while ``scan_en`` is 1 and keeps its contents. Any clock
 gate is transparent while ``test_mode`` is 1. ``rst_n`` acts as a synchronous
 input in test and is timed in capture.
 
-The shift simulation of the routed netlist of run p13 (``make shift-sim``)
+The shift simulation of the routed netlist of run p18 (``make shift-sim``)
 followed this protocol through every chain with 0 mismatches and 0 protocol
 violations.
 
@@ -294,7 +307,7 @@ violations.
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]`` in group c/8 and shifts on
 that group's clock. Every flip-flop inverts (QN output), so a chain's output
-parity is its length modulo 2. The chains of run p13 (``sse.chains``) are
+parity is its length modulo 2. The chains of run p18 (``sse.chains``) are
 given in the following table.
 
 =======  ===========  ==============  ======  ==========  ===========
@@ -346,7 +359,8 @@ for the default build. Each view also has its own target (``handoff-gds``,
 ``handoff-sdc``). The targets of the abstract, the Liberty views, the netlist
 and the constraints run their checks too, so a view that fails its check
 stops make. Every timing session loads one corner. The figures of this
-section come from run p13 (``make handoff LEVEL=build/p13``). The folder holds
+section come from the hand-off of run p18, which ``make handoff`` wrote from
+the closing layout in the release checkout (commit 06f7f00). The folder holds
 the files listed in the following table, with ``SHA256SUMS`` over them and the
 checks' logs in ``logs/``.
 
@@ -388,7 +402,7 @@ east      none    0
 The supply pins are placed where the bumps feed the mesh. ``VDD`` and ``VSS``
 have one port for each bump of their net, and the port holds the part of each
 M9 strap of the net that the bump's 20 um pad covers, the strap's width by
-the pad's height, clipped at the strap's ends. The ports of run p13 are given
+the pad's height, clipped at the strap's ends. The ports of run p18 are given
 in the following table, with the feed points of the bump file that fall under
 them.
 
@@ -437,14 +451,15 @@ that the helper chose for each clock is written out, together with its late
 and early arrival, and the clocks are set propagated, as the helper did. A
 copy therefore holds for its layout and corner only, and it needs the routed
 netlist, since the references are registers inside the block. The registers
-were chosen with the flow's parasitics read before the constraints. Their
-arrivals lie within 2.8 ps of the mean arrivals that sign-off reports with its
-own extraction (section 3.3).
+were chosen with the flow's parasitics read before the constraints. On run
+p18 the midpoint of each reference register's late and early arrival lies
+within 2.2 ps of the mean arrival that sign-off reports with its own
+extraction (section 3.3).
 
 A copy with a plain delay in place of each reference register does not give
 the same slacks. It loses the common-path credit between the reference
-register and the registers at the outputs, 37.7 ps on the AHB-Lite outputs at
-SS.
+register and the registers at the outputs, which was 37.7 ps on the AHB-Lite
+outputs at SS when it was tried on run p13.
 
 6.5 Parasitics
 --------------
@@ -452,8 +467,8 @@ SS.
 The SPEF files are the flow's extraction of the routed layout with the kit's
 extraction rules. Sign-off uses one set of RC rules for both corners, so
 ``sse_SS.spef`` and ``sse_FF.spef`` hold the same parasitics. Sign-off extracts
-again with the same rules in its own extractor, which found 130.3 pF of wire
-capacitance against 141.8 pF in the hand-off files, 8.8% less. The views and
+again with the same rules in its own extractor, which found 132.0 pF of wire
+capacitance on run p18 against 143.4 pF in the hand-off files, 8.0% less. The views and
 the constraints are written from the hand-off files, so they agree with each
 other and are slightly pessimistic against sign-off's timing.
 
@@ -463,7 +478,7 @@ other and are slightly pessimistic against sign-off's timing.
 Each view was checked as given in the following table.
 
 ========  ==========================  ==================================  ========================
-View      Checked against             Criterion                           Result, run p13
+View      Checked against             Criterion                           Result, run p18
 ========  ==========================  ==================================  ========================
 GDS       the GDS that sign-off's     same SHA-256                        equal
           drc and lvs read
@@ -474,10 +489,10 @@ LEF       the routed DEF and the      each signal pin's layer and shape,  0 faul
                                       pin of its net, obstructions on M1
                                       to M9
 Liberty   flat timing of the routed   setup and hold at 316 inputs and    largest port difference
-          netlist with its SPEF at    the latest and earliest             0.45 ps at SS and 0.36
+          netlist with its SPEF at    the latest and earliest             0.75 ps at SS and 0.59
           the same corner and under   clock-to-output at 102 outputs,     ps at FF, minimum period
-          the same constraints        for each clock, within 5 ps, and    of ``clk`` 4.9 ps (SS)
-                                      each clock's minimum period within  and 3.5 ps (FF) above
+          the same constraints        for each clock, within 5 ps, and    of ``clk`` 0.004 ps (SS)
+                                      each clock's minimum period within  and 0.16 ps (FF) above
                                       10 ps                               the flat one
 chains    the delivered netlist       the chain check of ``make           32 chains, 14,942
                                       chain-check``                       flip-flops, passes
@@ -493,9 +508,10 @@ SPEF      nothing beyond its use in                                       not ch
 
 The Liberty check times the flat design and the view in two sessions, with
 every clocked port's delay at 0 and no clock uncertainty, so that a slack
-reads as a time at the port. The view's minimum period of ``clk`` stands 3 to
-5 ps above the timer's figure on the flat design, for a reason not yet found,
-so the periods have a tolerance of their own. Each check was seen to fail on a bad input, as
+reads as a time at the port. On run p13 the view's minimum period of ``clk``
+stood 3 to 5 ps above the timer's figure on the flat design, for a reason
+that was not found. On run p18 the two agree within 0.2 ps, and the periods
+keep their own tolerance of 10 ps. Each check was seen to fail on a bad input, as
 recorded with the project's other checks.
 
 6.7 Estimates
@@ -503,8 +519,8 @@ recorded with the project's other checks.
 
 The SRAM macros have typical views only, which the constraints derate by 10%
 at both corners, so every arc through an SRAM is an estimate. None of the
-836 worst port paths of the Liberty check starts or ends at an SRAM at either
-corner, so no port figure of the views rests on them. The SRAM clock pins'
+836 worst port paths of the Liberty check on run p18 starts or ends at an
+SRAM at either corner, so no port figure of the views rests on them. The SRAM clock pins'
 capacitance, which also comes from the typical views, loads the clock trees,
 so the clock tree paths of the views are estimates to that extent.
 
@@ -517,7 +533,7 @@ so the clock tree paths of the views are estimates to that extent.
 The block is fed from one bump array over its whole area, at a 50 um pitch
 starting 25 um from the die's southwest corner, with VDD and VSS alternating
 in a checkerboard. The bump at (25 + 50i, 25 + 50j) um is VDD where i + j is
-even and VSS where it is odd. The die of run p13 holds 7 columns and 5 rows,
+even and VSS where it is odd. The die of run p18 holds 7 columns and 5 rows,
 as given in the following table.
 
 =========  =====  =====  =====  =====  =====  =====  =====
@@ -532,7 +548,7 @@ y (um)     x 25   x 75   x 125  x 175  x 225  x 275  x 325
 
 That is 18 VDD and 17 VSS bumps. Each pad, taken as 20 um across, joins every
 M9 strap of its net under it, at points 4 um apart along the strap. These
-are the feed points of the IR analysis, 285 for VDD and 255 for VSS (run p13),
+are the feed points of the IR analysis, 285 for VDD and 255 for VSS (run p18),
 and the floorplan stage writes them for every layout. The chip's bump plan
 must place the bumps there.
 
@@ -543,26 +559,28 @@ The specification allows a static drop of 3% per rail at 1.25 times the
 power, which is 2.4% at the power of the case itself. The drop is measured
 from the block's bumps to its cells. The chip's own drop, from the supply to
 those bumps, adds to it, so the chip's IR budget must hold the sum of the two
-levels. The two cases of run p13 are given in the following table. Power and
+levels. The two cases of run p18 are given in the following table. Power and
 drop are at the case's own power, and the drop at 1.25 times it is scaled
 linearly.
 
 ==========  ======  ==========  =========  ========  ===========  ============  =====================
 Case        Rail    Power (mW)  Drop (mV)  Drop (%)  At 1.25 x    Share of 3%   Worst cell at (um)
 ==========  ======  ==========  =========  ========  ===========  ============  =====================
-func        VDD     199.6       9.5        1.36      1.70%        57%           (74.7, 239.0)
-func        VSS     199.6       11.2       1.61      2.01%        67%           (20.9, 239.2)
-shift       VDD     14.1        1.32       0.19      0.24%        8%            (75.1, 155.2)
-shift       VSS     14.1        1.23       0.18      0.22%        7%            (120.4, 152.3)
+func        VDD     199.3       8.59       1.23      1.53%        51%           (74.5, 219.5)
+func        VSS     199.3       8.45       1.21      1.51%        50%           (29.6, 239.2)
+shift       VDD     14.1        1.19       0.17      0.21%        7%            (75.0, 155.2)
+shift       VSS     14.1        1.20       0.17      0.22%        7%            (120.5, 150.7)
 ==========  ======  ==========  =========  ========  ===========  ============  =====================
 
 The functional rows come from sign-off's ir check, with the power of its power
 check, and the shift rows from the shift IR script (``make ir-shift``), with
 the activity of the shift simulation. Both cases use the same feed points.
-The functional drop sets the grid, and its worst cells stand at the north
-edge, beyond the last bump row. Where the chip holds one 3% budget per rail
-for both levels, the block's functional drop leaves 1.30% of it on VDD and
-0.99% on VSS for the chip's drop up to the bumps, at 1.25 times the power.
+The functional drop sets the grid. Its worst cells stand near the north edge,
+the VSS one beyond the last bump row. Where the chip holds one 3% budget per
+rail for both levels, the block's functional drop leaves 1.47% of it on VDD
+and 1.49% on VSS for the chip's drop up to the bumps, at 1.25 times the
+power. The functional power, and with it the functional drop, counts the
+SRAMs at more than the specification's figures (section 7.4).
 
 7.3 SRAM power states
 ---------------------
@@ -591,15 +609,25 @@ The power of each mode is given in the following table.
 =======  ===========  ===================  ==========  ==========================================
 Mode     Total (mW)   Standard cells (mW)  SRAMs (mW)  Source
 =======  ===========  ===================  ==========  ==========================================
-func     199.6        43.3                 156.4       sign-off power check, run p13, bench run
+func     199.3        42.9                 156.4       sign-off power check, run p18, bench run
                                                        ``test=workload`` at TT
-shift    14.1         8.7                  5.4         shift IR script, run p13, shift simulation
+shift    14.1         8.7                  5.4         shift IR script, run p18, shift simulation
                                                        of the routed netlist at TT
 capture  n/a          n/a                  n/a         not measured
 =======  ===========  ===================  ==========  ==========================================
 
 In func the standard cells split into 19.3 mW sequential, 14.9 mW
-combinational and 9.1 mW clock, and in shift into 3.2, 4.4 and 1.1 mW. The
-functional activity comes from a simulation without cell delays, so glitch
+combinational and 8.8 mW clock, and in shift into 3.2, 4.4 and 1.1 mW.
+
+Sign-off's SRAM power is not the specification's 72 mW. Sign-off counts for
+each SRAM the power that its Liberty view states and adds to it the power
+configured for its macro in the sign-off limits (``power.macro_mw``, 3 mW for
+each 256x128, 2048x39 and 256x256 macro and 1.5 mW for each 256x64 macro),
+which are the specification's own figures. Its 156.4 mW therefore holds the
+72 mW of the specification and 84.4 mW from the Liberty views on top, and
+the functional total and drop count more SRAM power than the specification
+assigns. The shift script counts 0.2 mW for each disabled SRAM alone.
+
+The functional activity comes from a simulation without cell delays, so glitch
 power is left out. The SRAM views are typical only, so the SRAM power, the
 functional total and both IR cases are estimates.
