@@ -82,8 +82,9 @@ now in the specification.
      - The products are registered. Only the 40-bit add with its clear mux
        stays in one cycle, in the lanes and in the solver.
      - placed timing at SS, run p07 (ideal clocks); sign-off slack check on
-       run p13 passes 54 of 54, with func setup +28.8 ps at SS (from a
-       lane's product register to its complex sum) and hold +5.5 ps at FF
+       run p18 passes 54 of 54, with func setup +16.6 ps at SS
+       (``setup/func/SS``, inside the unwrap, no lane path) and func hold
+       +3.5 ps at FF (``hold/func/FF``)
 
    * - DR-5
      - With 105 ps clock-to-QN and 33 ps setup for an RVT scan flop at SS,
@@ -94,9 +95,9 @@ now in the specification.
        inside a leaf cluster (700 ps before the clock-to-QN was derated),
        with RVT scan flops assumed.
      - placed timing at SS with scan flip-flops, OCV and uncertainty, run
-       p07: WNS +25.3 ps; sign-off slack check on run p13 with propagated
-       clocks passes 54 of 54, func setup +28.8 ps at SS and hold +5.5 ps at
-       FF
+       p07: WNS +25.3 ps; sign-off slack check on run p18 with propagated
+       clocks passes 54 of 54, func setup +16.6 ps at SS, +162.1 ps at TT
+       and +222.5 ps at FF, func hold +22.8 ps at SS and +3.5 ps at FF
 
    * - DR-6
      - An RVT clock trunk over the 600 um from the southwest corner to the
@@ -106,9 +107,9 @@ now in the specification.
      - Insertion budget of 60 + 230 + 50 + 40 ps, SLVT trunk cells counted in
        the SLVT share, trunk on M7 at double width and spacing, clock wire
        estimated on M7, clock gates at the leaves.
-     - clock script on run p13 with sign-off parasitics: insertion 326.1 ps
-       at SS and 224.1 ps at FF; core skew 64.1 ps at SS misses 60 ps
-       (pending)
+     - clock script on run p18 with sign-off parasitics (func): insertion
+       359.4 ps at SS and 247.9 ps at FF against 380 ps, port buffer
+       included; core skew 53.8 ps at SS and 53.2 ps at FF against 60 ps
 
    * - DR-7
      - A 130,000-cell netlist passes the size ceiling of 160,000 but does not
@@ -158,8 +159,9 @@ now in the specification.
      - serious
      - The fabric tree is built to the insertion delay of the core group
        trees, within 30 ps.
-     - clock script on run p13 with sign-off parasitics: fabric 21.1 ps from
-       the group means at SS, group 0 skew in shift 21.5 ps
+     - clock script on run p18 with sign-off parasitics: fabric mean 7.3 ps
+       (SS) and 11.0 ps (FF) from the group means, against 30 ps; group 0
+       skew in shift 35.7 ps (SS) and 24.7 ps (FF), against 60 ps
 
    * - DR-12
      - Referenced to ``shift_clk0``, ``scan_en`` falls at about 4.4 ns,
@@ -169,9 +171,10 @@ now in the specification.
      - ``scan_en`` changes only in a dead cycle with no shift clock pulse,
        and its 4 ns input delay counts from the start of that cycle. Capture
        mode then times it for every group.
-     - shift simulation of the routed netlist (run p13) follows the protocol
-       and fails when ``scan_en`` falls inside a shift cycle; the protocol is
-       in the interface specification
+     - shift simulation of the routed netlist (run p18) follows the protocol
+       through every chain with 0 misses and 0 protocol violations, and it
+       fails when ``scan_en`` falls inside a shift cycle; the protocol is in
+       the interface specification
 
    * - DR-13
      - A resynchronized ``hresetn`` keeps the AHB slave in reset for two
@@ -231,8 +234,9 @@ now in the specification.
        inputs meet the SRAMs' 50 ps input hold, counted in the hold-buffer
        share. The SRAM clock lead of at least 22 ps at FF is no longer a
        target (DR-26).
-     - sign-off hold at FF on run p13: +5.5 ps (slack check, 54 of 54);
-       cell-share script on run p13: hold buffers 4.79% of cell area
+     - sign-off hold at FF on run p18: +3.5 ps (``hold/func/FF``, slack
+       check 54 of 54); cell-share script on run p18: hold buffers 5.06% of
+       cell area against 7%
 
    * - DR-19
      - AHB-Lite pins overlapped the clock and test corner, and slowness
@@ -248,9 +252,9 @@ now in the specification.
      - minor
      - The flow's own SDC leaves ``test_mode`` free, so repair sees the
        gated flip-flops in both states.
-     - sign-off slack check on run p13 passes 54 of 54, with hold in shift
-       and in capture +39.8 ps at SS and +5.5 ps at FF; the flow's
-       constraints leave ``test_mode`` free
+     - sign-off slack check on run p18 passes 54 of 54, with hold in shift
+       and in capture +22.8 ps at SS and +3.5 ps at FF (``hold/shift`` and
+       ``hold/capture``); the flow's constraints leave ``test_mode`` free
 
 3 Second review
 ===============
@@ -357,8 +361,10 @@ fixed in the specification.
      - Hold cells at the SRAM inputs meet the 50 ps input hold. They are
        counted in the hold-buffer share, which must stay under 7% of cell
        area with margin.
-     - sign-off hold at FF on run p13: +5.5 ps (slack check, 54 of 54);
-       cell-share script on run p13: hold buffers 4.79% of cell area
+     - sign-off hold at FF on run p18: +3.5 ps (``hold/func/FF``, slack
+       check 54 of 54); cell-share script on run p18: hold buffers 5.06% of
+       cell area against 7%; clock script on run p18: SRAM clock pins at
+       most 18.8 ps after their earliest feeder at FF
 
 5 Items found sound
 ===================
