@@ -828,9 +828,10 @@ wires on M7. Nearer loads are balanced to the same insertion delay within the
 SRAM clock pins hang on the register tree of their region and are balanced
 with its flip-flops. The SRAMs' 50 ps input hold is met by hold cells at their
 inputs, which are counted in the hold-buffer share of under 7% of cell area.
-Hold buffers, those at the SRAM inputs included, take 4.79% of cell area in
-run p13 (cell-share script). The registers that launch into SRAM inputs are
-RVT scan flip-flops, like every flip-flop of run p13.
+Hold buffers, those at the SRAM inputs included, take 5.06% of cell area in
+run p18 (cell-share script, 8,260 buffers of 692.3 um2 in 13,669.8 um2). The
+registers that launch into SRAM inputs are RVT scan flip-flops, like every
+one of the 14,942 flip-flops of run p18.
 
 The hold slack at an SRAM input is the launch clock-to-Q plus the wire plus
 the SRAM clock's lead over the launching flip-flop, less the SRAM's 50 ps
@@ -841,13 +842,15 @@ needs every SRAM's tap earlier than the taps of all the flip-flops that feed
 it, and the balanced trees do not give that. The feeders of an SRAM lie
 across its region and sit within the core skew of each other, and an SRAM
 pin moved up its tree lengthened its wire more than it skipped tree cells.
-In run p13 the SRAM clock pins arrive up to 41.0 ps after their earliest
+In run p18 the SRAM clock pins arrive up to 18.8 ps after their earliest
 feeding flip-flop at FF (clock script). A 22 ps lead would therefore need the
-clocks of those feeders about 63 ps later, through delay chains on their
-trees. The earliest feeder of the worst SRAM arrives at 178.3 ps and the
-earliest core flip-flop at 170.8 ps, so the core skew would reach about 70 ps
-against its 60 ps target (53.3 ps at FF in run p13). Hold cells cost area,
-but they leave the trees balanced for the core skew target (DR-26).
+clocks of those feeders about 41 ps later, through delay chains on their
+trees. The earliest feeder of the worst SRAM arrives at 212.3 ps and the
+earliest core flip-flop at 194.7 ps, so the core skew would reach at least
+about 58 ps against its 60 ps target (53.2 ps at FF in run p18), before the
+later feeders of that SRAM and the spread of the delay chains are counted.
+Hold cells cost area, but they leave the trees balanced for the core skew
+target (DR-26).
 
 6.5 Modes
 ---------
@@ -1016,7 +1019,7 @@ outputs_loaded      At each of these samples, every functional output (102 bits)
 ==================  ==========================================================================
 
 Before the runs, the shift simulation traces the netlist. Every functional
-input must reach only D pins of scan flip-flops (723 in run p13) and no SE, SI
+input must reach only D pins of scan flip-flops (723 in run p18) and no SE, SI
 or clock pin, no clock gate, no SRAM pin and no output, and every functional
 output must be a path of buffers and inverters from the QN of the register
 named after it. A netlist that breaks either rule is refused. The simulation
@@ -1200,30 +1203,36 @@ section 7.5 at the typical corner (0.7 V).
   every SRAM is disabled and counts 0.2 mW, 5.4 mW in all. The shift IR script
   measures this case.
 
-The two cases of run p13 compare as given in the following table, per rail,
+The two cases of run p18 compare as given in the following table, per rail,
 at the case's own power and at 1.25 times it.
 
 =========  ====  ==========  =========  ========  =================  =================================
 Case       Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25 x power    Source
 =========  ====  ==========  =========  ========  =================  =================================
-func       VDD   199.6       9.5        1.36      11.9 mV, 1.70%     sign-off ir and power, run p13
-func       VSS   199.6       11.2       1.61      14.1 mV, 2.01%     sign-off ir and power, run p13
-shift      VDD   14.1        1.32       0.19      1.65 mV, 0.24%     shift IR script, run p13
-shift      VSS   14.1        1.23       0.18      1.54 mV, 0.22%     shift IR script, run p13
+func       VDD   199.3       8.59       1.23      10.74 mV, 1.53%    sign-off ir and power, run p18
+func       VSS   199.3       8.45       1.21      10.56 mV, 1.51%    sign-off ir and power, run p18
+shift      VDD   14.1        1.19       0.17      1.49 mV, 0.21%     shift IR script, run p18
+shift      VSS   14.1        1.20       0.17      1.51 mV, 0.22%     shift IR script, run p18
 =========  ====  ==========  =========  ========  =================  =================================
 
-The functional case sets the grid. Its drop is seven to nine times the shift
-drop on each rail (2.01% against 0.22% on VSS at 1.25 times the power), and
-its worst cells stand at the north edge, above the last bump row at
-y = 225 um. Static drop follows the mean current, and the functional power is
-14 times the shift power. In shift the SRAMs, which draw 156.4 mW of the
-functional 199.6 mW, are disabled, and the flip-flops switch at the 10 ns
-shift period instead of the 901 ps core period. A group's flip-flops switching
-together on one shift edge raise the peak current, not the mean, and the
-stagger of the four groups spreads those edges over the shift cycle. No
-dynamic drop analysis was run. The functional drop leaves 0.79% of the 2.4%
-on VSS and 1.04% on VDD. Both cases rest on the SRAMs' typical views, so
-their figures are estimates.
+The functional case sets the grid. Its drop is about seven times the shift
+drop on each rail (1.53% against 0.21% on VDD at 1.25 times the power), and
+its worst cells stand near the north edge, at y = 219.5 um on VDD and at
+y = 239.2 um on VSS, which is above the last bump row at y = 225 um. Static drop
+follows the mean current, and the functional power is 14 times the shift
+power. In shift the SRAMs, which draw 156.4 mW of the functional 199.3 mW,
+are disabled, and the flip-flops switch at the 10 ns shift period instead of
+the 901 ps core period. A group's flip-flops switching together on one shift
+edge raise the peak current, not the mean, and the stagger of the four groups
+spreads those edges over the shift cycle. No dynamic drop analysis was run.
+The functional drop leaves 1.17% of the 2.4% on VDD and 1.19% on VSS.
+
+Sign-off counts for each SRAM the power of its Liberty view and adds the
+configured ``power.macro_mw`` of its macro, which holds the figures above, so
+its 156.4 mW of SRAM power is 84.4 mW more than the 72 mW of this plan. The
+functional drop therefore rests on more SRAM power than the specification
+assigns. Both cases rest on the SRAMs' typical views, so their figures are
+estimates.
 
 8 Budgets
 =========
