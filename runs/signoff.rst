@@ -5,10 +5,207 @@
 Sign-off excerpts
 =================
 
+1 Closing run p18
+-----------------
+
+Run p18 is the layout that ``make signoff`` built from a clean checkout of
+commit ff743fe, followed by the whole sign-off run and the project's own
+checks. Its netlist and DEF are byte for byte those of run p17. The release
+commit, 06f7f00, differs from ff743fe only in documents, pictures, the
+picture targets and ``signoff.csv``, into which the run's ``--record`` wrote
+its figures. The sign-off step of ``make signoff`` ran::
+
+    signoff run signoff/sse.toml -j 6 --record --out build/signoff/full
+
+with its report in ``build/signoff/full/report.json``. The sign-off checks
+ended 6,451 s after the run started, on six jobs, and the whole target, with
+the layout build and the own checks, took 9,144 s.
+
+Verdict of every check, with its notes as the log prints them. The crossings
+check prints the note on ``scan_in[0]`` for each of the 32 scan inputs, and
+only the first is shown::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 96 s
+            note: the design has 78039 of the 160000 cells planned
+    PASS  structure    7 of 7 items passed, 108 s
+            note: unread inputs that are listed: 1
+    PASS  design       14 of 14 items passed, 159 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        20 of 20 items passed, 210 s
+    PASS  placement    4 of 4 items passed, 326 s
+    PASS  coverage     3 of 3 items passed, 339 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  equiv        6 of 6 items passed, 375 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  crossings    9 of 9 items passed, 475 s
+            note: declared related, and left to timing where the SDC times them together: shift_clk0, shift_clk1, shift_clk2, shift_clk3
+            note: mode shift only shifts scan chains, and was not searched
+            note: scan_en is taken as 0, so paths along the scan chains are not searched
+            note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  lvs          7 of 7 items passed, 1162 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39, fakeram7_256x256, fakeram_256x128, fakeram_256x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  grid         7 of 7 items passed, 3087 s
+    PASS  rtl          7 of 7 items passed, 3095 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+            note: not a full proof: 908 of 48081 compare points rest on 20000 random cycles (g_lane[0].u_lane.product_ii[10], g_lane[0].u_lane.product_ii[11], g_lane[0].u_lane.product_ii[12] and 905 more)
+    PASS  parasitics   3 of 3 items passed, 3209 s
+    PASS  electrical   19 of 19 items passed, 3209 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        54 of 54 items passed, 3217 s
+            note: paths that touch fakeram7_2048x39, fakeram7_256x256, fakeram_256x128 and 1 more are estimates: the timing views are typical only
+    PASS  corners      14 of 14 items passed, 3217 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  power        4 of 4 items passed, 3248 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128, fakeram_256x64, fakeram7_256x256, fakeram7_2048x39 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  gatesim      24 of 24 items passed, 3384 s
+    PASS  ir           2 of 2 items passed, 3987 s
+            note: static, with ideal supplies: VDD at the 285 points of power.sources; VSS at the 255 points of power.sources
+    PASS  macros       19 of 19 items passed, 4025 s
+    PASS  mutants      2 of 2 items passed, 4936 s
+            note: survivor 6 (all): rtl/sse_result_buffer.sv:101: bit 0 of '3'(occupancy) + 3'(pipe_valid[0]) + 3'(pipe_valid[1])' inverted, in the logic of u_result_buffer.credit_used (Yosys's $add, pin Y, bit 0 of 3)
+            note: survivor 10 (all): rtl/sse_unwrap.sv:84: u_unwrap.product_last stuck at 0 in 'if (move_product) begin', in the logic of u_unwrap.product_last
+            note: survivor 13 (all): rtl/sse_sram_2048x39.sv:20: u_store.macro_we[1] stuck at 1 at pin we_in of u_store.g_macro[1].u_sram.u_macro
+    PASS  drc          3 of 3 items passed, 5392 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39, fakeram7_256x256, fakeram_256x128, fakeram_256x64
+            note: the deck ran on 185 of the die's 925 windows; --seed draws others
+            note: 180627 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  routing      6 of 6 items passed, 5742 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  exceptions   3 of 3 items passed, 6448 s
+            note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/shift.sdc:109, constraints/shift.sdc:113, constraints/shift.sdc:117, constraints/shift.sdc:121
+    PASS  clocks       36 of 36 items passed, 6450 s
+    PASS  constrained  26 of 26 items passed, 6450 s
+    PASS  sdc          37 of 37 items passed, 6451 s
+            note: the design's flow.sdc names constraints/flow.sdc, constraints/flow_test.sdc, which the main [[mode]] does not list
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+No item failed. Run verdict and figures::
+
+    SIGNOFF PASS sse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: bench_lanes=8 bench_strip_cycles=2048 bench_frame_cycles=65536 bench_solve_cycles=63603 bench_cycles=2.6768e+05 synth_cells=78165 die_area_um2=88455 core_area_um2=85852 cell_area_um2=13670 wire_length_um=7.8832e+05 power_mw=199.3 period_ns=0.901 setup_slack_ns=0.016627 hold_slack_ns=0.003538 timed_endpoints=1.1439e+05 exceptions=19 excepted_endpoints=3278 max_delays_ns=0.9 multicycles=3 strip_lane_cycles=16384
+
+Timing, worst slack of the sign-off slack check in ns (items
+``setup/MODE/CORNER`` and ``hold/MODE/CORNER``), given in the following table.
+
+=======  ======  ========  ========
+Mode     Corner  Setup     Hold
+=======  ======  ========  ========
+func     SS      0.0166    0.0228
+func     TT      0.1621    0.0123
+func     FF      0.2225    0.0035
+shift    SS      1.3394    0.0228
+shift    TT      1.5961    0.0123
+shift    FF      1.7319    0.0035
+capture  SS      4.2959    0.0228
+capture  TT      4.7466    0.0123
+capture  FF      5.0030    0.0035
+=======  ======  ========  ========
+
+The worst setup path at SS runs inside the unwrap
+(``u_unwrap.input_scale[2]`` to ``u_unwrap.predicted[19]``), and the worst
+hold path at FF along the crossbar's scan chain. The ir check's items give
+the static drop of each rail on the functional workload against the 2.4%
+limit::
+
+    drop/VDD  1.2277 % (at most 2.4), 8.59 mV at clkbuf_leaf_54__017809_ (74.466, 219.51)
+    drop/VSS  1.2076 % (at most 2.4), 8.45 mV at hold16461 (29.565, 239.22)
+
+The power check gives 199.3 mW on the run ``test=workload`` at TT, of which
+156.4 mW is SRAM power. That counts each SRAM's Liberty power and the
+configured ``power.macro_mw`` on top of it, so it is more than the
+specification's SRAM figures.
+
+The drc check judged a sample of the die, not all of it. Its notes::
+
+    black boxes with no layout, taken as their LEF pins: fakeram7_2048x39, fakeram7_256x256, fakeram_256x128, fakeram_256x64
+    the deck ran on 185 of the die's 925 windows; --seed draws others
+    180627 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The own checks that follow the sign-off run in ``make signoff`` printed these
+result lines::
+
+    xcheck: 35989 core and 12972 fabric edges checked, 0 misses
+    xcheck passed in 1 s
+    chain check: 32 chains, 14942 scan flip-flops, lengths 466 to 467
+    chain check: PASS
+    port table: PASS
+    random: shift: 32 chains, longest 467, 485 bits compared on chain 0, 0 misses, 0 protocol violations
+    steady: shift: 32 chains, longest 467, 485 bits compared on chain 0, 0 misses, 0 protocol violations
+    shift simulation: 154 s in all
+    shift simulation: PASS
+    layout_placement       pass     placement faults 0, macro faults 0
+    layout_supply          pass     unconnected supply pins and grid faults 0
+    layout_unrouted        pass     unrouted nets 0
+    layout_wiring          pass     wiring faults 0
+    layout_drc             pass     router rule violations 0
+    layout_setup_SS        pass     worst setup slack 6.7 ps
+    layout_setup_FF        pass     worst setup slack 227.7 ps
+    layout_hold_SS         pass     worst hold slack 23.1 ps
+    layout_hold_FF         pass     worst hold slack 5.0 ps
+
+The clock script's checks in func and shift at SS and FF, the cell-share
+script's checks and the shift IR script's rails::
+
+    func  SS  core skew (core flip-flops)                   53.8      60.0 max   pass
+    func  SS  insertion (flip-flops and SRAMs)             359.4     380.0 max   pass
+    func  SS  fabric mean against group means                7.3      30.0 max   pass
+    func  SS  least SRAM clock lead over its feeders       -32.6         - -     info
+    func  FF  core skew (core flip-flops)                   53.2      60.0 max   pass
+    func  FF  insertion (flip-flops and SRAMs)             247.9     380.0 max   pass
+    func  FF  fabric mean against group means               11.0      30.0 max   pass
+    func  FF  least SRAM clock lead over its feeders       -18.8         - -     info
+    shift SS  group 0 skew                                  35.7      60.0 max   pass
+    shift SS  group 1 skew                                  26.1      60.0 max   pass
+    shift SS  group 2 skew                                  37.3      60.0 max   pass
+    shift SS  group 3 skew                                  49.5      60.0 max   pass
+    shift SS  spread of group mean arrivals                  3.8     100.0 max   pass
+    shift FF  group 0 skew                                  24.7      60.0 max   pass
+    shift FF  group 1 skew                                  22.7      60.0 max   pass
+    shift FF  group 2 skew                                  32.1      60.0 max   pass
+    shift FF  group 3 skew                                  45.1      60.0 max   pass
+    shift FF  spread of group mean arrivals                  9.6     100.0 max   pass
+
+    hold buffer area               5.06%     7.00%  pass
+    SLVT cells                     9.10%    35.00%  pass
+    SLVT area                      5.97%         -  info
+
+    shift power                                  mW
+      total                                  14.109
+
+    rail       pins    drop_mV   at_x1.25  drop_pct     limit   result  worst
+    VDD      985016       1.19       1.49     0.21%     3.00%     pass  FILLER_566_1347 (75.0, 155.2)
+    VSS      985016       1.20       1.51     0.21%     3.00%     pass  FILLER_549_2191 (120.5, 150.7)
+
+Each clock script run, the cell-share script and the shift IR script ended
+with PASS. The equivalence proof of the routed netlist against the RTL, with
+``test_mode`` and ``scan_en`` held at 0, found no difference.
+
+The following were not checked by this run. The drc deck ran on 185 of 925
+windows. The rtl check compared 908 of its 48,081 points on 20,000 random
+cycles rather than by proof. Mutants 6, 10 and 13 survived, as recorded
+with the other mutants, and the shift multicycles are left to the project's
+own proof and assertions, as the exceptions check notes.
+
+2 Run p13, whole sign-off before the closure
+--------------------------------------------
+
 These lines come from the whole sign-off run on the layout of run p13
 (``signoff run signoff/sse.toml -D layout=build/p13 -j 4 --record``), with
 the RTL of commit 127c843 and the scripts of the commit that added this file.
-It took 8,895 s on four cores. Its figures are in ``signoff.csv``.
+It took 8,895 s on four cores. Its figures stood in ``signoff.csv`` until
+run p18 replaced them.
 
 Verdict of every check::
 
