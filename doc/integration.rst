@@ -569,7 +569,7 @@ Case        Rail    Power (mW)  Drop (mV)  Drop (%)  At 1.25 x    Share of 3%   
 func        VDD     199.3       8.59       1.23      1.53%        51%           (74.5, 219.5)
 func        VSS     199.3       8.45       1.21      1.51%        50%           (29.6, 239.2)
 shift       VDD     14.1        1.19       0.17      0.21%        7%            (75.0, 155.2)
-shift       VSS     14.1        1.20       0.17      0.22%        7%            (120.5, 150.7)
+shift       VSS     14.1        1.20       0.17      0.21%        7%            (120.5, 150.7)
 ==========  ======  ==========  =========  ========  ===========  ============  =====================
 
 The functional rows come from sign-off's ir check, with the power of its power

@@ -1212,7 +1212,7 @@ Case       Rail  Power (mW)  Drop (mV)  Drop (%)  At 1.25 x power    Source
 func       VDD   199.3       8.59       1.23      10.74 mV, 1.53%    sign-off ir and power, run p18
 func       VSS   199.3       8.45       1.21      10.56 mV, 1.51%    sign-off ir and power, run p18
 shift      VDD   14.1        1.19       0.17      1.49 mV, 0.21%     shift IR script, run p18
-shift      VSS   14.1        1.20       0.17      1.51 mV, 0.22%     shift IR script, run p18
+shift      VSS   14.1        1.20       0.17      1.51 mV, 0.21%     shift IR script, run p18
 =========  ====  ==========  =========  ========  =================  =================================
 
 The functional case sets the grid. Its drop is about seven times the shift
