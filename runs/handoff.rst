@@ -1,6 +1,42 @@
 .. ----------------------------------------------------------------------------
-.. handoff.rst : hand-off views of run p13 and their checks
+.. handoff.rst : hand-off views and their checks
 .. ----------------------------------------------------------------------------
+
+Hand-off views of release 1.0 (run p18)
+=======================================
+
+The release views were built by ``make handoff`` in a clean checkout of
+commit 06f7f00, right after ``make signoff`` had built run p18 there from an
+empty build folder. No stage was built again. The target took 135 s, and
+every check of it passed. The folder ``build/sse/handoff`` holds the files of
+the following table.
+
+==================================  ============  ================================================
+File                                Bytes         Check
+==================================  ============  ================================================
+``sse.gds``                         190,800,008   the GDS that sign-off's drc and lvs judged
+``sse.lef``                         83,931        492 signal pins, 0 faults; VDD 18 bumps and 285
+                                                  feed points, VSS 17 bumps and 255 feed points
+``sse_SS.lib``, ``sse_FF.lib``      1,276,646,    838 figures each, none beyond 5 ps of flat
+                                    1,291,644     timing (10 ps for a period)
+``sse.v``, ``sse.chains``           48,097,958,   chain check: 32 chains, 14,942 scan flip-flops,
+                                    824,434       lengths 466 to 467
+``sse_SS.spef``, ``sse_FF.spef``    128,259,152   the flow's extraction, one file for both corners
+six SDC files, a mode and corner    5,007 to      905, 974 and 976 port slacks, worst difference
+                                    6,740         0.000 ps
+==================================  ============  ================================================
+
+The largest differences between the Liberty views and flat timing, view
+minus flat, were these::
+
+    SS  fabric_clk latest   0.748 ps  hrdata[28]    core_clk latest   0.561 ps  m_axis_tlast
+        fabric_clk setup    0.608 ps  haddr[9]      core_clk period   0.004 ps  clk
+    FF  fabric_clk latest   0.587 ps  hrdata[26]    core_clk latest   0.548 ps  m_axis_tvalid
+        fabric_clk setup    0.356 ps  haddr[9]      core_clk period   0.163 ps  clk
+
+The 3 to 5 ps gap on the period of ``clk`` that the views of run p13 showed
+is gone on this layout; its cause was not found. ``SHA256SUMS`` in the folder
+gives the files' digests.
 
 Hand-off views of run p13
 =========================
