@@ -35,6 +35,7 @@ p14     port buffers, tree means     GDS      +11.5     0         +6.0        0 
 p15     p14, V1 keep-outs            GDS      +9.6      0         +5.5        0         0      78,192      53,375
 p16     p15, routed trees evened     GDS      +6.7      0         +5.0        0         0      78,192      53,375
 p17     p16, fabric matched routed   GDS      +6.7      0         +5.0        0         0      78,192      53,375
+p18     p17 from a clean checkout    GDS      +6.7      0         +5.0        0         0      78,192      53,375
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 From p08 on, the stage is GDS, slack is read on the flow's own extraction of
@@ -50,6 +51,10 @@ Runs p13r to p17 closed the misses of p13's sign-off. p13r routed p13's
 clock tree database again with signal routing from M2; p14 to p17 are whole
 flows. The DRC class is recorded in ``p15_via_keepouts.rst`` and the port
 buffers, the core skew and the SRAM clock lead in ``p16_clock_closure.rst``.
+p18 is the closing run: ``make signoff`` in a clean checkout of commit
+ff743fe with an empty build folder rebuilt p17 byte for byte (netlist and
+DEF) and gave SIGNOFF PASS, with every own check passing, in 9,144 s. Its
+sign-off is in ``signoff.rst`` and its hand-off views in ``handoff.rst``.
 
 RTL freeze
 ----------
