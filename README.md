@@ -14,21 +14,29 @@ phase map into a 512-cell slowness map that leaves on a 64-bit AXI4-Stream. A
 holds 27 SRAMs and 78,192 synthesized cells, with full scan in 32 chains on
 four staggered shift clocks.
 
-![Routed layout](doc/images/sse_layout.png)
+![Floorplan](doc/images/sse_floorplan.png)
 
-The picture shows the routed layout of run p13: the sixteen angle-buffer SRAMs
-in two tiers in the west, the crossbar and lanes beside them, the measurement
-store in the southeast, the solver's kernel and vector SRAMs along the south,
-and the result SRAMs in the northeast.
+The picture shows the placed layout of the closing run p18 without its
+wires: the sixteen angle-buffer SRAMs in two tiers in the west, the crossbar
+and lanes beside them, the result SRAMs, CORDIC and unwrap in the northeast,
+the measurement store in the southeast, the solver's kernel and vector SRAMs
+along the south, and the pin groups on the edges (`make floorplan-image`).
+The routed layout is in `doc/images/sse_layout.png` (`make layout-image`).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 127c843. The
-layout of run p13 is routed to GDS with no router violation, and the whole
-sign-off command was run on it in every mode and check (`runs/signoff.rst`);
-its misses are listed in `signoff/pending` with their figures. The figures
-below come from run p13, built by the scripts of the commit that adds `runs/signoff.csv`, and from the
-sign-off run recorded there; the RTL has not changed since its freeze.
+**Signed off.** `make signoff`, run in a clean checkout of commit ff743fe
+with an empty build folder, rebuilt the layout to GDS (run p18), ran the
+whole sign-off and every own script, and ended with `SIGNOFF PASS sse: 29
+passed` and every own script passing, in 9,144 s (`runs/signoff.rst`).
+`signoff/pending` is empty. The RTL is frozen at commit 127c843. The figures
+below come from run p18 unless stated otherwise.
+
+**Release 1.0** is commit 06f7f00, the commit that records run p18's
+sign-off figures; its layout is that of ff743fe, since no layout input
+changed between the two. The release's hand-off views are recorded in
+`runs/handoff.rst`, and the result of `signoff run --release` in
+`runs/signoff.rst`.
 
 The following table compares the targets with the measured results.
 
@@ -36,52 +44,66 @@ The following table compares the targets with the measured results.
 |---|---|---|---|
 | Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench `test=workload` |
 | Solve at default settings | within a frame (65,536 cycles) | 63,603 cycles | bench `test=workload` |
-| Synthesized cells | nearest 80,000, at most 110,000 | 78,192 at LANES = 8 (14,942 registers) | p13 |
-| Outline and utilization | 3:2 at 63% | core 358.88 x 239.22 um, die 363.20 x 243.54 um, 63.0% (66% routed) | p13 |
-| Setup, func, SS and FF | met | +28.8 ps (SS), +220.4 ps (FF) | sign-off, p13 |
-| Hold, func, SS and FF | met | +39.8 ps (SS), +5.5 ps (FF) | sign-off, p13 |
-| Setup, shift and capture, SS and FF | met | +1,359.7 ps or more | sign-off, p13 |
-| Hold, shift and capture, SS and FF | met | +39.8 ps (SS), +5.5 ps (FF) | sign-off, p13 |
-| Static IR drop per rail, func, 1.25 x power | at most 3% (2.4% at 1 x) | passes sign-off's 2.4% bar | sign-off, p13 |
-| Static IR drop per rail, shift, 1.25 x power | at most 3% | 0.24% VDD, 0.22% VSS (17.6 mW) | `make ir-shift`, p13 |
-| Core skew, insertion delay, SS | 60 ps, 380 ps | **64.1 ps** (miss), 326.1 ps | `make clock-report`, p13 |
-| Core skew, insertion delay, FF | 60 ps, 380 ps | 53.3 ps, 224.1 ps | `make clock-report`, p13 |
-| Fabric tree against the core groups | within 30 ps | 21.1 ps (SS), 24.6 ps (FF) | `make clock-report`, p13 |
-| SRAM clock lead over its feeders, FF | at least 22 ps | **-41.0 ps** (miss; hold met by hold cells) | `make clock-report`, p13 |
-| Shift group skew, group mean spread | 60 ps, 100 ps | 55.8 ps worst (SS), 21.4 ps | `make clock-report`, p13 |
-| Scan chains | 32, placement-ordered, within 5% | 32 chains of 466 or 467 flip-flops | `make chain-check`, p13 |
-| Shift through every chain | passes | 0 mismatches, 0 protocol violations | `make shift-sim`, p13 |
-| Hold buffers | under 7% of cell area | 4.79% | `make cell-share`, p13 |
-| SLVT share | at most 35% of cells | 8.86% | `make cell-share`, p13 |
-| Router violations, antennas | none | 0 (the kit has no antenna rules) | p13 |
-| DRC deck on the GDS | no error class beyond a stock block's | **150 markers** in two rules (V1.S.2 149, V0.M1.AUX.3 1) in 185 of 925 windows | sign-off, p13 |
-| LVS (pins and nets of the GDS) | passes | passes | sign-off, p13 |
-| Equivalence, routed netlist to RTL | proved | proved in 35 s (scan held off) | `make equivalence`, p13 |
-| Coverage | 90% of lines and branches | 98.98% lines, 97.49% branches | sign-off, p13 |
-| Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `runs/mutants.rst` |
-| No control output unknown after reset | none | 0 misses | `make xcheck` |
+| Synthesized cells | nearest 80,000, at most 110,000 | 78,192 at LANES = 8 (14,942 registers) | p18 |
+| Outline and utilization | 3:2 at 63%, die at most 88,460 um2 | die 363.20 x 243.54 um (88,455 um2), core 358.88 x 239.22 um, 63.0% (66.5% routed) | sign-off, p18 |
+| Setup, func, SS and FF | met | +16.6 ps (SS), +222.5 ps (FF) | sign-off, p18 |
+| Hold, func, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Setup, shift, SS and FF | met | +1,339.4 ps (SS), +1,731.9 ps (FF) | sign-off, p18 |
+| Hold, shift, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Setup, capture, SS and FF | met | +4,295.9 ps (SS), +5,003.0 ps (FF) | sign-off, p18 |
+| Hold, capture, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Static IR drop, func, 1.25 x power | at most 3% per rail (2.4% at 1 x) | VDD 1.23% (8.59 mV), VSS 1.21% (8.45 mV) at 1 x, 199.3 mW | sign-off, p18 |
+| Static IR drop, shift, 1.25 x power | at most 3% per rail | VDD 0.21% (1.49 mV), VSS 0.21% (1.51 mV) at 17.6 mW | `make ir-shift`, p18 |
+| Core skew, insertion delay, SS | 60 ps, 380 ps | 53.8 ps, 359.4 ps | `make clock-report`, p18 |
+| Core skew, insertion delay, FF | 60 ps, 380 ps | 53.2 ps, 247.9 ps | `make clock-report`, p18 |
+| Fabric tree against the core groups | within 30 ps | 7.3 ps (SS), 11.0 ps (FF) | `make clock-report`, p18 |
+| Shift group skew, SS and FF | 60 ps | 49.5 ps, 45.1 ps (worst group) | `make clock-report`, p18 |
+| Spread of the group mean arrivals | 100 ps | 3.8 ps (SS), 9.6 ps (FF) | `make clock-report`, p18 |
+| Scan chains | 32, placement-ordered, within 5% | 32 chains of 466 or 467 flip-flops | `make chain-check`, p18 |
+| Shift through every chain | passes | 0 mismatches; functional inputs random in every shift cycle | `make shift-sim`, p18 |
+| Hold buffers | under 7% of cell area | 5.06% (SRAM input hold cells included) | `make cell-share`, p18 |
+| SLVT share | at most 35% of cells | 9.10% | `make cell-share`, p18 |
+| Router violations, antennas | none | 0 (the kit has no antenna rules) | sign-off, p18 |
+| DRC deck on the GDS | no error class beyond a stock block's | 0 markers outside the 14 rules that stock blocks break, in 185 of 925 windows | sign-off, p18 |
+| LVS (pins and nets of the GDS) | passes | passes | sign-off, p18 |
+| Equivalence, routed netlist to RTL | proved | proved (scan held off) | `make equivalence`, p18 |
+| Coverage | 90% of lines and branches | 98.98% lines, 97.49% branches | sign-off, p18 |
+| Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off, p18 |
+| No control output unknown after reset | none | 0 misses | `make xcheck`, p18 |
+
+The SRAM views are typical only, so every figure on a path or power of an
+SRAM is an estimate. Sign-off counts each SRAM at its Liberty power plus the
+specification's figure, 156.4 mW in all, which is more than the
+specification asks for, so the functional IR drop is read high.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table with both reviews of the plan (`doc/design_review.rst`), the reference
-model (`model/`), the RTL of every unit (`rtl/`, frozen), the unit benches and
-the top-level testbench with twelve runs, the constraints of the three modes
-(`constraints/`), and the flow from synthesis through scan stitching, clock
-trees, routing, fillers and GDS (`flow/`). Setup and hold are met in every mode
-at SS and FF by sign-off, as are the functional IR drop, the shift IR drop,
-placement, grid, routing, LVS, equivalence, crossings, coverage and the hold
-and SLVT budgets.
+table (`doc/design_review.rst`), the reference model (`model/`), the RTL of
+every unit (`rtl/`, frozen), the unit benches and the top-level testbench, the
+constraints of the three modes (`constraints/`), the flow from synthesis
+through scan stitching, clock trees, routing, fillers and GDS (`flow/`), the
+hand-off views (`make handoff`) and the integration notes
+(`doc/integration.rst`). The whole sign-off passes, and so does every own
+script. The closure of run p13's misses is recorded in
+`runs/p15_via_keepouts.rst` (DRC) and `runs/p16_clock_closure.rst` (port
+buffers, core skew, SRAM clock lead).
 
-Open, each listed in `signoff/pending` with its figure: two DRC rules of the
-kit's deck that the router does not hold (V1 corner spacing under M2 end caps,
-149 markers in the sampled windows, and one V0 width), three ports without a
-buffer (`clk` and `shift_clk0` feed their muxes directly, and repair removed
-the buffer of `s_axis_tvalid`), the core skew at SS (64.1 ps against 60 ps by
-the clock script's late, derated arrivals) and the SRAM clock lead (41 ps
-behind the feeders at FF instead of 22 ps ahead; the SRAM input hold is met by
-hold cells). A later
-flow run needs its own sign-off before these rows can go.
+Left as they are, with their reasons:
+
+* The DRC deck judges 185 of the die's 925 windows. The cause of the V1
+  corner rule that p13 broke was counted over the whole die instead
+  (`make via-proximity`: 0 router V1 cuts within 23 nm of a cell's own).
+* Mutants 7, 11 and 13 of the project's records survive the sign-off's
+  mutant check. Mutant 7 is equivalent. Mutants 11 and 13 change no port
+  for any input the top-level bench may apply; unit benches catch both
+  (`runs/mutants.rst`).
+* The shift mode's multicycles rest on assertions of the shift simulation,
+  named beside each constraint, and not on a proof.
+* The SRAM clock pins are not ahead of their feeders (18.8 ps behind at FF);
+  hold cells meet the SRAM input hold instead, as the specification now says
+  (DR-26).
+* Metal fill beyond filler cells: the kit's flow has no fill rules.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -91,7 +113,7 @@ The project needs the sign-off command `signoff` (version 1.6 or later) and the
 tools named in `tools/README.rst`, which also says which tool runs each step.
 ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
 
-    make flow               synthesis to GDS in build/sse/ (about 15 minutes on 8 threads)
+    make flow               synthesis to GDS in build/sse/ (about 10 minutes on 8 threads)
     make unit               unit benches of every unit
     make bench              top-level testbench, every run
     make model-check        schedule model and the normal operator against A^T W A
@@ -100,19 +122,22 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make chain-check        scan chains of the routed netlist against their definitions
     make shift-sim          shift through every chain of the routed netlist
     make check-layout       routed layout: placement, supplies, wiring, rules, slack
-    make clock-report       clock skew, insertion, SRAM lead, shift groups
+    make clock-report       clock skew, insertion, fabric balance, shift groups
     make cell-share         hold-buffer area and SLVT share
     make ir-shift           static IR drop in shift
     make equivalence        routed netlist against the RTL
-    make handoff            GDS, LEF, Liberty at SS and FF, netlist and chains, SPEF, SDC
+    make handoff            GDS, LEF, Liberty at SS and FF, netlist and chains, SPEF, SDC, with checks
+    make via-proximity      router V1 cuts beside the cells' own, over the whole die
+    make floorplan-image    placed layout without wires, as in this file
     make signoff-function   signoff run --only lock,design,bench,mutants,coverage
     make signoff-early      signoff run --early on the placed layout
-    make signoff            the whole sign-off and every script above
+    make signoff            the whole sign-off and the own scripts (SIGNOFF_JOBS, SIGNOFF_FLAGS)
 
 The test command of the repository is `bash .ci/run`, which runs the function
 checks beside the full-size flow through GDS, then the layout checks, the early
 sign-off and the equivalence proof, and ends with a line of passed and failed
-steps.
+steps. A trial in a fresh clone of commit cf0de5e with an empty HOME passed
+all 12 steps in 1,538 s on this machine's 15 cores.
 
 ## Layout of the repository
 
