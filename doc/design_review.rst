@@ -207,8 +207,9 @@ now in the specification.
      - Case analysis alone on ``test_mode`` and ``scan_en``. A maximum delay
        that ignores clock latency, with a hold false path, on ``scan_in`` and
        ``scan_out``, each with its reason.
-     - early sign-off: sdc and constrained pass; the scan-port bounds match
-       no path until stitching (pending)
+     - early sign-off in CI: sdc and constrained pass; whole sign-off of
+       run p18 on the stitched chains: sdc 37 of 37, constrained 26 of 26,
+       exceptions 3 of 3 (every exception matches a path and has a reason)
 
    * - DR-16
      - The next solve clears or updates x while the output stream still reads
