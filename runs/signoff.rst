@@ -5,6 +5,24 @@
 Sign-off excerpts
 =================
 
+Release 1.0
+-----------
+
+The release run judged the layout of run p18 in the same clean checkout, at
+the release commit 06f7f00, with the release bars::
+
+    signoff run signoff/sse.toml --release -j 8 --out build/signoff/release
+
+It took 4,907 s on eight jobs. Every check passed, the record check among
+them, which held the run's figures to those that p18's run recorded::
+
+    PASS  drc          3 of 3 items passed, 3159 s
+    PASS  ir           2 of 2 items passed, 4140 s
+    PASS  slack        54 of 54 items passed, 2679 s
+    PASS  routing      6 of 6 items passed, 4891 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sse: 30 passed; not applicable: frozen, antenna, levels, faults
+
 1 Closing run p18
 -----------------
 

@@ -35,8 +35,8 @@ below come from run p18 unless stated otherwise.
 **Release 1.0** is commit 06f7f00, the commit that records run p18's
 sign-off figures; its layout is that of ff743fe, since no layout input
 changed between the two. The release's hand-off views are recorded in
-`runs/handoff.rst`, and the result of `signoff run --release` in
-`runs/signoff.rst`.
+`runs/handoff.rst`. `signoff run --release` on the same layout at 06f7f00
+gave `SIGNOFF PASS sse: 30 passed` in 4,907 s (`runs/signoff.rst`).
 
 The following table compares the targets with the measured results.
 
