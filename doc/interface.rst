@@ -105,13 +105,118 @@ only while ``CTRL.run`` is 1, and a frame in progress is accepted to its end
 after ``CTRL.run`` falls. Around a core reset ``s_axis_tready`` follows section
 8.9, and after the reset it stays low until ``CTRL.run`` is written 1.
 
-The writer frames the stream by counting beats alone. Every beat whose
-``s_axis_tlast`` or ``s_axis_tuser`` differs from the value the count expects
-sets ``STATUS.stream_error``, two cycles after the beat is accepted. The beat is
-stored as counted, and the writer does not realign to the markers, so a
-source that misses a beat shifts every later strip until a core reset. A
-source that stops in mid-frame keeps ``STATUS.busy`` at 1 until it completes
-the frame or the core is reset.
+The writer realigns to ``s_axis_tuser`` after a beat out of place, as given in
+sections 2.1 to 2.3. Release 1.0 (``ID`` version 0x01) framed the stream by
+counting beats alone and never realigned, so a source that missed a beat
+shifted every later strip until a core reset. Its check of the markers and
+``STATUS.stream_error`` were as in section 2.1, and every beat was stored as
+counted.
+
+2.1 Framing
+-----------
+
+The writer counts beat b (0 to 1023) of strip s (0 to ``FRAME_STRIPS`` - 1) of
+the frame that it is filling. A counted beat is in place if its
+``s_axis_tlast`` is 1 exactly when b = 1023 and its ``s_axis_tuser`` is 1
+exactly when b = 0 and s = 0. A counted beat that is out of place sets
+``STATUS.stream_error`` two cycles after it is accepted, and the writer acts on
+it in the cycle in which it is accepted, as given in the following table.
+
+=====================================  =========================================================
+Out-of-place beat                      Outcome
+=====================================  =========================================================
+in strip 0, ``s_axis_tuser`` = 1       The frame restarts at this beat, which is stored as beat 0
+                                       of strip 0. The beats taken before it for the frame are
+                                       discarded.
+in strip 0, ``s_axis_tuser`` = 0       The frame is abandoned. The beat and the beats before it
+                                       in the frame are discarded, and the writer hunts.
+in strip s >= 1                        The frame is closed early. The bank being filled is handed
+                                       on as the frame's last strip under the strip number s - 1,
+                                       the beat is discarded, and the writer hunts.
+=====================================  =========================================================
+
+A frame closed early therefore has s strips, one fewer than the strips begun.
+The bank that closes it takes the place of strip s - 1 in the measurement store,
+because strips are correlated and stored in the order in which they are handed
+on. No strip of an abandoned frame has been handed on,
+so it gives no map. A source that stops in mid-frame keeps ``STATUS.busy`` at 1
+until the frame is completed, closed early or abandoned, or the core is reset.
+
+2.2 Hunting
+-----------
+
+While hunting, the writer counts no beats. It discards every accepted beat
+with ``s_axis_tuser`` = 0, without setting ``STATUS.stream_error``, and takes the
+first accepted beat with ``s_axis_tuser`` = 1 as beat 0 of strip 0 of a new
+frame, which it then counts as in section 2.1. ``s_axis_tready`` is prepared
+while hunting as at any frame start: it is high while ``CTRL.run`` is 1 and the
+bank to be filled is free. A fall of ``CTRL.run`` or back-pressure on
+``m_axis_tready`` therefore holds the stream, and hunting goes on when both
+have ended. The writer holds no frame in progress while it hunts, so
+``STATUS.busy`` is 0 unless a bank is full or another unit holds work. Hunting
+ends only at a beat with ``s_axis_tuser`` = 1 or at a core
+reset. A core reset leaves the writer at beat 0 of strip 0, not hunting, as
+does any core reset, and the fabric reset does not affect the writer.
+
+2.3 Maps after a disturbance
+----------------------------
+
+Every frame that the writer completes or closes early gives one map, in frame
+order, and ``FRAME_COUNT`` counts it. A frame of N = ``FRAME_STRIPS`` strips
+whose 1,024N beats were all in place gives the map of the model, 8N beats
+long. A frame closed early in strip s gives a disturbed map of 8s beats, shorter
+than the 8N beats of a valid map. Its strips 0 to s - 2 are correlated from the beats as
+counted. Its last strip is correlated from the bank that was being filled,
+which holds the beats of strip s accepted before the out-of-place beat, at
+their counted positions, and elsewhere what that bank held from an earlier
+strip. Only whole four-beat words reach the bank, so a word of which fewer
+than four beats were accepted keeps its old contents. Apart from its length,
+a disturbed map is not specified.
+
+A disturbed map is never 8N beats long, and with N = 1 every out-of-place beat
+abandons its frame, so no disturbed map occurs. A receiver of the slowness
+stream therefore tells a valid map from a disturbed one by its length alone.
+Software that reads the registers sees the disturbance as follows:
+
+* ``STATUS.stream_error`` is set two cycles after each out-of-place beat is
+  accepted, and ``irq`` rises with it when ``IRQ_ENABLE[2]`` is 1 (section 6).
+  Beats discarded while hunting do not set it.
+* ``FRAME_COUNT`` counts valid and disturbed maps alike, in the cycle after the
+  last beat of each. An abandoned frame and the beats discarded while hunting
+  add nothing to it.
+* ``STATUS.frame_done`` is set at the end of each solve, disturbed frames
+  included.
+
+The maps that follow a single disturbance in source frame f depend on the
+first beat out of place, which closes or abandons the writer's frame. The next
+source frame whose first beat the writer takes with ``s_axis_tuser`` = 1 is
+realigned. That is frame f + 1 unless its first beat is discarded, which
+happens when that beat is itself counted in strip 1 or later, or when it has
+lost its ``s_axis_tuser``. The cases are given in the following table, for
+N >= 2, where s is the strip in which the writer counts the first beat out of
+place.
+
+==================================================  ========================  ==============
+Single disturbance in source frame f                Frame f                   Frame f + 1
+==================================================  ========================  ==============
+A beat lost or added, or ``s_axis_tlast`` missing   no map if s = 0,          valid map
+or added, within frame f                            else disturbed, 8s beats
+The beat with the last ``s_axis_tlast`` of f lost   disturbed, 8(N-1) beats   no map
+``s_axis_tuser`` missing, late, or added within f   no map if s = 0,          valid map
+                                                    else disturbed, 8s beats
+``s_axis_tuser`` of f + 1 moved into frame f        no map if s = 0,          no map
+                                                    else disturbed, 8s beats
+A beat added after the last beat of f               valid map                 valid map
+==================================================  ========================  ==============
+
+With N = 1 every out-of-place beat lies in strip 0. Frame f then gives no map,
+and frame f + 1 is lost only if its ``s_axis_tuser`` moved into frame f, since
+a first beat of f + 1 counted in strip 0 restarts the frame there. In every
+case frame f + 2 and each later frame that is in place give the model's map bit
+for bit, so at most frame f and frame f + 1 are lost. A second disturbance
+while the writer hunts costs nothing more unless it removes the
+``s_axis_tuser`` of the frame that the writer waits for, whose source frame is
+then lost as well. A second disturbance after the realignment is a new one.
 
 3 Slowness stream protocol
 ==========================
@@ -171,8 +276,8 @@ configuration register, which is written only while ``STATUS.busy`` is 0.
 ==============  ==================  ========  ============  ============================================
 Address         Name                Access    Reset         Fields
 ==============  ==================  ========  ============  ============================================
-0x0000          ``ID``              RO        0x55E0_0801   [31:16] 0x55E0, [15:8] LANES, [7:0] version
-                                                            0x01
+0x0000          ``ID``              RO        0x55E0_0802   [31:16] 0x55E0, [15:8] LANES, [7:0] version
+                                                            0x02
 0x0004          ``CTRL``            RW        0             [0] run, [1] kernel_lock
 0x0008          ``STATUS``          RO, W1C   0             [0] busy, [1] frame_done (W1C), [2]
                                                             stream_error (W1C), [3] solver_busy,
@@ -189,7 +294,8 @@ Address         Name                Access    Reset         Fields
 0x4000-0x5FFF   ``KERNEL``          WO        none          line = haddr[12:5], word = haddr[4:2]
 ==============  ==================  ========  ============  ============================================
 
-The reset value of ``ID`` is given for LANES = 8, and the reset value of
+The reset value of ``ID`` is given for LANES = 8, and the version is 0x02 from
+release 1.1 on (0x01 in release 1.0). The the reset value of
 ``ITERATIONS`` is derived for that lane count in the specification, section
 4.9. Unlisted bits read as 0 and ignore writes, and writes to ``ID`` and
 ``FRAME_COUNT`` are ignored with OKAY.
@@ -221,8 +327,8 @@ being written or a frame not yet read), a map held for the output stream, or
 the solver.
 ``STATUS.solver_busy`` is 1 from the cycle after a solve starts to the cycle
 after it ends. ``STATUS.frame_done`` is set when a solve ends and its map is
-ready, and ``STATUS.stream_error`` is set by a misplaced marker on the input
-stream. Writing 1 to either W1C bit clears it, and writing 0 has no effect. A
+ready, and ``STATUS.stream_error`` is set by a beat out of place on the input
+stream (section 2.1). Writing 1 to either W1C bit clears it, and writing 0 has no effect. A
 set event in the same core cycle as a clearing write leaves the bit set.
 
 ``CTRL.kernel_lock`` requests the kernel port for a load (section 5.1). While

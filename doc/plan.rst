@@ -363,6 +363,45 @@ the transport register to the operand register is a copy. The result of an item 
 valid 5 cycles after its last sample reaches the lane, and the first result of
 a round 73 cycles after the round starts.
 
+3.5 Writer and stream framing
+-----------------------------
+
+The writer counts beats and strips of the frame it fills and hands each bank
+to the crossbar with the strip number and a last-strip flag. The downstream
+units take the frame's size from the strip number on the last strip
+(``frame_rows`` in the measurement store), so a frame may end after any strip
+without any unit but the writer knowing ``FRAME_STRIPS``. The writer uses this
+to realign after a beat out of place (Sound-speed estimator interfaces,
+section 2), with no change to the other units or to their interfaces.
+
+The markers of every accepted beat are compared with the count in the cycle
+of the beat, because ``s_axis_tready`` is prepared a cycle ahead and a beat
+with ``s_axis_tuser`` = 1 cannot be refused when it arrives. A beat out of place
+in strip 0 restarts or abandons the frame in the bank that is being filled,
+because no strip of the frame has left the writer. A beat out of place in a
+later strip closes the frame at once with the bank being filled, under the
+number of the strip before it, since the strips already handed on cannot be
+recalled. The frame then ends one strip short, so its map has fewer beats than
+a valid one, and the closing bank's results overwrite those of the strip before
+it in the measurement store. The writer then hunts: it discards beats without
+``s_axis_tuser`` and starts the next frame at the first beat with it. The
+realigned beat can always be stored, because while hunting ``s_axis_tready`` is
+prepared as at a frame start and so is high only while the bank to be filled is
+free.
+
+The closing needs no free bank and no downstream progress, so no pattern of
+beats, no fall of ``CTRL.run`` and no spell of back-pressure on
+``m_axis_tready`` can hold the writer in a state that accepts nothing once the
+back-pressure has ended. A frame closed early meets the measurement store's
+interlock as any short frame does (section 5 and DR-9): its slots beyond the
+older frame's wait until that frame has been read. The hunting state is a
+single flag that the core reset clears, so the minimum reset length of section
+6.7 is unchanged.
+
+Release 1.0 counted beats alone, stored every beat as counted and only
+reported markers out of place in ``STATUS.stream_error``, so a lost beat
+shifted every later strip until a core reset.
+
 4 Solver
 ========
 
