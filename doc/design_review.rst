@@ -367,7 +367,113 @@ fixed in the specification.
        cell area against 7%; clock script on run p18: SRAM clock pins at
        most 18.8 ps after their earliest feeder at FF
 
-5 Items found sound
+5 Review of release 1.1
+=======================
+
+The change of release 1.1, the writer's realignment after a beat out of
+place, was reviewed by the same method against its required outcomes, from
+the changed sections of the specification alone. The cases worked through
+were a lost beat in the first, a middle and the last strip, an extra beat,
+``s_axis_tuser`` early, late, missing and added, ``s_axis_tlast`` missing and
+added, a disturbance in the last strip of frames of 1 and 32 strips, a second
+disturbance during the recovery, ``CTRL.run`` falling, ``m_axis_tready`` held low
+and a core or fabric reset during it. The faults found are listed in the
+following table, with the fix now in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+
+   * - DR-27
+     - A second ``s_axis_tuser`` on the beat after a frame's first beat
+       restarted the frame there under the first draft of release 1.1,
+       which stored the added beat as beat 0. Every later marker was
+       then in place, so a map of full length left that was not the
+       source frame's.
+     - serious
+     - Every beat out of place in strip 0 abandons the frame and is
+       discarded, ``s_axis_tuser`` or not (interfaces, section 2.1).
+     - open
+
+   * - DR-28
+     - With ``FRAME_STRIPS`` = 32 and the marker of frame f moved to beat 0
+       of strip 1, the writer realigns there and counts the first beat
+       of f + 1 in strip 31, so f gives a map of 248 beats and f + 1
+       none. The draft's table gave the reverse. A second disturbance
+       while hunting can likewise give a map of full length that mixes
+       two frames.
+     - serious
+     - The table of section 2.3 has a row for a marker moved to beat 0 of
+       strip k, and the length rule is stated for single disturbances.
+     - open
+
+   * - DR-29
+     - A beat that closes a frame while the other bank is still in the
+       correlator: ``s_axis_tready`` prepared from the count alone is
+       high in the next cycle, so the first beat of the next frame is
+       taken with no free bank.
+     - serious
+     - The ready register's next value is chosen from the beat's markers in
+       the cycle of the beat, and after a closing or abandoning beat
+       it is high only while ``CTRL.run`` is 1 and the bank to be
+       filled is free (interfaces, section 2.1; plan, section 3.5).
+     - open
+
+   * - DR-30
+     - A frame closed in strip 1 has one row and is followed by a full frame.
+       Release 1.0 never held frames of two sizes in the measurement
+       store, nor a strip number twice in a frame, so the interlock's
+       handling of both was unproven and could stall the stream.
+     - serious
+     - The plan, section 3.5, states the three rules that the units follow (a
+       frame ends at its last-strip flag, a recurring strip number
+       overwrites, slots beyond the older frame wait until it leaves).
+       They are what the store already does.
+     - open
+
+   * - DR-31
+     - ``STATUS.stream_error`` is set while the previous frame's solve is
+       still running, so at that frame's ``frame_done`` software sees
+       the error although the map is valid. The registers cannot say
+       which map a disturbance hit.
+     - minor
+     - Section 2.3 says so, and names the map's length at the receiver as the
+       rule.
+     - open
+
+   * - DR-32
+     - ``s_axis_tlast`` added on the beat that carries ``s_axis_tuser``: the
+       draft restarted the frame there and gave a valid map, against
+       its own table.
+     - minor
+     - Falls away with DR-27: the beat abandons the frame.
+     - open
+
+   * - DR-33
+     - The first frame after power-up closed early in strip 1: words of the
+       closing bank never written hold no value, and nothing said
+       whether a solve carries state into the next.
+     - minor
+     - Section 2.3: such words are undefined, the map's valid and last
+       markers follow its length, and a solve starts from its own
+       frame alone.
+     - open
+
+   * - DR-34
+     - Wording: ``STATUS.busy`` while hunting ignored ``CTRL.run``, and
+       ``CTRL.run`` = 0 was said to complete a frame in progress,
+       which a frame closed early or abandoned no longer does.
+     - minor
+     - Sections 2, 2.2 and 4.3 corrected.
+     - open
+
+6 Items found sound
 ===================
 
 The following points were checked by the same arithmetic and found to hold:

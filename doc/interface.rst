@@ -101,8 +101,8 @@ every cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 
 ``s_axis_tready`` is low while the core is in reset, while the writer has no
 free bank, and at a frame boundary while ``CTRL.run`` is 0. A new frame starts
-only while ``CTRL.run`` is 1, and a frame in progress is accepted to its end
-after ``CTRL.run`` falls. Around a core reset ``s_axis_tready`` follows section
+only while ``CTRL.run`` is 1, and a frame in progress is accepted until it ends
+after ``CTRL.run`` falls, completed, closed early or abandoned (section 2.1). Around a core reset ``s_axis_tready`` follows section
 8.9, and after the reset it stays low until ``CTRL.run`` is written 1.
 
 The writer realigns to ``s_axis_tuser`` after a beat out of place, as given in
@@ -125,15 +125,17 @@ it in the cycle in which it is accepted, as given in the following table.
 =====================================  =========================================================
 Out-of-place beat                      Outcome
 =====================================  =========================================================
-in strip 0, ``s_axis_tuser`` = 1       The frame restarts at this beat, which is stored as beat 0
-                                       of strip 0. The beats taken before it for the frame are
-                                       discarded.
-in strip 0, ``s_axis_tuser`` = 0       The frame is abandoned. The beat and the beats before it
+in strip 0                             The frame is abandoned. The beat and the beats before it
                                        in the frame are discarded, and the writer hunts.
 in strip s >= 1                        The frame is closed early. The bank being filled is handed
                                        on as the frame's last strip under the strip number s - 1,
                                        the beat is discarded, and the writer hunts.
 =====================================  =========================================================
+
+An out-of-place beat is discarded even when its ``s_axis_tuser`` is 1, because
+the writer cannot tell a frame that starts again from a marker added to a
+frame that goes on. The beat after the out-of-place one is the first beat
+taken while hunting.
 
 A frame closed early therefore has s strips, one fewer than the strips begun.
 The bank that closes it takes the place of strip s - 1 in the measurement store,
@@ -141,6 +143,12 @@ because strips are correlated and stored in the order in which they are handed
 on. No strip of an abandoned frame has been handed on,
 so it gives no map. A source that stops in mid-frame keeps ``STATUS.busy`` at 1
 until the frame is completed, closed early or abandoned, or the core is reset.
+
+``s_axis_tready`` for the cycle after a beat is prepared in the cycle of that
+beat from its markers. After a beat that completes, closes or abandons a frame
+it already has the value that section 2.2 gives for hunting or that a frame
+start needs, so a beat that follows at once is never taken into a bank that
+is not free.
 
 2.2 Hunting
 -----------
@@ -152,11 +160,11 @@ frame, which it then counts as in section 2.1. ``s_axis_tready`` is prepared
 while hunting as at any frame start: it is high while ``CTRL.run`` is 1 and the
 bank to be filled is free. A fall of ``CTRL.run`` or back-pressure on
 ``m_axis_tready`` therefore holds the stream, and hunting goes on when both
-have ended. The writer holds no frame in progress while it hunts, so
-``STATUS.busy`` is 0 unless a bank is full or another unit holds work. Hunting
-ends only at a beat with ``s_axis_tuser`` = 1 or at a core
-reset. A core reset leaves the writer at beat 0 of strip 0, not hunting, as
-does any core reset, and the fabric reset does not affect the writer.
+have ended. The writer holds no frame in progress while it hunts, so it adds
+nothing to ``STATUS.busy`` unless one of its banks is full (``STATUS.busy`` is
+still 1 while ``CTRL.run`` is 1). Hunting ends only at a beat with
+``s_axis_tuser`` = 1 or at a core reset, after which the writer is at beat 0 of
+strip 0 and not hunting. The fabric reset does not affect the writer.
 
 2.3 Maps after a disturbance
 ----------------------------
@@ -170,13 +178,23 @@ counted. Its last strip is correlated from the bank that was being filled,
 which holds the beats of strip s accepted before the out-of-place beat, at
 their counted positions, and elsewhere what that bank held from an earlier
 strip. Only whole four-beat words reach the bank, so a word of which fewer
-than four beats were accepted keeps its old contents. Apart from its length,
-a disturbed map is not specified.
+than four beats were accepted keeps its old contents, and a word never written
+since power-up is undefined. Apart from its length, a disturbed map is not
+specified, and its solve may take any number of iterations up to
+``ITERATIONS``. ``m_axis_tvalid`` and ``m_axis_tlast`` follow the map's length as
+for any map. A solve starts from its own frame's measurements alone
+(specification, section 4.7), so nothing of a disturbed frame reaches a later
+map.
 
-A disturbed map is never 8N beats long, and with N = 1 every out-of-place beat
-abandons its frame, so no disturbed map occurs. A receiver of the slowness
-stream therefore tells a valid map from a disturbed one by its length alone.
-Software that reads the registers sees the disturbance as follows:
+After a single disturbance a disturbed map is never 8N beats long, and with
+N = 1 every out-of-place beat abandons its frame, so no disturbed map occurs.
+A receiver of the slowness stream, such as the DMA channel that takes the
+maps, therefore tells a valid map from a disturbed one by its length. The
+registers cannot tell which map a disturbance hit. ``STATUS.stream_error`` is
+set while earlier frames are still in the correlator and the solver, whose maps
+are valid, and the solve of the disturbed frame may end before or after the
+next frame's disturbance is seen. Software that reads the registers sees the
+disturbance as follows:
 
 * ``STATUS.stream_error`` is set two cycles after each out-of-place beat is
   accepted, and ``irq`` rises with it when ``IRQ_ENABLE[2]`` is 1 (section 6).
@@ -188,11 +206,11 @@ Software that reads the registers sees the disturbance as follows:
   included.
 
 The maps that follow a single disturbance in source frame f depend on the
-first beat out of place, which closes or abandons the writer's frame. The next
-source frame whose first beat the writer takes with ``s_axis_tuser`` = 1 is
-realigned. That is frame f + 1 unless its first beat is discarded, which
-happens when that beat is itself counted in strip 1 or later, or when it has
-lost its ``s_axis_tuser``. The cases are given in the following table, for
+first beat out of place, which closes or abandons the writer's frame. The writer
+then hunts and realigns at the next beat with ``s_axis_tuser`` = 1. That is the
+first beat of frame f + 1 unless that beat is itself the out-of-place beat,
+or it has lost its ``s_axis_tuser``, or the marker of f sits on the first beat
+of a later strip of f, where the writer realigns and then counts into f + 1. The cases are given in the following table, for
 N >= 2, where s is the strip in which the writer counts the first beat out of
 place.
 
@@ -201,22 +219,27 @@ Single disturbance in source frame f                Frame f                   Fr
 ==================================================  ========================  ==============
 A beat lost or added, or ``s_axis_tlast`` missing   no map if s = 0,          valid map
 or added, within frame f                            else disturbed, 8s beats
-The beat with the last ``s_axis_tlast`` of f lost   disturbed, 8(N-1) beats   no map
-``s_axis_tuser`` missing, late, or added within f   no map if s = 0,          valid map
+The beat with the last ``s_axis_tlast`` of f lost   no map if N = 1, else     no map
+                                                    disturbed, 8(N-1) beats
+``s_axis_tuser`` of f missing, or moved to a beat   no map                    valid map
+other than beat 0 of a strip
+``s_axis_tuser`` of f moved to beat 0 of strip      disturbed, 8(N-k) beats   no map
+k >= 1
+``s_axis_tuser`` added within f                     no map if s = 0,          valid map
                                                     else disturbed, 8s beats
 ``s_axis_tuser`` of f + 1 moved into frame f        no map if s = 0,          no map
                                                     else disturbed, 8s beats
 A beat added after the last beat of f               valid map                 valid map
 ==================================================  ========================  ==============
 
-With N = 1 every out-of-place beat lies in strip 0. Frame f then gives no map,
-and frame f + 1 is lost only if its ``s_axis_tuser`` moved into frame f, since
-a first beat of f + 1 counted in strip 0 restarts the frame there. In every
-case frame f + 2 and each later frame that is in place give the model's map bit
-for bit, so at most frame f and frame f + 1 are lost. A second disturbance
-while the writer hunts costs nothing more unless it removes the
-``s_axis_tuser`` of the frame that the writer waits for, whose source frame is
-then lost as well. A second disturbance after the realignment is a new one.
+With N = 1 every out-of-place beat lies in strip 0, so frame f gives no map.
+In every case frame f + 2 and each later frame that is in place give the
+model's map bit for bit, so at most frame f and frame f + 1 are lost. A second
+disturbance while the writer hunts costs nothing more unless it removes the
+``s_axis_tuser`` that the writer waits for or adds one on the first beat of a
+strip, where the writer then realigns. Such a pair can give a map of 8N beats
+that mixes two source frames, so the length rule holds for single
+disturbances. A disturbance after the realignment is a new one.
 
 3 Slowness stream protocol
 ==========================
@@ -295,7 +318,7 @@ Address         Name                Access    Reset         Fields
 ==============  ==================  ========  ============  ============================================
 
 The reset value of ``ID`` is given for LANES = 8, and the version is 0x02 from
-release 1.1 on (0x01 in release 1.0). The the reset value of
+release 1.1 on (0x01 in release 1.0). The reset value of
 ``ITERATIONS`` is derived for that lane count in the specification, section
 4.9. Unlisted bits read as 0 and ignore writes, and writes to ``ID`` and
 ``FRAME_COUNT`` are ignored with OKAY.
@@ -319,7 +342,8 @@ Pair j       angle_a      angle_b      scale
 ----------
 
 ``CTRL.run`` starts the block. While it is 0 the writer starts no new frame,
-and a frame in progress is completed. ``STATUS.busy``
+and a frame in progress goes on until it is completed, closed early or
+abandoned (section 2.1). ``STATUS.busy``
 is 1 while ``CTRL.run`` is 1 or any unit holds work: the writer (a frame in
 progress or a full bank), the result buffer, the CORDIC (any accepted result
 not yet handed on), the unwrap, the measurement store (a held write, a frame

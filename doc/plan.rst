@@ -367,36 +367,53 @@ a round 73 cycles after the round starts.
 -----------------------------
 
 The writer counts beats and strips of the frame it fills and hands each bank
-to the crossbar with the strip number and a last-strip flag. The downstream
-units take the frame's size from the strip number on the last strip
-(``frame_rows`` in the measurement store), so a frame may end after any strip
-without any unit but the writer knowing ``FRAME_STRIPS``. The writer uses this
-to realign after a beat out of place (Sound-speed estimator interfaces,
-section 2), with no change to the other units or to their interfaces.
+to the crossbar with the strip number and a last-strip flag. The units behind
+it follow three rules, which release 1.1 relies on:
 
-The markers of every accepted beat are compared with the count in the cycle
-of the beat, because ``s_axis_tready`` is prepared a cycle ahead and a beat
-with ``s_axis_tuser`` = 1 cannot be refused when it arrives. A beat out of place
-in strip 0 restarts or abandons the frame in the bank that is being filled,
-because no strip of the frame has left the writer. A beat out of place in a
-later strip closes the frame at once with the bank being filled, under the
-number of the strip before it, since the strips already handed on cannot be
-recalled. The frame then ends one strip short, so its map has fewer beats than
-a valid one, and the closing bank's results overwrite those of the strip before
-it in the measurement store. The writer then hunts: it discards beats without
-``s_axis_tuser`` and starts the next frame at the first beat with it. The
-realigned beat can always be stored, because while hunting ``s_axis_tready`` is
-prepared as at a frame start and so is high only while the bank to be filled is
-free.
+* A frame ends only at the last-strip flag, and its size is the strip number
+  on that strip plus one (``frame_rows`` in the measurement store). No unit
+  reads ``FRAME_STRIPS`` or treats strip 0 as a frame start. Strip numbers
+  travel as tags to the store's slot address and nowhere else.
+* A strip number that recurs in a frame writes the same slots again, and the
+  later write wins, because strips are correlated and stored in the order in
+  which they are handed on.
+* A slot of the newer frame beyond the older frame's size is written once the
+  first pass has read the whole older frame, when the older frame leaves the
+  store. Frames of different sizes therefore follow each other without a
+  stall (section 5 and DR-9).
+
+Release 1.0 never produced two frames of different sizes in the store, because
+``FRAME_STRIPS`` changes only while the block is idle, nor a recurring strip
+number. The testbench of release 1.1 covers both (DR-27 to DR-34).
+
+The writer uses these rules to realign after a beat out of place (Sound-speed
+estimator interfaces, section 2), with no change to the other units or to their
+interfaces. The markers of every accepted beat are compared with the count in
+the cycle of the beat. A beat out of place in strip 0 abandons the frame in the
+bank that is being filled, because no strip of the frame has left the writer.
+A beat out of place in a later strip closes the frame at once with the bank
+being filled, under the number of the strip before it, since the strips
+already handed on cannot be recalled. The frame then ends one strip short, so
+its map has fewer beats than a valid one. The out-of-place beat is discarded
+in either case, even when it carries ``s_axis_tuser``, because a marker added
+to a frame that goes on looks the same as a frame that starts again. The writer
+then hunts: it discards beats without ``s_axis_tuser`` and starts the next frame
+at the first beat with it.
+
+``s_axis_tready`` is a register prepared a cycle ahead, so a beat with
+``s_axis_tuser`` = 1 cannot be refused when it arrives. Its next value is
+therefore chosen in the cycle of each beat from that beat's markers. After a
+beat that closes or abandons a frame it is high only while ``CTRL.run`` is 1 and
+the bank to be filled is free, as at any frame start, so the beat that follows
+can always be stored. This adds a path from ``s_axis_tlast`` and
+``s_axis_tuser`` to the ready register, which is timed against the 360 ps input
+delay like the count's own paths.
 
 The closing needs no free bank and no downstream progress, so no pattern of
 beats, no fall of ``CTRL.run`` and no spell of back-pressure on
 ``m_axis_tready`` can hold the writer in a state that accepts nothing once the
-back-pressure has ended. A frame closed early meets the measurement store's
-interlock as any short frame does (section 5 and DR-9): its slots beyond the
-older frame's wait until that frame has been read. The hunting state is a
-single flag that the core reset clears, so the minimum reset length of section
-6.7 is unchanged.
+back-pressure has ended. The hunting state is a single flag that the core reset
+clears, so the minimum reset length of section 6.7 is unchanged.
 
 Release 1.0 counted beats alone, stored every beat as counted and only
 reported markers out of place in ``STATUS.stream_error``, so a lost beat
