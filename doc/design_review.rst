@@ -399,7 +399,8 @@ following table, with the fix now in the specification.
      - serious
      - Every beat out of place in strip 0 abandons the frame and is
        discarded, ``s_axis_tuser`` or not (interfaces, section 2.1).
-     - open
+     - release 1.1 bench, run ``test=realign``: cases ``realign_2`` and
+       ``realign_3``, ``s_axis_tuser`` added on beat 1
 
    * - DR-28
      - With ``FRAME_STRIPS`` = 32 and the marker of frame f moved to beat 0
@@ -411,7 +412,9 @@ following table, with the fix now in the specification.
      - serious
      - The table of section 2.3 has a row for a marker moved to beat 0 of
        strip k, and the length rule is stated for single disturbances.
-     - open
+     - release 1.1 bench, run ``test=realign``: case ``realign_32`` (marker
+       moved to strip 1, a map of 248 beats and none for the next
+       frame), ``realign_3`` and ``realign_2`` (strips 1 and 2)
 
    * - DR-29
      - A beat that closes a frame while the other bank is still in the
@@ -423,7 +426,10 @@ following table, with the fix now in the specification.
        the cycle of the beat, and after a closing or abandoning beat
        it is high only while ``CTRL.run`` is 1 and the bank to be
        filled is free (interfaces, section 2.1; plan, section 3.5).
-     - open
+     - release 1.1 bench, run ``test=realign``: strips cut short by an early
+       ``s_axis_tlast`` and by lost beats, with the next frame's first
+       beat in the next cycle at full rate (``realign_2``,
+       ``realign_3``)
 
    * - DR-30
      - A frame closed in strip 1 has one row and is followed by a full frame.
@@ -435,7 +441,9 @@ following table, with the fix now in the specification.
        frame ends at its last-strip flag, a recurring strip number
        overwrites, slots beyond the older frame wait until it leaves).
        They are what the store already does.
-     - open
+     - release 1.1 bench, run ``test=realign``: case ``realign_2``, a frame
+       of one row whose strip 0 is handed on twice, followed at once
+       by a full frame; the 31-row frames of ``realign_32``
 
    * - DR-31
      - ``STATUS.stream_error`` is set while the previous frame's solve is
@@ -445,7 +453,9 @@ following table, with the fix now in the specification.
      - minor
      - Section 2.3 says so, and names the map's length at the receiver as the
        rule.
-     - open
+     - release 1.1 bench, run ``test=realign``: ``STATUS.stream_error`` and
+       ``irq`` checked at every out-of-place beat and after every
+       close, and the map lengths counted
 
    * - DR-32
      - ``s_axis_tlast`` added on the beat that carries ``s_axis_tuser``: the
@@ -453,7 +463,8 @@ following table, with the fix now in the specification.
        its own table.
      - minor
      - Falls away with DR-27: the beat abandons the frame.
-     - open
+     - release 1.1 bench, run ``test=realign``: case ``realign_3``,
+       ``s_axis_tlast`` on the beat with ``s_axis_tuser``
 
    * - DR-33
      - The first frame after power-up closed early in strip 1: words of the
@@ -463,7 +474,10 @@ following table, with the fix now in the specification.
      - Section 2.3: such words are undefined, the map's valid and last
        markers follow its length, and a solve starts from its own
        frame alone.
-     - open
+     - release 1.1 bench, run ``test=realign``: case ``realign_2``, the first
+       frame after power-up closed in strip 1 at beat 100; its 8-beat
+       map ends with ``m_axis_tlast`` on beat 7 and the next map is
+       exact
 
    * - DR-34
      - Wording: ``STATUS.busy`` while hunting ignored ``CTRL.run``, and
@@ -471,7 +485,8 @@ following table, with the fix now in the specification.
        which a frame closed early or abandoned no longer does.
      - minor
      - Sections 2, 2.2 and 4.3 corrected.
-     - open
+     - release 1.1 bench, run ``test=realign``: ``CTRL.run`` falling before a
+       close and during a hunt
 
 6 Items found sound
 ===================
@@ -490,3 +505,14 @@ The following points were checked by the same arithmetic and found to hold:
 * the IR limit of 3% at 1.25 times the power, which is 2.4% at the workload's
   own power. The estimate of 1.4 to 2.1% at the functional power rested on
   twice the real bump count (DR-22) and no longer stands.
+
+For release 1.1 the review also worked these cases through and found them to
+hold: a lost beat in strips 0, 15 and 31 of a frame of 32 strips, with the
+next frame valid each time; the lost last beat of a frame of 32 strips and of
+one strip; an extra beat within a strip, at a strip's end and between
+frames; a missing ``s_axis_tuser``, one added in strip 0 or a later strip, and
+the next frame's moved into the disturbed one; ``s_axis_tlast`` missing or
+added; the strip number s - 1 of a closing bank, which always fits five bits;
+``CTRL.run`` falling and written 1 again while hunting; ``m_axis_tready`` held
+low and released; a core reset while hunting; the fabric reset alone; and the
+minimum core reset length, which the change leaves as it was.
