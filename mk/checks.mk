@@ -53,9 +53,11 @@ signoff-early: place
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
+# Release 1.1's ECO is built on release 1.0's layout and signed off after it.
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) -k own-checks || status=1; exit $$status
+	  $(MAKE) -k own-checks || status=1; \
+	  $(MAKE) realign-signoff || status=1; exit $$status
 
 .PHONY: own-checks
 
