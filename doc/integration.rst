@@ -15,6 +15,15 @@ M8 and M9. The ports, protocols and registers are specified in Sound-speed
 estimator interfaces, and the function, the floorplan and the budgets in
 Sound-speed estimator specification.
 
+Release 1.1 changes only the writer, which realigns the input stream after
+a beat out of place (Sound-speed estimator interfaces, section 2), and the
+version field of ``ID``, which reads 0x02. Its layout is an ECO on release
+1.0's routed database with the same outline, pins, pin order, placement and
+clock tree. The figures of these notes are release 1.0's. Release 1.1's,
+from its first ECO layout (run e01), are given in the sign-off records, and
+``make realign-handoff`` writes its views from the ECO's database with the
+same checks as release 1.0's.
+
 The outline is recomputed from every netlist. The figures in these notes come
 from run p18, the closing layout, which ``make signoff`` built from a clean
 checkout and the whole sign-off passed, and each names the check that gave

@@ -66,8 +66,23 @@ realign-signoff: realign-src realign-gds
 	  $(MAKE) -k realign-own-checks || status=1; exit $$status
 
 # In this order: the shift IR reads the shift simulation's activity
-realign-own-checks: realign-xcheck
-	$(MAKE) -k chain-check shift-sim check-layout clock-report cell-share ir-shift equivalence $(REALIGN_OWN_VARS)
+realign-own-checks: realign-xcheck realign-proof
+	$(MAKE) -k chain-check shift-sim check-layout clock-report cell-share ir-shift $(REALIGN_OWN_VARS)
+
+# The ECO's layout keeps release 1.0's logic outside the cones, whose
+# registers the synthesis hints of the patched RTL do not follow, and the
+# direct proof of the layout against the RTL ends undecided. The proof is
+# made in two steps instead: the resynthesized netlist against the patched
+# RTL, and the layout against that netlist register by register.
+.PHONY: realign-proof
+
+realign-proof: $(REALIGN)/equiv/proved
+
+$(REALIGN)/equiv/proved: $(REALIGN)/final/sse.def $(REALIGN)/synth/sse.v
+	@rm -f $@
+	$(EQUIV_RUN) $(REALIGN)/synth/sse.v $(REALIGN)/equiv/synth/run $(REALIGN)/synth/stages $(THREADS) $(REALIGN_RTL)
+	$(ECO_EQUIV_RUN) $(REALIGN)/synth/sse.v $(REALIGN)/final/sse.v $(REALIGN)/equiv/final/run $(THREADS) functional
+	@touch $@
 
 realign-xcheck: realign-src
 	SIM_RUN="$(SIM_RUN)" RTL_DIR=$(REALIGN_SRC)/rtl BUILD=$(REALIGN)/xcheck bash tests/xcheck/run_xcheck.sh

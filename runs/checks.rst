@@ -87,3 +87,15 @@ The hand-off checks were run on the views of run p13 (Hand-off views of run p13)
 each bad input written beside them in a scratch folder. A view written with
 the port driving cells could not serve as a bad input, since the router
 writes the same file with and without them.
+
+The ECO's proof of a netlist against another (``tools/eco_equiv.sh``) was
+seen to fail in the cone search of run e01. Its first round proved release
+1.0's netlist with the 33 cones found by simulation against the patched
+netlist and found the two points ``u_ahb.hrdata[0]`` and ``u_ahb.hrdata[1]``
+different, whose cones read the ID constant that the patch changes (exit 2,
+the points listed). The second round, with those cones, proved the netlists
+equal. ``make realign-proof`` uses the same script for the layout against
+the resynthesized netlist, and the routed proof of ``tools/equiv.sh`` for
+that netlist against the patched RTL. The direct proof of the ECO's layout
+against the patched RTL ended undecided (exit 2), which the project counts
+as a failure, so the two-step proof stands in for it.

@@ -36,6 +36,7 @@ p15     p14, V1 keep-outs            GDS      +9.6      0         +5.5        0 
 p16     p15, routed trees evened     GDS      +6.7      0         +5.0        0         0      78,192      53,375
 p17     p16, fabric matched routed   GDS      +6.7      0         +5.0        0         0      78,192      53,375
 p18     p17 from a clean checkout    GDS      +6.7      0         +5.0        0         0      78,192      53,375
+e01     realignment ECO on p18       GDS      +15.9     0         +5.2        0         0      78,090      53,377
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 From p08 on, the stage is GDS, slack is read on the flow's own extraction of
@@ -86,6 +87,8 @@ fabric reset path into the core; they only served to find the next path.
 p07 added eighteen clock gates (crossbar transport and operand registers,
 CORDIC ring and queue). The core is 358.99 x 239.22 um at 63.0%, 65% after
 placement, and SLVT is 7.4% of the placed standard cells (taps aside). The
-worst path is still a lane's product stage. Records of the runs that decided
+worst path is still a lane's product stage. Run e01 is the ECO of release 1.1 on the routed database of p18, and its
+slack is the flow's extraction of the patched layout; its cells and area
+are those of the patched RTL's synthesis (``e01_realign.rst``). Records of the runs that decided
 something: ``p01_fabric_reset.rst``,
 ``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``. ``signoff.rst`` holds excerpts of the sign-off reports and ``checks.rst`` how each own check was seen to fail.

@@ -5,6 +5,49 @@
 Sign-off excerpts
 =================
 
+Release 1.1, run e01
+--------------------
+
+The first ECO layout of release 1.1, run e01, was judged from a copy of its
+stages' output in ``build/realign_e1``, with the ECO's configuration::
+
+    signoff run signoff/sse_realign.toml -D layout=build/realign_e1 -j 8 --record --out build/signoff/realign_e1
+
+It took 6,161 s on eight jobs and ended open on the goals alone::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        20 of 20 items passed, 193 s
+    PASS  coverage     3 of 3 items passed, 308 s
+    PASS  equiv        6 of 6 items passed, 659 s
+    PASS  frozen       7 of 7 items passed, 880 s
+            note: placement: frozen.except allows 107 changes
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  placement    4 of 4 items passed, 1429 s
+    PASS  rtl          7 of 7 items passed, 2580 s
+    PASS  mutants      2 of 2 items passed, 2702 s
+    PASS  lvs          7 of 7 items passed, 3204 s
+    PASS  gatesim      24 of 24 items passed, 3350 s
+    PASS  electrical   19 of 19 items passed, 3513 s
+    PASS  slack        54 of 54 items passed, 3529 s
+    PASS  drc          3 of 3 items passed, 4853 s
+    PASS  ir           2 of 2 items passed, 5409 s
+    PASS  clocks       36 of 36 items passed, 5499 s
+    PASS  sdc          37 of 37 items passed, 5501 s
+    PASS  routing      6 of 6 items passed, 6161 s
+    SIGNOFF OPEN sse_realign (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The worst slacks are +24.7 ps setup and +22.9 ps hold at SS and +222.6 ps
+setup and +3.6 ps hold at FF in func, against +16.6, +22.8, +222.5 and +3.5
+ps on release 1.0. The run wrote its figures into ``runs/signoff.csv`` under
+``sse_realign``, so the record check had nothing to compare yet. The frozen check's figures are 238 cells added, 107 removed, 0 resized,
+0 moved and 1,167 nets rerouted. The goals check judges them against the
+ECO's ceilings of 220 added and 400 rerouted, which both miss, and the two
+rows of ``signoff/pending`` hold them. The mutant check drew 30 mutants on
+the patched RTL and caught 27, with one more equivalent, and 20 of 20 in
+control logic; the three survivors are those of release 1.0 (result buffer,
+unwrap and store SRAM write enable), none in the writer. The functional IR
+drop is 1.23% (8.60 mV) on VDD and 1.21% (8.45 mV) on VSS at 1 x.
+
 Release 1.0
 -----------
 

@@ -1,0 +1,121 @@
+.. ----------------------------------------------------------------------------
+.. e01_realign.rst : the realignment ECO of release 1.1
+.. ----------------------------------------------------------------------------
+
+e01: realignment ECO on release 1.0
+===================================
+
+Release 1.1 changes the writer so that it realigns to ``s_axis_tuser`` after
+a beat out of place (Sound-speed estimator interfaces, section 2), and sets
+the version field of ``ID`` to 0x02. The change was made as an ECO on release
+1.0's routed database, with the RTL, testbench and model changes as patches
+in ``eco/realign/``. Run e01 is the first layout of the ECO, from the
+stages of ``mk/eco.mk`` at commit 6502cbf.
+
+1 Changed cones
+---------------
+
+Synthesis of the patched RTL gave 78,090 cells and 14,940 registers, against
+78,192 and 14,942 for release 1.0. The cone search compared 33,185 roots
+(flip-flop inputs, clock-gate enables, SRAM inputs and output ports). 11,234
+of them had another shape in the new netlist, and random simulation of both
+cones found 33 of those to differ in function. The proof of release 1.0's
+netlist with the new cones against the new netlist then named two more,
+``u_ahb.hrdata[0]`` and ``u_ahb.hrdata[1]``, which read the ID constant, and a
+second round proved the patched netlist equal to the new one.
+
+The following table gives the patch that the search produced.
+
+=====================================  ======
+Item                                   Count
+=====================================  ======
+Changed roots                          35
+Gates in the copied cones              137
+Flip-flops added (``hunting``,
+``misplaced``)                         2
+Flip-flops removed (the registered
+marker copies)                         4
+Gates of the old cones swept           103
+Nets with new pins                     123
+=====================================  ======
+
+2 Layout
+--------
+
+The edit stage reads the routed database of release 1.0, copies the cones
+with names ``eco_*``, reconnects the 35 roots and places each new cell
+beside the drivers of its inputs and the loads of its output, with every
+start cell locked. The two new flip-flops became SDFH scan flip-flops,
+stitched after their nearest chain neighbours (chain 20 after a crossbar
+transport register, chain 13 after a lane register) and clocked from those
+neighbours' leaf nets. The chains are 465 to 468 flip-flops long.
+
+The first placement put the new cells at the centre of all the pins on
+their nets, far from the stream pins' buffers, and the path from
+``s_axis_tlast`` to ``u_writer.wr_valid`` missed by 458 ps on the flow's
+extraction. Placing by drivers and loads and a setup repair on global routes,
+with every start cell held ``dont_touch``, took the estimate from -285.6 ps to
++10.5 ps. The slew repair inserted 18 buffers, the setup repair inserted 91
+and removed 12 and sized 156 new cells, and the edit stage ended with 236 new
+cells. The routed repair added 2 hold buffers. No start cell was moved,
+resized or removed by either repair.
+
+The following table compares the flow's own extraction (``finish.tcl``,
+the functional and test constraints together) before and after.
+
+======================  ============  ============
+Figure                  Release 1.0   e01
+======================  ============  ============
+Worst setup slack       +6.7 ps       +15.9 ps
+Worst hold slack        +5.0 ps       +5.2 ps
+Router violations       0             0
+Unrouted nets           0             0
+Cell area               57,065 um2    57,077 um2
+======================  ============  ============
+
+3 Against the ECO's targets
+---------------------------
+
+The targets were set in ``signoff/sse_realign.toml`` from the cones of a
+first search, before the layout stage ran. The sign-off's frozen check gave
+the following figures.
+
+================  ==============  ======  ========
+Figure            Target          e01     Verdict
+================  ==============  ======  ========
+Cells moved       0               0       met
+Cells added       at most 220     238     missed
+Cells removed     at most 160     107     met
+Nets rerouted     at most 400     1,167   missed
+================  ==============  ======  ========
+
+The added cells are the 139 of the cones and 99 repair buffers, most of them
+from the setup repair of the cones behind the stream pins. The search was first run on
+an outdated copy of release 1.0's database, whose 145 cone cells set the
+ceiling of 220. The routed nets are 123 with new pins and about 1,040 of
+their neighbours, whose wires the detailed router moved to make room. Both
+misses stand in ``signoff/pending``. Placing the cones of the stream pins
+beside the writer's flip-flops before any repair, and holding the
+neighbours' wires during the route, are the next attempts.
+
+4 Sign-off
+----------
+
+The sign-off of run e01 (``runs/signoff.rst``) passed 29 checks and ended
+open on the goals alone. The following table gives the worst slack at
+sign-off.
+
+========  ====================  ====================  ==========  ==========
+Mode      Setup SS              Setup FF              Hold SS     Hold FF
+========  ====================  ====================  ==========  ==========
+func      +24.7 ps              +222.6 ps             +22.9 ps    +3.6 ps
+shift     +1,347.4 ps           +1,731.9 ps           +22.9 ps    +3.6 ps
+capture   +4,296.8 ps           +5,003.6 ps           +22.9 ps    +3.6 ps
+========  ====================  ====================  ==========  ==========
+
+The own scripts passed on the layout of run e01: the chain check, the shift
+simulation, the four-state check on the patched RTL, the layout check, the
+clock script at SS and FF in func and shift, the cell-share script, the
+shift IR drop and the two-step proof. The hand-off views were written from
+it with every check passing (``make handoff`` on ``build/realign_e1``).
+The direct proof of the layout against the patched RTL ended undecided.

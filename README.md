@@ -38,6 +38,49 @@ changed between the two. The release's hand-off views are recorded in
 `runs/handoff.rst`. `signoff run --release` on the same layout at 06f7f00
 gave `SIGNOFF PASS sse: 30 passed` in 4,907 s (`runs/signoff.rst`).
 
+**Release 1.1** makes the writer realign to `s_axis_tuser` after a beat out
+of place (Sound-speed estimator interfaces, section 2), with the `ID`
+version field 0x02. It is built as an ECO on release 1.0's routed database:
+the RTL, testbench and model changes are patches in `eco/realign/`, applied
+to a copy in `build/realign/src/`, and `make realign-gds` runs the ECO's
+stages (`mk/eco.mk`, `runs/e01_realign.rst`). Its sign-off configuration is
+`signoff/sse_realign.toml`. **Release 1.1 is not signed off yet**: the
+sign-off of run e01 passes every check but the ECO's own goals, two of which
+are missed and stand in `signoff/pending` (table below), and no release
+commit has been made. Its figures come from run e01 at commit 6502cbf.
+
+The following table gives the ECO's figures against its own targets (the
+sign-off's frozen check on run e01).
+
+| ECO target | Limit | Run e01 |
+|---|---|---|
+| Start cells moved | 0 | 0 |
+| Cells added | at most 220 | 238 (139 in the copied cones, 99 repair buffers), missed |
+| Cells removed | at most 160 | 107 (4 flip-flops, 103 gates of the old cones) |
+| Nets rerouted | at most 400 | 1,167 (123 with new pins), missed |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged |
+| Scan chains | 32, within 5% | 32 chains of 465 to 468 flip-flops |
+
+The sign-off of run e01 (`runs/signoff.rst`) ended with `SIGNOFF OPEN
+sse_realign: 29 passed; open: goals`. Release 1.0's targets on the ECO's
+layout are given in the following table.
+
+| Target | Limit | Run e01 |
+|---|---|---|
+| Setup, SS and FF: func, shift, capture | met | +24.7 / +222.6, +1,347.4 / +1,731.9, +4,296.8 / +5,003.6 ps |
+| Hold, SS and FF, every mode | met | +22.9 ps (SS), +3.6 ps (FF) |
+| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.23% (8.60 mV), VSS 1.21% (8.45 mV), 199.3 mW |
+| Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.21% (1.49 mV), VSS 0.22% (1.51 mV) at 17.6 mW (`make ir-shift`) |
+| Core skew and insertion, SS / FF | 60 ps, 380 ps | 54.2 / 359.9 ps, 53.5 / 248.3 ps |
+| Fabric against the groups, SS / FF | 30 ps | 7.3 ps, 11.0 ps |
+| Shift group skews, SS / FF | 60 ps | 35.7, 26.1, 36.8, 50.0 ps / 24.7, 22.7, 31.9, 45.6 ps |
+| Spread of the group means, SS / FF | 100 ps | 3.8 ps, 9.5 ps |
+| Shift through every chain | passes | 0 mismatches (`make shift-sim`) |
+| Hold buffers, SLVT | under 7% of cell area, at most 35% of cells | 5.06%, 9.18% (`make cell-share`) |
+| DRC, LVS, router, four-state check | clean | pass, pass, 0 violations, 0 misses |
+| Equivalence with the patched RTL | proved | sign-off rtl and equiv pass; `make realign-proof` proves both steps |
+| Mutants on the patched RTL | 26 of 30, 14 of 20 | 27 of 30 (one more equivalent), 20 of 20 |
+
 The following table compares the targets with the measured results.
 
 | Target | Limit | Measured | Run |
@@ -105,6 +148,23 @@ Left as they are, with their reasons:
   (DR-26).
 * Metal fill beyond filler cells: the kit's flow has no fill rules.
 
+Open for release 1.1:
+
+* The ECO's goals on cells added (238 against 220) and nets rerouted (1,167
+  against 400) are missed in run e01, the first attempt. The detailed router
+  moved the wires of about 1,040 neighbouring nets, and the setup repair of
+  the cones behind the stream pins added 91 buffers.
+* `make signoff` has not yet run from a clean checkout with both levels, and
+  neither the release run of `sse_realign` nor a CI trial of this commit has
+  been made.
+* The direct equivalence proof of the ECO's layout against the patched RTL
+  ends undecided, since the synthesis hints of the patched RTL do not follow
+  release 1.0's registers outside the cones. `make realign-proof` proves it
+  in two steps instead, the resynthesized netlist against the RTL and the
+  layout against that netlist, and sign-off's own rtl and equiv checks pass.
+* The ECO's edit and route stages clear the `dont_touch` marks that
+  placement set on the port buffers, which a later ECO must set again.
+
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Building and checking
@@ -131,13 +191,23 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make floorplan-image    placed layout without wires, as in this file
     make signoff-function   signoff run --only lock,design,bench,mutants,coverage
     make signoff-early      signoff run --early on the placed layout
-    make signoff            the whole sign-off and the own scripts (SIGNOFF_JOBS, SIGNOFF_FLAGS)
+    make signoff            both releases' sign-off and own scripts (SIGNOFF_JOBS, SIGNOFF_FLAGS)
+    make realign-src        release 1.1's sources: the patches of eco/realign/ applied to a copy
+    make realign-bench      release 1.1's testbench on its patched RTL
+    make realign-gds        release 1.1's ECO on release 1.0's routed database, to GDS in build/realign/
+    make realign-proof      the ECO's layout against the patched RTL, in two proofs
+    make realign-signoff    the ECO's sign-off and the own scripts on its layout
+    make realign-handoff    release 1.1's hand-off views from the ECO's database
 
 The test command of the repository is `bash .ci/run`, which runs the function
 checks beside the full-size flow through GDS, then the layout checks, the early
 sign-off and the equivalence proof, and ends with a line of passed and failed
 steps. A trial in a fresh clone of commit cf0de5e with an empty HOME passed
-all 12 steps in 1,538 s on this machine's 15 cores.
+all 12 steps in 1,538 s on this machine's 15 cores. CI also runs release
+1.1's bench (`signoff run --only lock,design,bench` on `sse_realign`), its
+ECO stage after the flow, and the layout and chain checks of the ECO's
+layout. The ECO's mutants, coverage and whole sign-off run only in `make
+signoff`. No CI trial of these steps has been timed yet.
 
 ## Layout of the repository
 
