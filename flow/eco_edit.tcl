@@ -108,6 +108,7 @@ proc resolve {reference} {
       set tie [odb::dbInst_create $block $master "${prefix}tie_$ties"]
       set net [odb::dbNet_create $block "${prefix}tie_${ties}_net"]
       [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
+      lappend ::added $tie
       incr ties
       return $net
     }
@@ -522,13 +523,13 @@ set patch_names [lmap inst $added {$inst getName}]
 # beat, across the 300 um between those pins and the writer. Repair may size
 # and buffer only the new cells: every start cell is dont_touch as well as
 # locked, since repair resized, moved and removed locked cells otherwise.
-# Hold waits for the extracted wires: on these estimates it took 1,990
-# buffers for 10 endpoints.
+# Hold and the design rules wait for the extracted wires: on these
+# estimates hold took 1,990 buffers for 10 endpoints, and repair_design 18
+# buffers for 3 slews that the routed repair meets unaided.
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells ${prefix}*]
 
 global_route -start_incremental
-repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement

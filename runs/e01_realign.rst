@@ -119,3 +119,18 @@ clock script at SS and FF in func and shift, the cell-share script, the
 shift IR drop and the two-step proof. The hand-off views were written from
 it with every check passing (``make handoff`` on ``build/realign_e1``).
 The direct proof of the layout against the patched RTL ended undecided.
+
+5 Second attempt, e02
+---------------------
+
+Run e02 drops the slew repair of the edit stage, whose 18 buffers the routed
+repair found unneeded, and places a tie cell that the edit stage had left
+unplaced. The setup repair on global routes then took the estimate from
+-285.6 ps to +0.4 ps with 58 repair cells. The frozen check on e02 gave 197
+cells added (within the ceiling of 220), 107 removed, 0 resized, 0 moved and
+970 nets rerouted: 666 start nets whose wires changed, 86 of them touched by
+the edit and 13 clock nets, with the new and removed nets. The sign-off's
+frozen, placement, routing, slack and electrical checks passed on e02
+(setup +17.0 ps at SS, hold +3.5 ps at FF); its whole sign-off has not been
+run. The ceiling on nets rerouted stays missed. Holding the neighbours'
+wires while the changed nets are routed is the next attempt.

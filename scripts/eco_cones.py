@@ -622,7 +622,8 @@ def root_of_point(point, roots):
         return point
     name = point.split(":")[0]
     key = register_key(name)
-    for candidate in (f"register {key} D", f"port {name}"):
+    instance, _, pin = name.rpartition(".")
+    for candidate in (f"register {key} D", f"port {name}", f"macro {instance} {pin}", f"gate {instance} {pin}"):
         if candidate in roots:
             return candidate
     fail(f"point {point} matches no root")
