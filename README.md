@@ -61,6 +61,11 @@ sign-off's frozen check on run e01).
 | Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged |
 | Scan chains | 32, within 5% | 32 chains of 465 to 468 flip-flops |
 
+A second attempt, run e02 at commit 62b39aa, drops the edit stage's slew
+repair: 197 cells added, within the ceiling, and 970 nets rerouted, still
+missed. Its frozen, placement, routing, slack and electrical checks pass;
+its whole sign-off has not been run (`runs/e01_realign.rst`, section 5).
+
 The sign-off of run e01 (`runs/signoff.rst`) ended with `SIGNOFF OPEN
 sse_realign: 29 passed; open: goals`. Release 1.0's targets on the ECO's
 layout are given in the following table.
@@ -151,7 +156,8 @@ Left as they are, with their reasons:
 Open for release 1.1:
 
 * The ECO's goals on cells added (238 against 220) and nets rerouted (1,167
-  against 400) are missed in run e01, the first attempt. The detailed router
+  against 400) are missed in run e01, the first attempt. Run e02 meets the
+  first (197) and misses the second (970). The detailed router
   moved the wires of about 1,040 neighbouring nets, and the setup repair of
   the cones behind the stream pins added 91 buffers.
 * `make signoff` has not yet run from a clean checkout with both levels, and
