@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : detailed route and routed repair of the ECO
+# eco_route.tcl : routed repair of the ECO on the spliced wiring
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [info script]]
@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 set flow_corners {SS FF}
 source $flow_dir/load.tcl
 
-read_db $::env(EDIT_ODB)
+read_def $::env(ROUTED_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_sdc $::env(TEST_SDC_FILE)
@@ -21,19 +21,11 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-detailed_route \
-  -output_drc $::env(RESULTS)/drc.rpt \
-  -bottom_routing_layer $route_layer_bottom \
-  -top_routing_layer $signal_layer_top \
-  -droute_end_iter $route_iterations
-
+# The wiring comes from eco_held_route.tcl and def_splice.py: the start's
+# wires as they were, and the changed nets routed around them
 write_db $::env(RESULTS)/sse_unrepaired.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -41,8 +33,11 @@ report_worst_slack -min -digits 1
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 
-# Every cell of the start stays as it is, locked and dont_touch; repair
-# sizes, buffers and places only the ECO's own cells
+# Every cell of the start stays as it is, locked and dont_touch, and so does
+# every net that no new cell touches; repair sizes, buffers and places only
+# the ECO's own cells on their own nets. Without the nets, a hold slack just
+# under the margin on one endpoint of the start drew 1,595 buffers into the
+# start's nets.
 set added [dict create]
 set added_file [open $::env(ADDED_CELLS)]
 foreach name [split [read $added_file] "\n"] {
@@ -61,13 +56,21 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
 foreach name [dict keys $added] {
   unset_dont_touch [get_cells $name]
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
 }
 
 hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $::env(RESULTS)/drc.rpt $route_iterations
 
 unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 set kept 0
 set moved 0
 set resized 0

@@ -102,7 +102,7 @@ $(ECO_PATCH): $(ECO_CONES_DIR)/inputs.sha
 ECO_EDIT_INPUTS   = $(ECO_PATCH) $(ECO_START_ODB) $(ECO_START_CHAINS) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
   $(addprefix flow/,settings.tcl load.tcl eco_edit.tcl)
 ECO_ROUTE_INPUTS  = $(ECO_EDITED) $(ECO_EDIT_DIR)/added.txt $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
-  $(addprefix flow/,settings.tcl load.tcl eco_route.tcl)
+  $(addprefix flow/,settings.tcl load.tcl eco_held_route.tcl eco_route.tcl) scripts/def_splice.py
 ECO_FINISH_INPUTS = $(ECO_ROUTED) $(ECO_EDIT_DIR)/sse.chains $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
   $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
 
@@ -127,9 +127,16 @@ $(ECO_EDITED): $(ECO_EDIT_DIR)/inputs.sha
 	  || { tail -30 $(ECO_EDIT_DIR)/edit.log; exit 1; }
 	@grep -E "^eco edit" $(ECO_EDIT_DIR)/edit.log
 
-# Detailed route and repair on extracted wires
+# Detailed route of the changed nets with every other wire held, the splice
+# of their wiring into the edited layout, and repair on extracted wires
 $(ECO_ROUTED): $(ECO_ROUTE_DIR)/inputs.sha
-	EDIT_ODB=$(ECO_EDITED) ADDED_CELLS=$(ECO_EDIT_DIR)/added.txt SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) \
+	EDIT_ODB=$(ECO_EDITED) RESULTS=$(ECO_ROUTE_DIR) THREADS=$(THREADS) LOG_FILE=$(ECO_ROUTE_DIR)/held.log \
+	  $(PNR_RUN) flow/eco_held_route.tcl > $(ECO_ROUTE_DIR)/held.log 2>&1 \
+	  || { tail -30 $(ECO_ROUTE_DIR)/held.log; exit 1; }
+	@grep -E "^eco held route" $(ECO_ROUTE_DIR)/held.log
+	python3 scripts/def_splice.py --held $(ECO_ROUTE_DIR)/edited.def --routed $(ECO_ROUTE_DIR)/held.def \
+	  --out $(ECO_ROUTE_DIR)/routed.def
+	ROUTED_DEF=$(ECO_ROUTE_DIR)/routed.def ADDED_CELLS=$(ECO_EDIT_DIR)/added.txt SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) \
 	  RESULTS=$(ECO_ROUTE_DIR) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/route.log 2>&1 \
 	  || { tail -30 $(ECO_ROUTE_DIR)/route.log; exit 1; }
