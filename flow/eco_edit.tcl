@@ -125,6 +125,10 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
 }
 
+# The placement stage marks the port buffers dont_touch; the repairs below
+# clear every mark, so the start's marks are kept for the later stages
+set start_dont_touch [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+
 # Chains of the start, by plain flip-flop names
 set chains {}
 set chain_file [open $::env(START_CHAINS)]
@@ -539,6 +543,16 @@ unset_dont_touch [get_cells *]
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+set out [open $::env(RESULTS)/dont_touch.txt w]
+foreach name $start_dont_touch {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+    puts $out $name
+  }
+}
+close $out
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

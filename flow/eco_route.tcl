@@ -71,6 +71,15 @@ hook_repair_routed $hold_margin $platform_dir/rcx_patterns.rules $::env(RESULTS)
 
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+
+# The start's own dont_touch marks, which the spliced layout has lost
+set marked_file [open $::env(DONT_TOUCH_CELLS)]
+foreach name [split [read $marked_file] "\n"] {
+  if {$name ne ""} {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+close $marked_file
 set kept 0
 set moved 0
 set resized 0

@@ -101,7 +101,7 @@ $(ECO_PATCH): $(ECO_CONES_DIR)/inputs.sha
 
 ECO_EDIT_INPUTS   = $(ECO_PATCH) $(ECO_START_ODB) $(ECO_START_CHAINS) $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
   $(addprefix flow/,settings.tcl load.tcl eco_edit.tcl)
-ECO_ROUTE_INPUTS  = $(ECO_EDITED) $(ECO_EDIT_DIR)/added.txt $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
+ECO_ROUTE_INPUTS  = $(ECO_EDITED) $(ECO_EDIT_DIR)/added.txt $(ECO_EDIT_DIR)/dont_touch.txt $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
   $(addprefix flow/,settings.tcl load.tcl eco_held_route.tcl eco_route.tcl) scripts/def_splice.py
 ECO_FINISH_INPUTS = $(ECO_ROUTED) $(ECO_EDIT_DIR)/sse.chains $(FLOW_SDC) $(TEST_SDC) $(LAYOUT_HOOKS) \
   $(addprefix flow/,settings.tcl load.tcl supply.tcl finish.tcl)
@@ -136,7 +136,8 @@ $(ECO_ROUTED): $(ECO_ROUTE_DIR)/inputs.sha
 	@grep -E "^eco held route" $(ECO_ROUTE_DIR)/held.log
 	python3 scripts/def_splice.py --held $(ECO_ROUTE_DIR)/edited.def --routed $(ECO_ROUTE_DIR)/held.def \
 	  --out $(ECO_ROUTE_DIR)/routed.def
-	ROUTED_DEF=$(ECO_ROUTE_DIR)/routed.def ADDED_CELLS=$(ECO_EDIT_DIR)/added.txt SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) \
+	ROUTED_DEF=$(ECO_ROUTE_DIR)/routed.def ADDED_CELLS=$(ECO_EDIT_DIR)/added.txt \
+	  DONT_TOUCH_CELLS=$(ECO_EDIT_DIR)/dont_touch.txt SDC_FILE=$(FLOW_SDC) TEST_SDC_FILE=$(TEST_SDC) \
 	  RESULTS=$(ECO_ROUTE_DIR) THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/route.log 2>&1 \
 	  || { tail -30 $(ECO_ROUTE_DIR)/route.log; exit 1; }
