@@ -20,6 +20,14 @@ lef_files = os.environ["LEF_FILES"].split()
 image_file = os.environ["IMAGE_FILE"]
 image_width = int(os.environ.get("IMAGE_WIDTH", "1100"))
 
+# Cells of an ECO, named one a line, drawn over everything else
+highlight_names = set()
+if os.environ.get("HIGHLIGHT_FILE"):
+    with open(os.environ["HIGHLIGHT_FILE"]) as handle:
+        highlight_names = {line.strip() for line in handle if line.strip()}
+highlight_title = os.environ.get("HIGHLIGHT_TITLE", "new cells")
+highlight_color = 0x000000
+
 # ----------------------------------------------------------------------------
 # Groups and colours
 # ----------------------------------------------------------------------------
@@ -129,6 +137,7 @@ top.shapes(rows_layer).insert(row_region.merged())
 # Macros, flip-flops by unit, other cells
 flop_regions = [db.Region() for _ in unit_groups]
 logic_region = db.Region()
+highlight_region = db.Region()
 macro_boxes = []
 for name, master, x, y, orient in components:
     if master not in sizes:
@@ -144,6 +153,9 @@ for name, master, x, y, orient in components:
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     plain = name.replace("\\", "")
+    if plain in highlight_names:
+        highlight_region.insert(shape)
+        continue
     for index, (title, patterns, color) in enumerate(unit_groups):
         if master.startswith("SDF") and any(fnmatch(plain, pattern) for pattern in patterns):
             flop_regions[index].insert(shape)
@@ -161,6 +173,9 @@ grow = round(0.5 * dbu)
 order = sorted(range(len(unit_groups)), key=lambda index: -flop_regions[index].count())
 for index in order:
     top.shapes(unit_layers[index]).insert(flop_regions[index].sized(grow).merged())
+highlight_layer = layer(50)
+if highlight_names:
+    top.shapes(highlight_layer).insert(highlight_region.sized(2 * grow).merged())
 
 # Pins, drawn as marks reaching 5 um into the die across 1.5 um at least
 mark_depth = 5.0
@@ -232,6 +247,8 @@ legend_step = 9.0
 entries = [("standard-cell rows", rows_layer), ("other cells", logic_layer), ("SRAM macros", macro_layer)]
 entries += [("flip-flops: %s" % group[0], unit_layers[index]) for index, group in enumerate(unit_groups)]
 entries += [("pins: %s (%d)" % (group[0], pin_counts[index]), pin_layers[index]) for index, group in enumerate(pin_groups)]
+if highlight_names:
+    entries.append(("%s (%d)" % (highlight_title, highlight_region.count()), highlight_layer))
 
 for position, (name, layer_index) in enumerate(entries):
     y = legend_y - position * legend_step
@@ -272,6 +289,8 @@ for index in range(len(unit_groups)):
 show(macro_layer, macro_color, frame=0x3a5570)
 for index in range(len(pin_groups)):
     show(pin_layers[index], pin_groups[index][2])
+if highlight_names:
+    show(highlight_layer, highlight_color)
 show(outline_layer, outline_color)
 show(text_layer, 0x000000)
 
