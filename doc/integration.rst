@@ -20,7 +20,7 @@ a beat out of place (Sound-speed estimator interfaces, section 2), and the
 version field of ``ID``, which reads 0x02. Its layout is an ECO on release
 1.0's routed database with the same outline, pins, pin order, placement and
 clock tree. The figures of these notes are release 1.0's. Release 1.1's,
-from its first ECO layout (run e01), are given in the sign-off records, and
+from its ECO layout (run e03), are given in the sign-off records, and
 ``make realign-handoff`` writes its views from the ECO's database with the
 same checks as release 1.0's.
 

@@ -134,3 +134,69 @@ frozen, placement, routing, slack and electrical checks passed on e02
 (setup +17.0 ps at SS, hold +3.5 ps at FF); its whole sign-off has not been
 run. The ceiling on nets rerouted stays missed. Holding the neighbours'
 wires while the changed nets are routed is the next attempt.
+
+6 Third attempt, e03
+--------------------
+
+In run e02 the detailed router moved the wires of about 570 start nets that
+the edit had not touched, to make room for the changed ones. Neither
+``dont_touch`` nor a fixed wire status holds a wire in place there. Run e03
+(commit 2d15ebf) routes the changed nets in a session of their own
+(``flow/eco_held_route.tcl``). Every net that kept its wiring through the
+edit stage becomes a special net whose shapes are its wires, which the router
+treats as fixed metal, and ``scripts/def_splice.py`` then copies the wiring of
+the routed nets into the edited layout. The held nets keep their entries
+exactly. A held net is released, and routed again, only where a new pin has
+no access point or a violation cannot clear without it.
+
+The route log of e03 gives the rounds below.
+
+::
+
+    eco held route: 100600 nets held, 330 nets to route
+    eco held route: round 1, 1 nets released over 1 pins: _058070_
+    eco held route: round 2, 34 violations
+    eco held route: round 2, 9 nets released by the violations: ...
+    eco held route: round 3, 15 violations
+    eco held route: round 3, 6 nets released by the violations: ...
+    eco held route: round 4, 0 violations
+    eco held route: 346 nets routed, 16 of them released, 0 unrouted
+
+The pin without access was the output of ``eco_134``, an inverter placed
+under the M2 wires of six start nets. The 15 violations of round 3 were
+end-of-line spacing and shorts on M2 between new nets beside the repair
+buffers of the stream-pin cones. One held net within two tracks of each was
+released.
+
+The routed repair also changed. The flow's hold slack came out at 4.97 ps,
+just under the 5 ps margin, and the repair then inserted 1,595 hold buffers
+into the start's nets. The repair now keeps to the ECO's own cells and to the
+nets that they touch, and it made no change in e03.
+
+The following table compares the three attempts (the sign-off's frozen
+check, and the flow's extraction for slack).
+
+==========================  ========  ========  ========  ========
+Figure                      Target    e01       e02       e03
+==========================  ========  ========  ========  ========
+Cells moved                 0         0         0         0
+Cells added                 220       238       197       197
+Cells removed               160       107       107       107
+Cells resized               none      0         0         0
+Nets rerouted               400       1,167     970       452
+Setup slack, flow (ps)      met       +15.9     +6.6      +4.8
+Hold slack, flow (ps)       met       +5.2      +5.0      +5.0
+==========================  ========  ========  ========  ========
+
+Of the 452 nets, 197 are new, 107 removed and 148 are start nets whose
+wiring changed. Before the route, 133 start nets had lost their wires in the
+edit stage: 130 whose pins changed (the 86 that the patch reconnects, and
+start nets that gained an input of a new cone or of one of the 58 repair
+cells), and three with the same pins as before, whose wires went with a
+repair move that was taken back. The 16 released nets come on top. A net
+whose pins change must be routed again, so the patch with its repair
+reroutes at least 434 nets, and the ceiling of 400 cannot be met by the
+route alone. The ceiling was set before the layout from 267 nets with
+changed pins in the cones, without the new nets and those of the repair.
+The miss stays in ``signoff/pending`` with the figure of e03, after three
+attempts.

@@ -256,14 +256,16 @@ against 130.3 pF in sign-off's own extraction with the same rules.
 * The hand-off SPEF against sign-off's extraction beyond the total
   capacitance.
 
-Release 1.1, run e01
+Release 1.1, run e03
 --------------------
 
-The views of release 1.1 were written from the ECO layout of run e01 with
-the hand-off targets of release 1.0 (``make handoff`` on the ECO's folder,
-which ``make realign-handoff`` names). Every check passed: the Liberty views
-against flat timing at 838 figures a corner with none beyond 5 ps, and the
-stand-alone constraints against the originals at 905 to 976 port slacks a
-file with a worst difference of 0.000 ps. The chains file holds 32 chains of
-465 to 468 flip-flops. No release commit of 1.1 has been made, so these views
-are not delivered yet.
+The views of release 1.1 were written from the ECO layout of run e03 with
+the hand-off targets of release 1.0 (``make realign-handoff``, which runs
+``make handoff`` on the ECO's folder). Every check passed: the Liberty views
+against flat timing at 838 figures a corner with none beyond 5 ps, the LEF
+against the DEF and the bump feed points with 492 signal pins and no fault,
+and the stand-alone constraints against the originals at 905 to 976 port
+slacks a file with a worst difference of 0.000 ps. The chains file holds 32
+chains of 465 to 468 flip-flops. The views of run e01 passed the same checks.
+Release 1.1 is not signed off, so these views are delivered with that
+status.

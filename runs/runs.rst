@@ -38,6 +38,7 @@ p17     p16, fabric matched routed   GDS      +6.7      0         +5.0        0 
 p18     p17 from a clean checkout    GDS      +6.7      0         +5.0        0         0      78,192      53,375
 e01     realignment ECO on p18       GDS      +15.9     0         +5.2        0         0      78,090      53,377
 e02     e01 without the slew repair  GDS      +6.6      0         +5.0        0         0      78,090      53,377
+e03     e02, held neighbours' wires  GDS      +4.8      0         +5.0        0         0      78,090      53,377
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 From p08 on, the stage is GDS, slack is read on the flow's own extraction of

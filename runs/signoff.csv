@@ -24,18 +24,18 @@ sse_realign,bench_frame_cycles,65536
 sse_realign,bench_lanes,8
 sse_realign,bench_solve_cycles,63603.3
 sse_realign,bench_strip_cycles,2048
-sse_realign,cell_area_um2,13681.4
+sse_realign,cell_area_um2,13678
 sse_realign,core_area_um2,85852.2
 sse_realign,die_area_um2,88454.7
 sse_realign,excepted_endpoints,3278
 sse_realign,exceptions,19
-sse_realign,hold_slack_ns,0.003596
+sse_realign,hold_slack_ns,0.00354
 sse_realign,max_delays_ns,0.9
 sse_realign,multicycles,3
 sse_realign,period_ns,0.901
-sse_realign,power_mw,199.316
-sse_realign,setup_slack_ns,0.024666
+sse_realign,power_mw,199.32
+sse_realign,setup_slack_ns,0.016107
 sse_realign,strip_lane_cycles,16384
 sse_realign,synth_cells,78063
 sse_realign,timed_endpoints,114378
-sse_realign,wire_length_um,790115
+sse_realign,wire_length_um,790248

@@ -5,6 +5,65 @@
 Sign-off excerpts
 =================
 
+Release 1.1, run e03, from make signoff
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone
+of commit d6fb0ec with an empty build folder. It rebuilt release 1.0's layout
+and signed it off (``SIGNOFF PASS sse: 28 passed``, with every own script
+passing and the slack and IR figures of p18), then built the ECO's layout,
+run e03, and signed it off::
+
+    signoff run signoff/sse_realign.toml -j 8 --record --out build/signoff/realign
+
+The sign-off of the ECO took 5,477 s on eight jobs and ended open on the
+goals alone. In a clone outside the project's workspace there is no lock to
+compare, so the lock check is not applicable::
+
+    PASS  bench        20 of 20 items passed, 156 s
+    PASS  frozen       7 of 7 items passed, 724 s
+    PASS  mutants      2 of 2 items passed, 2617 s
+    PASS  slack        54 of 54 items passed, 2762 s
+    PASS  drc          3 of 3 items passed, 4238 s
+    PASS  ir           2 of 2 items passed, 4625 s
+    PASS  routing      6 of 6 items passed, 5477 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN sse_realign (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+
+The run wrote the figures of e03 into ``runs/signoff.csv``. Setup slack is
++16.1 ps at SS and hold +3.5 ps at FF in every mode. The open goal is the
+ceiling on nets rerouted (452 against 400), which ``signoff/pending`` holds
+after three attempts (``e01_realign.rst``, section 6). The own scripts on the
+same layout passed in the project's workspace: chain check, shift
+simulation, four-state check, layout check, clock script, cell share, shift
+IR drop and the two-step proof.
+
+Release 1.1, run e03, with the release bars
+--------------------------------------------
+
+The layout of run e03 (commit 2d15ebf, the same DEF, netlist, chains and
+SPEF as commit e615bc3 gives) was judged with the release bars::
+
+    signoff run signoff/sse_realign.toml --release -j 6 --out build/signoff/realign_release
+
+It ran beside another sign-off and took 7,179 s on six jobs. Every check
+passed but the goals, whose ceiling on nets rerouted the release bars do
+not let ``signoff/pending`` hold::
+
+    PASS  frozen       7 of 7 items passed, 707 s
+    PASS  slack        54 of 54 items passed, 3302 s
+    PASS  ir           2 of 2 items passed, 3508 s
+    PASS  mutants      2 of 2 items passed, 4272 s
+    PASS  drc          3 of 3 items passed, 5731 s
+    PASS  routing      6 of 6 items passed, 6183 s
+    FAIL  goals        5 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL sse_realign (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+The goal that failed reads ``nets_rerouted: 452 (at most 400)``. The record
+check held the figures of e03 to those that run e01 recorded, within the
+command's tolerances.
+
 Release 1.1, run e01
 --------------------
 

@@ -29,7 +29,10 @@ The routed layout is in `doc/images/sse_layout.png` (`make layout-image`).
 with an empty build folder, rebuilt the layout to GDS (run p18), ran the
 whole sign-off and every own script, and ended with `SIGNOFF PASS sse: 29
 passed` and every own script passing, in 9,144 s (`runs/signoff.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit 127c843. The figures
+`signoff/pending` holds no item of `sse`. `make signoff` in a clean checkout of commit d6fb0ec, with an
+empty build folder, rebuilt the layout and gave `SIGNOFF PASS sse: 28
+passed` and every own script passing, with the same slack and IR figures (the lock comparison is not
+applicable outside the project's workspace). The RTL is frozen at commit 127c843. The figures
 below come from run p18 unless stated otherwise.
 
 **Release 1.0** is commit 06f7f00, the commit that records run p18's
@@ -44,46 +47,66 @@ version field 0x02. It is built as an ECO on release 1.0's routed database:
 the RTL, testbench and model changes are patches in `eco/realign/`, applied
 to a copy in `build/realign/src/`, and `make realign-gds` runs the ECO's
 stages (`mk/eco.mk`, `runs/e01_realign.rst`). Its sign-off configuration is
-`signoff/sse_realign.toml`. **Release 1.1 is not signed off yet**: the
-sign-off of run e01 passes every check but the ECO's own goals, two of which
-are missed and stand in `signoff/pending` (table below), and no release
-commit has been made. Its figures come from run e01 at commit 6502cbf.
+`signoff/sse_realign.toml`. **Release 1.1 is not signed off**: its sign-off
+passes every check but the ECO's own goals, whose ceiling on nets rerouted
+is missed after three attempts and stands in `signoff/pending`.
+The layout of release 1.1 is run e03, which the ECO stages of commit
+2d15ebf and later build; commit e615bc3 gives the same DEF, netlist, chains
+and parasitics. Its sign-off with the release bars ended with `SIGNOFF FAIL
+sse_realign: 30 passed; failed: goals` (`runs/signoff.rst`), and every own
+script passes on it. `make signoff` in a clean checkout of
+commit d6fb0ec, with an empty build folder, rebuilt release 1.0 and the ECO
+and ended with `SIGNOFF OPEN sse_realign (not signed off): 28 passed; open:
+goals` after `SIGNOFF PASS sse: 28 passed`.
 
 The following table gives the ECO's figures against its own targets (the
-sign-off's frozen check on run e01).
+sign-off's frozen check on each run). Run e03 is the layout of release 1.1.
 
-| ECO target | Limit | Run e01 |
+| ECO target | Limit | e01 | e02 | e03 |
+|---|---|---|---|---|
+| Start cells moved | 0 | 0 | 0 | 0 |
+| Cells added | at most 220 | 238, missed | 197 | 197 (139 in the copied cones, 58 repair cells) |
+| Cells removed | at most 160 | 107 | 107 | 107 (4 flip-flops, 103 gates of the old cones) |
+| Cells resized | no limit | 0 | 0 | 0 |
+| Nets rerouted | at most 400 | 1,167, missed | 970, missed | 452, missed |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged | unchanged | unchanged |
+| Scan chains | 32, within 5% | 465 to 468 | 465 to 468 | 465 to 468 flip-flops |
+
+Run e02 dropped the edit stage's slew repair, and run e03 routes the changed
+nets with every other net's wiring held in place, releasing 16 held nets
+for pin access and spacing. In e03 the nets whose pins change (197 new, 107
+removed and 130 start nets) already come to 434, so the ceiling, which was
+set before the layout from the cones alone, cannot be met by the route
+(`runs/e01_realign.rst`, section 6).
+
+![Release 1.1](doc/images/sse_realign.png)
+
+The picture shows the layout of run e03 drawn as the floorplan above, with
+the 197 cells that the ECO added in black (`make realign-image`): the new
+writer cones and their repair buffers in the centre of the core, beside the
+writer's beat and frame counters, the buffers under the beamformer pins, and
+the `ID` cone beside the AHB-Lite pins.
+
+Release 1.0's targets on the layout of run e03 are given in the following
+table, from its sign-off with the release bars (`runs/signoff.rst`) and the
+own scripts on the same layout.
+
+| Target | Limit | Run e03 |
 |---|---|---|
-| Start cells moved | 0 | 0 |
-| Cells added | at most 220 | 238 (139 in the copied cones, 99 repair buffers), missed |
-| Cells removed | at most 160 | 107 (4 flip-flops, 103 gates of the old cones) |
-| Nets rerouted | at most 400 | 1,167 (123 with new pins), missed |
-| Ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | unchanged |
-| Scan chains | 32, within 5% | 32 chains of 465 to 468 flip-flops |
-
-A second attempt, run e02 at commit 62b39aa, drops the edit stage's slew
-repair: 197 cells added, within the ceiling, and 970 nets rerouted, still
-missed. Its frozen, placement, routing, slack and electrical checks pass;
-its whole sign-off has not been run (`runs/e01_realign.rst`, section 5).
-
-The sign-off of run e01 (`runs/signoff.rst`) ended with `SIGNOFF OPEN
-sse_realign: 29 passed; open: goals`. Release 1.0's targets on the ECO's
-layout are given in the following table.
-
-| Target | Limit | Run e01 |
-|---|---|---|
-| Setup, SS and FF: func, shift, capture | met | +24.7 / +222.6, +1,347.4 / +1,731.9, +4,296.8 / +5,003.6 ps |
-| Hold, SS and FF, every mode | met | +22.9 ps (SS), +3.6 ps (FF) |
-| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.23% (8.60 mV), VSS 1.21% (8.45 mV), 199.3 mW |
-| Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.21% (1.49 mV), VSS 0.22% (1.51 mV) at 17.6 mW (`make ir-shift`) |
-| Core skew and insertion, SS / FF | 60 ps, 380 ps | 54.2 / 359.9 ps, 53.5 / 248.3 ps |
-| Fabric against the groups, SS / FF | 30 ps | 7.3 ps, 11.0 ps |
-| Shift group skews, SS / FF | 60 ps | 35.7, 26.1, 36.8, 50.0 ps / 24.7, 22.7, 31.9, 45.6 ps |
-| Spread of the group means, SS / FF | 100 ps | 3.8 ps, 9.5 ps |
+| Setup, SS and FF: func, shift, capture | met | +16.1 / +222.1, +1,339.3 / +1,731.9, +4,296.8 / +5,003.7 ps |
+| Hold, SS and FF, every mode | met | +22.9 ps (SS), +3.5 ps (FF) |
+| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.23% (8.59 mV), VSS 1.21% (8.45 mV), 199.3 mW |
+| Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.21% (1.49 mV), VSS 0.22% (1.52 mV) at 17.6 mW (`make ir-shift`) |
+| Core skew and insertion, SS / FF | 60 ps, 380 ps | 54.0 / 359.8 ps, 53.1 / 248.2 ps |
+| Fabric against the groups, SS / FF | 30 ps | 7.3 ps, 11.4 ps |
+| Shift group skews, SS / FF | 60 ps | 35.7, 26.2, 37.3, 49.2 ps / 24.4, 22.7, 32.1, 45.2 ps |
+| Spread of the group means, SS / FF | 100 ps | 4.3 ps, 9.8 ps |
+| Scan chains | 32, within 5% | 32 chains of 465 to 468 flip-flops (14,940) |
 | Shift through every chain | passes | 0 mismatches (`make shift-sim`) |
-| Hold buffers, SLVT | under 7% of cell area, at most 35% of cells | 5.06%, 9.18% (`make cell-share`) |
+| Hold buffers, SLVT | under 7% of cell area, at most 35% of cells | 5.06%, 9.17% (`make cell-share`) |
 | DRC, LVS, router, four-state check | clean | pass, pass, 0 violations, 0 misses |
 | Equivalence with the patched RTL | proved | sign-off rtl and equiv pass; `make realign-proof` proves both steps |
+| Coverage | 90% of lines and branches | 98.98% lines, 97.52% branches |
 | Mutants on the patched RTL | 26 of 30, 14 of 20 | 27 of 30 (one more equivalent), 20 of 20 |
 
 The following table compares the targets with the measured results.
@@ -155,21 +178,18 @@ Left as they are, with their reasons:
 
 Open for release 1.1:
 
-* The ECO's goals on cells added (238 against 220) and nets rerouted (1,167
-  against 400) are missed in run e01, the first attempt. Run e02 meets the
-  first (197) and misses the second (970). The detailed router
-  moved the wires of about 1,040 neighbouring nets, and the setup repair of
-  the cones behind the stream pins added 91 buffers.
-* `make signoff` has not yet run from a clean checkout with both levels, and
-  neither the release run of `sse_realign` nor a CI trial of this commit has
-  been made.
+* The ECO's ceiling of 400 nets rerouted is missed in all three attempts:
+  1,167 in e01, 970 in e02 and 452 in e03. The nets whose pins change come to
+  434 on their own.
 * The direct equivalence proof of the ECO's layout against the patched RTL
   ends undecided, since the synthesis hints of the patched RTL do not follow
   release 1.0's registers outside the cones. `make realign-proof` proves it
   in two steps instead, the resynthesized netlist against the RTL and the
   layout against that netlist, and sign-off's own rtl and equiv checks pass.
-* The ECO's edit and route stages clear the `dont_touch` marks that
-  placement set on the port buffers, which a later ECO must set again.
+* Three start nets whose pins did not change lost their wires to a repair
+  move of the edit stage that was taken back, and are routed again.
+* The sign-off of run e03 with the release bars fails on that goal alone,
+  since the release bars let no pending item stand.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -204,16 +224,18 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make realign-proof      the ECO's layout against the patched RTL, in two proofs
     make realign-signoff    the ECO's sign-off and the own scripts on its layout
     make realign-handoff    release 1.1's hand-off views from the ECO's database
+    make realign-image      release 1.1's layout with the ECO's cells, as in this file
 
 The test command of the repository is `bash .ci/run`, which runs the function
 checks beside the full-size flow through GDS, then the layout checks, the early
 sign-off and the equivalence proof, and ends with a line of passed and failed
-steps. A trial in a fresh clone of commit cf0de5e with an empty HOME passed
-all 12 steps in 1,538 s on this machine's 15 cores. CI also runs release
-1.1's bench (`signoff run --only lock,design,bench` on `sse_realign`), its
-ECO stage after the flow, and the layout and chain checks of the ECO's
-layout. The ECO's mutants, coverage and whole sign-off run only in `make
-signoff`. No CI trial of these steps has been timed yet.
+steps. CI also runs release 1.1's bench (`signoff run --only
+lock,design,bench` on `sse_realign`), and the ECO's layout stages from the
+routed database through fillers beside the layout checks, followed by the
+layout and chain checks of the ECO's layout. The ECO's mutants, coverage,
+GDS and whole sign-off run only in `make signoff`. A trial in a fresh clone
+of commit e615bc3 with an empty HOME passed all 15 steps in 1,564 s on this
+machine's 15 cores, while a whole sign-off ran beside it on eight jobs.
 
 ## Layout of the repository
 
