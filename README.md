@@ -57,7 +57,9 @@ sse_realign: 30 passed; failed: goals` (`runs/signoff.rst`), and every own
 script passes on it. `make signoff` in a clean checkout of
 commit d6fb0ec, with an empty build folder, rebuilt release 1.0 and the ECO
 and ended with `SIGNOFF OPEN sse_realign (not signed off): 28 passed; open:
-goals` after `SIGNOFF PASS sse: 28 passed`.
+goals` after `SIGNOFF PASS sse: 28 passed`. Release 1.1 is commit 97c3621, the
+commit that records run e03's figures; its views are recorded in
+`runs/handoff.rst`, with the status that it is not signed off.
 
 The following table gives the ECO's figures against its own targets (the
 sign-off's frozen check on each run). Run e03 is the layout of release 1.1.
