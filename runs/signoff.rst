@@ -33,10 +33,12 @@ compare, so the lock check is not applicable::
 The run wrote the figures of e03 into ``runs/signoff.csv``. Setup slack is
 +16.1 ps at SS and hold +3.5 ps at FF in every mode. The open goal is the
 ceiling on nets rerouted (452 against 400), which ``signoff/pending`` holds
-after three attempts (``e01_realign.rst``, section 6). The own scripts on the
-same layout passed in the project's workspace: chain check, shift
-simulation, four-state check, layout check, clock script, cell share, shift
-IR drop and the two-step proof.
+after three attempts (``e01_realign.rst``, section 6). The own scripts that
+``make signoff`` runs after each sign-off passed on both layouts: chain
+check, shift simulation, four-state check, layout check, clock script, cell
+share, shift IR drop, and the equivalence proof of release 1.0 and the
+two-step proof of the ECO. The whole target exited 0 after 16,195 s, with
+another sign-off and a CI trial running beside it for part of that time.
 
 Release 1.1, run e03, with the release bars
 --------------------------------------------
