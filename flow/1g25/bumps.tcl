@@ -1,0 +1,1 @@
+../bumps.tcl
