@@ -53,11 +53,13 @@ signoff-early: place
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-# Release 1.1's ECO is built on release 1.0's layout and signed off after it.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) -k own-checks || status=1; \
-	  $(MAKE) realign-signoff || status=1; exit $$status
+# Each release has a target of its own in releases.mk; this runs all three
+# and fails when any of them fails.
+signoff:
+	status=0; \
+	  $(MAKE) signoff-1.0 || status=1; \
+	  $(MAKE) signoff-1.1 || status=1; \
+	  $(MAKE) signoff-2.0 || status=1; exit $$status
 
 .PHONY: own-checks
 
