@@ -640,3 +640,39 @@ assigns. The shift script counts 0.2 mW for each disabled SRAM alone.
 The functional activity comes from a simulation without cell delays, so glitch
 power is left out. The SRAM views are typical only, so the SRAM power, the
 functional total and both IR cases are estimates.
+
+8 Release 2.0
+=============
+
+Release 2.0 is the 1.25 GHz grade of the block, built as the level
+``sse_1g25`` with release 1.1's function (Sound-speed estimator
+specification, section 9). It is a drop-in for release 1.0. The die, the
+pins, their order and windows and the bump array are the same, so the
+chip's floorplan and bump plan do not change. The port budgets of section
+2.2, the fabric clock and the test protocol of section 5 are also unchanged.
+What changes for the chip is given in the following table.
+
+==========================  ==========================  ==========================
+Item                        Releases 1.0 and 1.1        Release 2.0
+==========================  ==========================  ==========================
+``clk`` period at SS        901 ps (1.11 GHz)           800 ps (1.25 GHz)
+``rst_n`` minimum           17 core cycles (15.3 ns)    18 core cycles (14.4 ns)
+``hresetn`` minimum         5 fabric cycles             5 fabric cycles
+Bounds in func              0.9 ns                      0.8 ns
+Active SRAM in the IR case  3 mW, 1.5 mW (256x64)       3.4 mW, 1.7 mW (256x64)
+==========================  ==========================  ==========================
+
+The bounds in func are those of ``rst_n``, ``scan_in``, ``scan_out`` and the
+crossings. The SRAM figures are the specification's scaled with the clock,
+and the block's functional IR case counts the SRAMs at them.
+
+The grade changes no register, so ``ID`` reads 0x55E0_0802 in release 1.1
+and in release 2.0 alike, and software cannot tell the grades apart by it.
+
+The base layers hold spare cells for a fix in metal alone. The spare
+flip-flops are stitched into the scan chains, and the chain definitions of
+the hand-off include them. The hand-off also lists every spare cell with its
+type and position, and each spare flip-flop with its chain position.
+
+The figures of the grade's layout, its timing, clock trees, IR drop and
+hand-off views, are given in the runs records.

@@ -629,3 +629,7 @@ Reset        Minimum length             Condition
 ``hresetn``  5 fabric cycles (12.5 ns)  sampled low at 5 rising ``hclk`` edges,
                                         with ``clk`` running
 ===========  =========================  ===========================================
+
+Release 2.0, whose core clock runs at 800 ps, needs ``rst_n`` low for at
+least 18 core cycles (14.4 ns), and ``hresetn`` stays at 5 fabric cycles, as
+derived in the specification, section 9.9.

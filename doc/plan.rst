@@ -1341,3 +1341,349 @@ Throughput         strip interval 16,384/LANES cycles                        tes
 Scan chains        32 chains, 8 a group, lengths within 5%                   scan check script
 IR drop            2.4% per rail at the workload's power                     sign-off, own script
 =================  ========================================================  ====================
+
+9 Release 2.0, the 1.25 GHz grade
+=================================
+
+9.1 Grade
+---------
+
+Release 2.0 is a faster speed grade of the block, built as the level
+``sse_1g25``. Its core clock runs at 1.25 GHz (800 ps) at SS, 0.63 V and
+100 C, where release 1.0 runs at 901 ps. The grade carries release 1.1's
+function, the writer's realignment of section 3.5, and changes no register,
+so ``ID`` keeps the version 0x02 and reads 0x55E0_0802 in both grades.
+Software therefore cannot tell the grades apart by ``ID``. The base layers
+hold spare cells, so that a later fix can be made in metal alone (section
+9.8).
+
+The grade is a drop-in for release 1.0 in the chip's floorplan. The
+following stay release 1.0's:
+
+* the outline, a die of 363.20 x 243.54 um with a core of 358.88 x 239.22 um,
+  which is fixed and no longer recomputed from the netlist (section 7.1),
+* the pins, their order and windows, and the bump pattern with its feed
+  points (sections 7.4 and 7.5),
+* the supply mesh and the routing layers, M1 to M7 for signals and M8 and M9
+  for the mesh,
+* the three modes, with the shift and capture constraints unchanged, the
+  fabric clock of 2.5 ns and the shift clocks of 10 ns (section 6.5),
+* the die-area goal, the IR bar of 2.4% per rail at 1 x (3% at 1.25 x), the
+  clock uncertainties (27 ps core setup, 8 ps hold) and the clock tree
+  targets.
+
+The limits of the grade are release 1.0's with the changes given in the
+following table. The bounds are those of the crossings, ``rst_n``,
+``scan_in`` and ``scan_out`` (section 6.8). The SRAM figures are the
+specification's 3 and 1.5 mW scaled with the clock by 901/800 = 1.126, which
+gives 3.38 and 1.69 mW, and rounded up.
+
+=======================================  ========================  ========================
+Item                                     Release 1.0               Release 2.0
+=======================================  ========================  ========================
+``core_clk`` period                      901 ps                    800 ps
+Maximum-delay bounds in func             0.9 ns                    0.8 ns
+Active SRAM, functional IR case          3 mW, 1.5 mW (256x64)     3.4 mW, 1.7 mW (256x64)
+Stage budget, between groups             660 ps                    565 ps (section 9.2)
+Stage budget, in a leaf cluster          695 ps                    595 ps (section 9.2)
+Minimum ``rst_n`` low time               17 core cycles            18 core cycles (section 9.9)
+=======================================  ========================  ========================
+
+Goals counted in cycles keep their values in cycles. A strip takes 2,048
+cycles at 8 lanes, which is 1,638.4 ns at 800 ps (1,845.2 ns at 901 ps), and
+a frame 65,536 cycles, 52.4 us. The default solve of 63,603 cycles still
+fits one frame, so the reset value of ``SOLVE`` is unchanged. The port
+budgets stay in ns (360 ps on the beamformer stream each way, 405 ps on the
+slowness stream, 1.25 ns on AHB-Lite, 4 ns in test). The part of the period
+left inside the block at a stream port therefore falls from 541 to 440 ps,
+and from 496 to 395 ps at the slowness stream.
+
+9.2 Stage budget
+----------------
+
+The stage budget of section 8.1 is derived again at 800 ps, with RVT scan
+flops at SS (105 ps clock-to-QN, 33 ps setup), 27 ps of setup uncertainty,
+the 5% OCV derate and the unshared clock insertion U. A stage of logic L
+must satisfy
+
+   1.05 (105 + L) + 0.10 U <= 800 - 27 - 33 = 740 ps
+
+Between groups or far regions U is about 350 ps, so
+
+   1.05 (105 + L) <= 705 ps, L <= 566 ps
+
+and the budget is 565 ps. Inside a leaf cluster U is near 0, so
+
+   1.05 (105 + L) <= 740 ps, L <= 599 ps
+
+and the budget is 595 ps. Each limit on L falls by 101 / 1.05 = 96 ps from
+release 1.0's.
+
+The SRAMs' 218 ps clock-to-output and 50 ps setup do not scale with the
+period. The macro carries a 10% derate on its delay, so its clock-to-output
+counts as 1.10 x 218 = 239.8 ps. A read from an SRAM into a register must
+satisfy
+
+   239.8 + 1.05 L + 0.10 U <= 740 ps
+
+and a register that drives an SRAM input
+
+   1.05 (105 + L) + 0.10 U <= 800 - 27 - 50 = 723 ps
+
+The SRAM clock pins hang on the register tree of their region (section
+6.4), so a path to or from a register of another region takes U of about
+350 ps. The hold cells at the SRAM inputs sit in the second path and come
+out of its budget. The budgets are given in the following table, with the
+limit on L at 901 ps for comparison. The SRAM rows rest on the typical
+views, so they are estimates.
+
+=========================  =========  =============  =============  ================
+Stage                      U (ps)     L at 901 ps    L at 800 ps    Budget at 800 ps
+=========================  =========  =============  =============  ================
+Register to register       350        662 ps         566 ps         565 ps
+Register to register       near 0     696 ps         599 ps         595 ps
+SRAM read to register      350        539 ps         443 ps         440 ps
+SRAM read to register      near 0     572 ps         476 ps         475 ps
+Register to SRAM input     350        646 ps         550 ps         550 ps
+Register to SRAM input     near 0     679 ps         583 ps         580 ps
+=========================  =========  =============  =============  ================
+
+9.3 Worst paths and RTL change
+------------------------------
+
+Release 1.0's routed layout (run p18) was timed again with its extracted
+parasitics at SS in func at an 800 ps clock, with the same uncertainty and
+derates. 1,634 endpoints fail, with a total of -44,720 ps. The worst slack,
+-94.3 ps, is run p18's +6.7 ps less the 101 ps by which the period shrinks.
+The worst path of each unit is given in the following table.
+
+========================  ===================================================  ==========
+Unit                      Worst path                                           Slack (ps)
+========================  ===================================================  ==========
+Lane                      select register through the 12 x 12 multiply into    -94.3
+                          the product register
+Unwrap                    ``input_scale`` to ``predicted``, a 20 x 10          -88.8
+                          multiply
+Solver                    ``exp_base`` to ``exp_common``, the exponent         -84.1
+                          compare
+Slowness stream           ``m_axis_tready`` to ``beat_index``                  -61.0
+CORDIC                    ``ring_pass`` to ``ring_x``, shift and add           -58.7
+Angle buffer              read register to the crossbar                        -54.5
+Crossbar                  internal                                             -50.1
+Crossbar to lanes         to the lanes' operand registers                      -45.9
+Crossing                  ``frame_count``                                      -28.3
+Slowness stream           internal                                             -24.6
+Writer                    to the angle buffers                                 -9.4
+========================  ===================================================  ==========
+
+Release 1.0's netlist was synthesized for 901 ps and has 9.1% SLVT cells. The
+flow has the following levers that leave the RTL as it is: SLVT cells up to
+the limit of 35% of cells, sizing, buffering, synthesis at 800 ps, placement
+and the macro positions. Release 1.1's RTL was synthesized at 800 ps with
+medium and high effort. The synthesis estimates are given in the following
+table.
+
+=============  =======  =====  ==================================
+Effort         Cells    SLVT   Lanes' product stage, estimate
+=============  =======  =====  ==================================
+medium         82,091   15.8%  met by 15.7 ps
+high           75,738   10.2%  met by 0.6 ps
+=============  =======  =====  ==================================
+
+The placed trials were timed at SS with ideal clocks, the scan flip-flops
+swapped in, 5% derates and 27 ps of uncertainty. They are given in the
+following table.
+
+=====  ======  ============  ==========  ===========================================  ==========
+Run    Effort  RTL           WNS (ps)    Worst endpoint                               TNS (ps)
+=====  ======  ============  ==========  ===========================================  ==========
+g01    high    release 1.1   -36.2       writer's ``wr_slot`` to an angle SRAM's      -94.6
+                                         chip enable
+g01m   medium  release 1.1   -10.2       lanes' product stage                         -71.2
+g02    high    release 2.0   -8.3        solver, ``addr_dq`` to ``even_addr``         -8.3
+=====  ======  ============  ==========  ===========================================  ==========
+
+In g01 the worst path is a long net that was buffered with RVT cells, and
+the lanes' product stage follows at -10.9 ps. In g01m a solver MAC's 16 x 8
+partial product follows at -7.0 ps. In g02 one endpoint fails, and the next
+stands at +12.1 ps.
+
+Every unit but the lanes' product stage closes with the flow's levers. The
+product stage stays about 10 ps short at placement with either synthesis
+effort (-10.9 and -10.2 ps), and release 1.0 lost 10 to 19 ps between
+placement and sign-off, so it would end about 20 to 30 ps short. It is
+changed in the RTL. The grade's lane forms each 12 x 12 real product in
+stage 2 as two 18-bit partial products, of a with b's upper six bits taken
+as signed and of a with b's lower six bits taken as unsigned. Because
+b = 64 b_high + b_low, the product a x b is 64 (a x b_high) + a x b_low
+exactly. Stage 3 adds all four terms of each of the real and imaginary parts
+of a times conj(b) into the 25-bit complex sum of section 2.6. The sums are
+exact, so the latency and every result bit are unchanged. Stage 2 holds eight
+18-bit partial products instead of four 24-bit products, 144 flip-flops in
+place of 96, which is 48 more a lane and 384 more at 8 lanes.
+
+The grade's RTL is frozen when its placed timing at SS, under the conditions
+of the trials above, is within about 5% of the 800 ps period (40 ps), with
+room left for the 10 to 19 ps that release 1.0 lost between placement and
+sign-off. Run g02, with the lane change, is 8.3 ps short on a single endpoint.
+
+9.4 Clock trees
+---------------
+
+The clock trees follow release 1.0's scheme of section 6 and keep its targets:
+core skew 60 ps and insertion 380 ps at SS and FF, shift group skew 60 ps,
+group means within 100 ps, and the fabric tree within 30 ps of the core
+groups. These are times that do not depend on the period. The trunk, SLVT
+on M7, and the insertion split of section 6.3 are unchanged, and the U of
+about 350 ps in section 9.2 rests on the same insertion. The spare flip-flops of
+section 9.8 are sinks of their leaves and count in the skew. The clock script
+measures the grade's trees on its routed layout with sign-off's parasitics,
+and the figures are given in the runs records.
+
+9.5 Hold
+--------
+
+More SLVT logic speeds up the min paths at FF along with the max paths at SS,
+so the grade needs more hold buffering than release 1.0, which spent 5.06% of
+cell area on hold buffers at 9.10% SLVT (run p18). The budget stays under 7%
+of cell area, SRAM input hold cells included, with SLVT at most 35% of cells.
+The synthesis trials came to 10.2% and 15.8% SLVT.
+
+The registers that launch into SRAM inputs stay RVT, because synthesis takes
+flip-flops from the RVT library only. An SLVT launch flop would miss the
+SRAM input hold at FF by about 7 ps (section 6.4, DR-18). Hold repair aims
+5 ps past zero at both corners, and the hold-buffer script measures the share
+on the routed layout.
+
+9.6 IR drop
+-----------
+
+The functional case of section 7.6 is analysed at the grade's power. The
+specification's figures for the SRAMs come to
+16 x 3.4 + 4 x 3.4 + 1 x 3.4 + 6 x 1.7 = 81.6 mW, where release 1.0 counts
+72 mW, and sign-off adds their Liberty power as before. The logic's power grows about with the clock,
+by 901 / 800 = 1.126.
+
+Release 1.0 read 1.23% on VDD and 1.21% on VSS at 199.3 mW (run p18), of
+which 156.4 mW are the SRAMs as sign-off counts them (72 mW of the
+specification and 84.4 mW from the Liberty views) and 42.9 mW the standard
+cells. The estimate of the following table scales every part but the
+specification's figure with the clock.
+
+===========================  ===================  ======  ======================
+Part                         Release 1.0 (mW)     Factor  Release 2.0 (mW)
+===========================  ===================  ======  ======================
+Standard cells               42.9                 1.126   48.3
+SRAMs, Liberty views         84.4                 1.126   95.1
+SRAMs, specification         72.0                 1.133   81.6
+Total                        199.3                1.129   225.0
+===========================  ===================  ======  ======================
+
+Static drop is linear in current, and the parts grow by nearly one factor,
+so the drop scales with the total. VDD then reads 8.59 x 1.129 = 9.70 mV
+(1.39%) and VSS 8.45 x 1.129 = 9.54 mV (1.36%) at 0.7 V, against the bar of
+2.4%. At 1.25 times the power that is 1.73% and 1.70% against 3%. These are
+estimates until sign-off's ir check reads the grade's layout, and they rest
+on the SRAMs' typical views.
+
+The shift case is unchanged. The shift clocks keep their 10 ns period and
+every SRAM is disabled, and release 1.0 read 0.21% at 1.25 times its shift
+power. The shift IR script measures the grade's layout in the same way.
+
+9.7 Cell area
+-------------
+
+The outline is fixed, so the netlist must fit it. The floorplan check holds
+utilization, standard cells and macros over the core, to 63% within 1% at
+the synthesized netlist. With 43,026 um2 of macros in a core of
+358.88 x 239.22 um (85,851 um2), the standard-cell area may be at most
+
+   0.64 x 85,851 - 43,026 = 11,919 um2
+
+and at least 0.62 x 85,851 - 43,026 = 10,202 um2. The areas of the following
+table are counted as the floorplan stage counts them, from the cell
+abstracts.
+
+===============================  ==================  ===========
+Netlist                          Standard cells      Utilization
+===============================  ==================  ===========
+Release 1.0                      11,065.2 um2        0.630
+g01, high effort                 11,090.4 um2        0.630
+g01m, medium effort              11,430.2 um2        0.634
+g02, high effort, lane change    11,242.0 um2        0.632
+===============================  ==================  ===========
+
+Run g02 leaves about 680 um2 (11,919 - 11,242) below the 64% limit. Later
+changes of the RTL and the spare cells of section 9.8 share that room.
+
+9.8 Spare cells
+---------------
+
+Spare cells stand in groups on a regular grid over the standard-cell area.
+They are enough for a change of release 1.1's size in metal alone. Release
+1.1's copied cones held 139 cells, 137 gates and 2 flip-flops, and the spares
+hold each cell function of those cones at least 1.5 times its count there.
+
+Spare gates and buffers have their inputs tied and their outputs open, and
+spare tie cells have their outputs open. Spare flip-flops are scan
+flip-flops. Each is a sink of its local clock-tree leaf and is stitched into
+a chain, with only D tied, so a fix in metal alone keeps the clock tree and
+full scan. The spare flip-flops count in the chain lengths and in the skew.
+
+Spares are held dont_touch and placed before the clock tree. They count as
+cells of the block, in the cell count and in the totals of the hold-buffer
+and SLVT shares. The hand-off lists every spare with its type and position,
+and a flip-flop with its chain position as well. The grid and the count of
+each function are set in the section Spare cells of the grade's flow
+settings (``flow/1g25/settings.tcl``).
+
+9.9 Minimum reset lengths
+-------------------------
+
+The derivation of section 6.7 is repeated with Tc = 0.8 ns and
+Tf = 2.5 ns. ``rst`` must last 4 Tf + 3 Tc = 12.4 ns, so
+
+   L >= 4 Tf + 5 Tc = 10 + 4 = 14.0 ns
+
+which is 17.5 core cycles. ``rst_n`` must therefore be low for at least 18
+core cycles (14.4 ns), where release 1.0 needs 17. The gather pipeline of 12
+stages flushes in 9.6 ns, within that time.
+
+``hresetn`` stays at 5 fabric cycles (12.5 ns). The core drops its
+acknowledge 4 Tc = 3.2 ns after the request register clears at t0, and the
+fabric's synchronizer follows within 3 Tf = 7.5 ns. The fabric thus reads
+the acknowledge low from t0 + 10.7 ns, and N Tf >= 10.7 ns gives N = 5, since
+4 fabric cycles are 10 ns.
+
+The testbench was locked before the grade's timing work, and its
+minimum-reset runs hold ``rst_n`` low for 17 cycles, 13.6 ns at 800 ps,
+below the grade's minimum. They pass because the simulation never shows a metastable first
+sample, which the third period of each synchronizer covers. This is a
+weakness of the bench at 800 ps, and it stands as an open item of the grade.
+
+9.10 Build
+----------
+
+The grade is built beside releases 1.0 and 1.1 from files of its own, as
+given in the following table. ``make grade-gds`` builds its layout to GDS in
+``build/sse_1g25/``.
+
+=============  =================================  ==================================================
+Part           Files                              Content
+=============  =================================  ==================================================
+RTL            ``grade/rtl.patch``                patches on top of release 1.1's patched sources,
+                                                  applied in a copy in ``build/sse_1g25/src``
+Constraints    ``constraints/1g25/``              ``func.sdc`` and ``flow.sdc`` at 800 ps with
+                                                  0.8 ns bounds, beside release 1.0's shift and
+                                                  capture files
+Flow           ``flow/1g25/``                     the grade's settings and fixed outline, with
+                                                  release 1.0's other stage scripts read through
+                                                  links
+Synthesis      ``tools/synth_1g25.tcl``           the grade's synthesis script, high effort
+Sign-off       ``signoff/sse_1g25.toml``          configuration and limits of the grade's sign-off
+               ``signoff/sse_1g25.limits.toml``
+=============  =================================  ==================================================
+
+Releases 1.0 and 1.1 read none of these files. A step of the continuous
+integration holds every file that their builds read equal to release 1.1's
+text, by checksum.
