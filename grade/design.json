@@ -114,7 +114,7 @@
     "config": "mk/grade.mk",
     "sdc": [
       "constraints/1g25/flow.sdc",
-      "constraints/flow_test.sdc"
+      "constraints/1g25/flow_test.sdc"
     ]
   },
   "goal": {

@@ -17,7 +17,7 @@ GRADE_DESIGN   := grade/design.json
 GRADE_CONFIG   := signoff/sse_1g25.toml
 GRADE_FLOW     := flow/1g25
 GRADE_SDC      := constraints/1g25/flow.sdc
-GRADE_TEST_SDC := constraints/flow_test.sdc
+GRADE_TEST_SDC := constraints/1g25/flow_test.sdc
 GRADE_DIE      := 363.20x243.54
 GRADE_RTL       = $(GRADE_SRC)/rtl/sse_pkg.sv $(filter-out %/sse_pkg.sv,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)))
 
@@ -70,7 +70,7 @@ $(GRADE_SRC)/tree.sha: $(GRADE)/src.inputs.sha
 # Input stamps
 # ----------------------------------------------------------------------------
 
-GRADE_SETTINGS := $(GRADE_FLOW)/settings.tcl $(GRADE_FLOW)/load.tcl
+GRADE_SETTINGS := $(GRADE_FLOW)/settings.tcl $(GRADE_FLOW)/load.tcl constraints/flow_test.sdc
 
 GRADE_SYNTH_INPUTS     = $(GRADE_RTL) $(GRADE_SDC) $(GRADE_SYNTH_SCRIPT)
 GRADE_FLOORPLAN_INPUTS = $(GRADE_NETLIST) $(GRADE_SDC) $(GRADE_CELL_LEFS) $(GRADE_SETTINGS) \
@@ -164,7 +164,7 @@ $(GRADE_FINAL_GDS): $(GRADE_FINAL_DIR)/gds.sha
 
 GRADE_CHECK_OUT := build/checks/grade
 
-.PHONY: grade-bench grade-function grade-xcheck
+.PHONY: grade-bench grade-function grade-xcheck grade-unit grade-unit-control
 
 grade-bench: grade-src
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out $(GRADE_CHECK_OUT)/bench
@@ -174,6 +174,16 @@ grade-function: grade-src
 
 grade-xcheck: grade-src
 	SIM_RUN="$(SIM_RUN)" RTL_DIR=$(GRADE_SRC)/rtl BUILD=$(GRADE)/xcheck bash tests/xcheck/run_xcheck.sh
+
+# The unit benches run from the grade's copy on its RTL. grade/tests.patch
+# clocks the host interface and crossing bench at 800 ps with the grade's
+# 18-cycle core reset, and fits it to release 1.1's writer and ID.
+grade-unit: grade-src
+	@set -e; for script in $(GRADE_SRC)/tests/unit/run_*.sh; do \
+	  echo "--- $$script"; UNIT_BUILD_DIR=$(CURDIR)/$(GRADE)/unit/$$(basename $$script .sh) bash $$script; done
+
+grade-unit-control: grade-src
+	UNIT_BUILD_DIR=$(CURDIR)/$(GRADE)/unit/run_control bash $(GRADE_SRC)/tests/unit/run_control.sh
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -227,5 +237,36 @@ grade-signoff: grade-gds
 	  $(MAKE) -k grade-own-checks || status=1; exit $$status
 
 # In this order: the shift IR reads the shift simulation's activity
-grade-own-checks: grade-xcheck grade-check-floorplan grade-spares
+grade-own-checks: grade-xcheck grade-unit grade-check-floorplan grade-spares
 	$(MAKE) -k chain-check shift-sim check-layout clock-report cell-share ir-shift equivalence $(GRADE_OWN_VARS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Release 1.0's hand-off rules, run on the grade's files, with the grade's
+# functional constraints resolved here first: the shared rule reads release
+# 1.0's, and -o keeps it from writing them again. The abstract must equal
+# release 1.0's in size and pins, and the spare-cell list joins the views.
+GRADE_HANDOFF      := $(GRADE)/handoff
+GRADE_HANDOFF_LOGS := $(GRADE_HANDOFF)/logs
+GRADE_FUNC_SDC     := $(foreach corner,SS FF,$(GRADE_HANDOFF)/func_$(corner).sdc)
+REFERENCE_LEF      := build/sse/handoff/sse.lef
+
+.PHONY: grade-handoff
+
+$(GRADE_FUNC_SDC): $(GRADE_HANDOFF)/func_%.sdc: $(GRADE_FINAL_DEF) constraints/1g25/func.sdc $(GRADE_FLOW)/resolve_sdc.tcl $(GRADE_SETTINGS)
+	@mkdir -p $(GRADE_HANDOFF_LOGS)
+	MODE_SDC=constraints/1g25/func.sdc CORNER=$* OUTPUT_SDC=$@ PORT_SLACKS=$(GRADE_HANDOFF_LOGS)/func_$*_original.tsv \
+	  LAYOUT_NAME=$(GRADE) THREADS=4 FINAL_ODB=$(GRADE_FINAL_DIR)/sse.odb SPEF_FILE=$(GRADE_FINAL_DIR)/sse.spef \
+	  $(PNR_RUN) $(GRADE_FLOW)/resolve_sdc.tcl > $(GRADE_HANDOFF_LOGS)/resolve_func_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(GRADE_HANDOFF_LOGS)/resolve_func_$*.log; exit 1; }
+
+grade-handoff: grade-gds grade-spares $(GRADE_FUNC_SDC)
+	$(MAKE) handoff-lef
+	$(MAKE) handoff $(GRADE_OWN_VARS) $(addprefix -o ,$(GRADE_FUNC_SDC))
+	grep -q "create_clock .*-period 800" $(GRADE_HANDOFF)/func_SS.sdc
+	python3 scripts/compare_lef.py --lef $(GRADE_HANDOFF)/sse.lef --reference $(REFERENCE_LEF) \
+	  > $(GRADE_HANDOFF_LOGS)/lef_reference.txt; status=$$?; cat $(GRADE_HANDOFF_LOGS)/lef_reference.txt; exit $$status
+	cp $(GRADE)/spares.txt $(GRADE_HANDOFF)/sse.spares
+	cd $(GRADE_HANDOFF) && sha256sum sse.spares >> SHA256SUMS

@@ -178,11 +178,14 @@ set spare_grid       {6 4}
 set spare_box_width  6.0
 set spare_tie_loads  24
 
-# Spares of every group by function, RVT masters
+# Spares of every group by function, RVT masters. The buffers come to 96,
+# against the 58 repair buffers of release 1.1's change, and the commonest
+# cone cells stand two or three to a group, so that a change of that size
+# finds them within about one group pitch.
 set spare_cells {
   AO32x1    3
-  INVx1     2
-  AND2x2    1
+  INVx1     3
+  AND2x2    2
   OAI22x1   1
   OR2x2     1
   AND3x1    1
@@ -203,8 +206,8 @@ set spare_cells {
   OR5x1     1
   AO331x1   1
   SDFHx1    1
-  BUFx2     1
-  BUFx4     1
+  BUFx2     2
+  BUFx4     2
   TIEHIx1   1
   TIELOx1   1
 }
