@@ -488,7 +488,196 @@ following table, with the fix now in the specification.
      - release 1.1 bench, run ``test=realign``: ``CTRL.run`` falling before a
        close and during a hunt
 
-6 Items found sound
+6 Review of release 2.0
+=======================
+
+Release 2.0, the 1.25 GHz grade, was reviewed by the same method, by reading
+and arithmetic alone. The review covered section 9 of the specification, the
+changed sections of the interfaces and the integration notes, and the grade's
+limits, constraints, RTL patch, flow settings and make file. The reviewer had
+no part in any of them. Findings SG-1 to SG-5 came from a first review of the
+grade's limits and planned steps, before any design work, and SG-6 to SG-11
+from the review of section 9 of the specification. The faults found are
+listed in the following table, with the fix now in the specification or the
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+
+   * - SG-1
+     - Release 1.0's flow and release 1.1's ECO stages take too long for CI
+       and no longer run there. A shared script or constraint edited for the
+       grade would move release 1.0's netlist and DEF away from run p18
+       without notice until the next full sign-off.
+     - serious
+     - The grade's scripts, settings and constraints are files that releases
+       1.0 and 1.1 do not read (``flow/1g25/``, ``constraints/1g25/``,
+       ``grade/``, ``mk/grade.mk``, ``tools/grade.mk``,
+       ``tools/synth_1g25.tcl``). A CI step of a few seconds
+       (``scripts/check_frozen.sh``) holds the 203 files that their builds,
+       benches and own checks read to release 1.1's commit by checksum.
+     - CI step ``frozen sources``, seen to fail on one line added to
+       ``flow/route.tcl``
+
+   * - SG-2
+     - The minimum core reset L >= 4 Tf + 5 Tc is 14.0 ns at 800 ps, or 17.5
+       cycles. The grade thus needs 18 cycles (14.4 ns), where release 1.0
+       states 17.
+       The locked bench holds ``rst_n`` low for 17 cycles in its
+       minimum-reset runs, and they pass because the simulation shows no
+       metastable sample.
+     - serious
+     - The specification (section 9.9), the interfaces (section 8.9) and the
+       integration notes (section 8) state 18 core cycles. The bench's
+       17-cycle runs are listed as below the grade's minimum, a weakness of
+       the locked bench at 800 ps.
+     - derivation in the specification, section 9.9; SG-8 for a bench at
+       18 cycles
+
+   * - SG-3
+     - Spare flip-flops with tied clocks and open outputs are no clock-tree
+       sinks and lie on no scan path. A fix in metal alone of release 1.1's
+       size, which took two flip-flops, would break the frozen tree and its
+       skew target or lose full scan.
+     - serious
+     - Spare flip-flops are scan flip-flops on their group's clock. They are
+       stitched into the chains before the tree is built and count in the
+       chain lengths and the skew, and only D is tied (specification,
+       section 9.8).
+     - chain check and clock script on the grade's layout; the spare list
+       (``make grade-spares``) gives the chain and position of each spare
+       flip-flop
+
+   * - SG-4
+     - The floorplan stage computes the die from the netlist at 63%
+       utilization, so a grade netlist a few percent larger would move the
+       die, the pins and the bumps.
+     - serious
+     - The grade's floorplan takes release 1.0's core of 6,646 sites by 886
+       rows. The specification derives a ceiling of 11,919 um2 of cell area
+       for 63% +- 1% (section 9.7), and the grade's floorplan check holds the
+       die to 363.20 x 243.54 um.
+     - ``make grade-check-floorplan`` in CI (``scripts/check_floorplan.py``
+       and ``scripts/check_die.py``)
+
+   * - SG-5
+     - The grade's limits file called its ceiling of 160,000 cells the
+       planned size. Sign-off accepts 1.5 times the planned size at
+       synthesis, far above the 110,000 cells that one sign-off level fits.
+     - minor
+     - The ceiling stays at twice the plan, as in release 1.0, and the
+       wording of the grade's limits file is corrected. The synthesized count
+       is recorded.
+     - runs record of runs g01 to g04 (81,028 cells at run g04)
+
+   * - SG-6
+     - The grade had no hand-off target, and release 1.0's hand-off rules
+       take the functional constraints from ``constraints/func.sdc``. The
+       chip would have received 901 ps constraints with the Liberty views of
+       an 800 ps block.
+     - serious
+     - ``make grade-handoff`` resolves the grade's own functional constraints
+       (``constraints/1g25/func.sdc``) into ``func_SS.sdc`` and
+       ``func_FF.sdc`` and then runs release 1.0's hand-off rules on the
+       grade's files. It checks that the delivered constraints clock
+       ``core_clk`` at 800 ps, compares the abstract with release 1.0's in
+       size, pins, pin shapes and order (``scripts/compare_lef.py``), and
+       adds the spare-cell list. The clock script keeps reading release
+       1.0's ``func.sdc``. This is right for the grade too, because the
+       script measures arrival times and the period does not enter them.
+     - ``make grade-handoff``
+
+   * - SG-7
+     - Every make run parses all of ``mk/*.mk``, so the grade's make file
+       could change a recipe of release 1.0 or 1.1, for example by setting a
+       variable that they use. ``mk/checks.mk``, which holds the sign-off
+       target of all three releases, was not in the checksum list.
+     - serious
+     - The frozen check also makes a dry run of every make target of releases
+       1.0 and 1.1 (``scripts/frozen_targets.txt``) in a clean copy of the
+       tree. It compares the commands with those recorded at release 1.1's
+       commit (``tools/frozen_recipes.txt``, written by
+       ``scripts/frozen_manifest.sh``).
+     - CI step ``frozen sources``, seen to fail on a thread count set in a
+       new make file, and on a rule of the grade's make file for release
+       1.0's abstract, which overrode release 1.0's own rule and was removed
+
+   * - SG-8
+     - No test holds the core reset at the grade's minimum of 18 cycles or
+       sweeps resets through a crossing transfer at 800 ps. The locked
+       bench's reset runs use 17 cycles (13.6 ns), and the unit bench of the
+       host interface and crossing runs at 901 ps.
+     - serious
+     - ``grade/tests.patch`` clocks the grade's copy of that unit bench at
+       800 ps with a minimum core reset of 18 cycles. It also fits the bench
+       to release 1.1's ``ID`` value (0x02) and framing, so that its stream
+       carries ``s_axis_tuser`` and ``s_axis_tlast`` where the writer
+       expects them. The locked bench's 17-cycle runs stay listed as a
+       weakness. Release 1.1's own copy of the unit bench was found to fail
+       on release 1.1's RTL at 901 ps with 14 errors (the ``ID`` value, and
+       the beats that release 1.1's writer discards without
+       ``s_axis_tuser``), because release 1.1 did not update it. The grade's
+       patch corrects this for the grade only.
+     - ``make grade-unit-control``, 4 seeds from random start states, pass;
+       ``make grade-unit`` runs every unit bench on the grade's RTL
+
+   * - SG-9
+     - The spares suffice by count but not by place. Release 1.1's change
+       took 139 cone cells and 58 repair buffers beside their drivers. With
+       one AND2x2 and one buffer of each size a group, its 13 AND2x2 would
+       come from 13 groups up to about 160 um away, and the 48 spare buffers
+       fall short of 58.
+     - serious
+     - Every group now holds two BUFx2 and two BUFx4 (96 buffers), three
+       INVx1 and two AND2x2, so such a change draws its AND2x2 from 7 groups
+       and its buffers from 15 (section Spare cells of
+       ``flow/1g25/settings.tcl``). The grid stays 6 x 4 at a pitch of about
+       60 um, so a fix far from a group still pays up to about one pitch of
+       wire. That limit stands.
+     - ``make grade-spares`` (the spare list and its counts, in CI); a replay
+       of release 1.1's cones on the grade's spares was not run
+
+   * - SG-10
+     - The 440 ps and 395 ps that section 9.1 leaves inside the block at the
+       stream ports overstate the logic budget. Port budgets count from the
+       tree's mean arrival of about 320 ps, and the 5% derates on it (about
+       32 ps) come on top of 27 ps of uncertainty and 33 ps of setup.
+     - minor
+     - Section 9.2 gains port rows. They allow about 331 ps of logic after
+       the ``s_axis`` inputs, 289 ps after ``m_axis_tready``, and 258 ps
+       before the ``s_axis_tready`` output and 215 ps before the ``m_axis``
+       outputs, both after clock-to-QN. Port paths are judged after the
+       clock tree is built.
+     - sign-off port slack; runs record of runs g01 to g04
+
+   * - SG-11
+     - The worst-path table of section 9.3 was timed on release 1.0's layout.
+       It lacks release 1.1's writer path from ``s_axis_tuser``, which
+       closed with only +10.5 ps at 901 ps.
+     - minor
+     - Release 1.1's layout (run e03) was timed at 800 ps. ``s_axis_tuser``
+       to ``wr_valid`` is at -91.6 ps, as bad as the lanes, and the table
+       gains that row.
+     - runs record of runs g01 to g04, section 1; sign-off slack of the
+       grade
+
+   * - SG-12
+     - Wording. The integration notes, section 8, called the port budgets of
+       section 2.2 unchanged, but the 0.9 ns bounds on ``rst_n``,
+       ``scan_in`` and ``scan_out`` become 0.8 ns in the grade. The
+       interfaces, section 1.1, give ``clk`` only as 901 ps.
+     - minor
+     - Both sections name the grade's values.
+     - ``constraints/1g25/func.sdc``, its ``set_max_delay 800`` lines
+
+7 Items found sound
 ===================
 
 The following points were checked by the same arithmetic and found to hold:

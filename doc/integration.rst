@@ -648,9 +648,11 @@ Release 2.0 is the 1.25 GHz grade of the block, built as the level
 ``sse_1g25`` with release 1.1's function (Sound-speed estimator
 specification, section 9). It is a drop-in for release 1.0. The die, the
 pins, their order and windows and the bump array are the same, so the
-chip's floorplan and bump plan do not change. The port budgets of section
-2.2, the fabric clock and the test protocol of section 5 are also unchanged.
-What changes for the chip is given in the following table.
+chip's floorplan and bump plan do not change. The fabric clock, the test
+protocol of section 5 and the port budgets of section 2.2 are also
+unchanged, except that the 0.9 ns bounds on ``rst_n``, ``scan_in`` and
+``scan_out`` become 0.8 ns. What changes for the chip is given in the
+following table.
 
 ==========================  ==========================  ==========================
 Item                        Releases 1.0 and 1.1        Release 2.0

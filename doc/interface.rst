@@ -19,10 +19,10 @@ formats carried by the streams are defined in the specification, section 2.
 
 The clock, reset and test ports are listed in the following table.
 
-==================  ====  =====  ============  =========================================
+==================  ====  =====  ============  ===============================================
 Port                Dir   Width  Clock         Description
-==================  ====  =====  ============  =========================================
-``clk``             in    1                    core clock, 901 ps
+==================  ====  =====  ============  ===============================================
+``clk``             in    1                    core clock, 901 ps (800 ps in release 2.0)
 ``hclk``            in    1                    fabric clock, 2.5 ns
 ``rst_n``           in    1      (async)       core reset, active low
 ``hresetn``         in    1      fabric        fabric synchronous reset, active low
@@ -34,7 +34,7 @@ Port                Dir   Width  Clock         Description
 ``scan_en``         in    1      shift groups  scan enable
 ``scan_in``         in    32     shift groups  chain inputs, chain c in group c/8
 ``scan_out``        out   32     shift groups  chain outputs, tied low before stitching
-==================  ====  =====  ============  =========================================
+==================  ====  =====  ============  ===============================================
 
 1.2 Beamformer stream
 ---------------------

@@ -1396,7 +1396,9 @@ fits one frame, so the reset value of ``SOLVE`` is unchanged. The port
 budgets stay in ns (360 ps on the beamformer stream each way, 405 ps on the
 slowness stream, 1.25 ns on AHB-Lite, 4 ns in test). The part of the period
 left inside the block at a stream port therefore falls from 541 to 440 ps,
-and from 496 to 395 ps at the slowness stream.
+and from 496 to 395 ps at the slowness stream. These figures are before the
+clock, derate, uncertainty and setup terms, and section 9.2 gives the logic
+budget at each port.
 
 9.2 Stage budget
 ----------------
@@ -1448,6 +1450,30 @@ Register to SRAM input     350        646 ps         550 ps         550 ps
 Register to SRAM input     near 0     679 ps         583 ps         580 ps
 =========================  =========  =============  =============  ================
 
+The port budgets count from the mean arrival of the core clock tree, about
+320 ps, and the 5% derates on that arrival at launch and at capture cost
+about 32 ps. Logic L behind an input with an input delay D must satisfy
+
+   1.05 L <= 800 - D - 32 - 27 - 33
+
+and logic L ahead of an output with an output delay D, after the register's
+clock-to-QN, must satisfy
+
+   1.05 (105 + L) <= 800 - D - 32 - 27
+
+The budgets at the stream ports are given in the following table. They rest
+on the tree's real arrival, so port paths are judged after the clock tree is
+built.
+
+================================  ===========  ================
+Port path                         D (ps)       Budget at 800 ps
+================================  ===========  ================
+``s_axis`` inputs to registers    360          331 ps
+``m_axis_tready`` to registers    405          289 ps
+Registers to ``s_axis_tready``    360          258 ps
+Registers to ``m_axis`` outputs   405          215 ps
+================================  ===========  ================
+
 9.3 Worst paths and RTL change
 ------------------------------
 
@@ -1455,13 +1481,16 @@ Release 1.0's routed layout (run p18) was timed again with its extracted
 parasitics at SS in func at an 800 ps clock, with the same uncertainty and
 derates. 1,634 endpoints fail, with a total of -44,720 ps. The worst slack,
 -94.3 ps, is run p18's +6.7 ps less the 101 ps by which the period shrinks.
-The worst path of each unit is given in the following table.
+Release 1.1's routed layout (run e03) was timed in the same way for its
+writer, whose path from ``s_axis_tuser`` closed with +10.5 ps at 901 ps. The
+worst path of each unit is given in the following table.
 
 ========================  ===================================================  ==========
 Unit                      Worst path                                           Slack (ps)
 ========================  ===================================================  ==========
 Lane                      select register through the 12 x 12 multiply into    -94.3
                           the product register
+Writer (run e03)          ``s_axis_tuser`` to ``wr_valid``                     -91.6
 Unwrap                    ``input_scale`` to ``predicted``, a 20 x 10          -88.8
                           multiply
 Solver                    ``exp_base`` to ``exp_common``, the exponent         -84.1
@@ -1526,6 +1555,10 @@ The grade's RTL is frozen when its placed timing at SS, under the conditions
 of the trials above, is within about 5% of the 800 ps period (40 ps), with
 room left for the 10 to 19 ps that release 1.0 lost between placement and
 sign-off. Run g02, with the lane change, is 8.3 ps short on a single endpoint.
+
+The flow closed release 1.1's writer path without a change of the RTL. At
+sign-off of run g04 the writer's ``misplaced`` flag, reached from
+``s_axis_tuser``, is the worst func path at +4.0 ps.
 
 9.4 Clock trees
 ---------------
@@ -1630,12 +1663,19 @@ flip-flops. Each is a sink of its local clock-tree leaf and is stitched into
 a chain, with only D tied, so a fix in metal alone keeps the clock tree and
 full scan. The spare flip-flops count in the chain lengths and in the skew.
 
+The spares form 24 groups on a grid of 6 by 4, about 60 um apart. Each group
+holds 3 AO32x1, 3 INVx1, 2 AND2x2, 2 BUFx2 and 2 BUFx4, one cell of each
+other function of the cones and one SDFHx1, with the tie cells that hold
+their inputs. A change of release 1.1's size, with its 13 AND2x2 and 58
+repair buffers, then finds its AND2x2 in 7 groups and its buffers among 96
+in 15 groups. A fix far from every group still pays up to about one pitch of
+wire. The count of each function is set in the section Spare cells of the
+grade's flow settings (``flow/1g25/settings.tcl``).
+
 Spares are held dont_touch and placed before the clock tree. They count as
 cells of the block, in the cell count and in the totals of the hold-buffer
 and SLVT shares. The hand-off lists every spare with its type and position,
-and a flip-flop with its chain position as well. The grid and the count of
-each function are set in the section Spare cells of the grade's flow
-settings (``flow/1g25/settings.tcl``).
+and a flip-flop with its chain position as well.
 
 9.9 Minimum reset lengths
 -------------------------
@@ -1674,8 +1714,8 @@ Part           Files                              Content
 RTL            ``grade/rtl.patch``                patches on top of release 1.1's patched sources,
                                                   applied in a copy in ``build/sse_1g25/src``
 Constraints    ``constraints/1g25/``              ``func.sdc`` and ``flow.sdc`` at 800 ps with
-                                                  0.8 ns bounds, beside release 1.0's shift and
-                                                  capture files
+                                                  0.8 ns bounds, and ``flow_test.sdc``, beside
+                                                  release 1.0's shift and capture files
 Flow           ``flow/1g25/``                     the grade's settings and fixed outline, with
                                                   release 1.0's other stage scripts read through
                                                   links
@@ -1683,6 +1723,13 @@ Synthesis      ``tools/synth_1g25.tcl``           the grade's synthesis script, 
 Sign-off       ``signoff/sse_1g25.toml``          configuration and limits of the grade's sign-off
                ``signoff/sse_1g25.limits.toml``
 =============  =================================  ==================================================
+
+The flow stages read ``constraints/1g25/flow_test.sdc``, which sources
+release 1.0's test constraints of the flow and repairs ``core_clk`` against
+37 ps of setup uncertainty, 10 ps over the specification's 27 ps. The flow's
+own extraction read the routed grade 7 to 8 ps short where sign-off found it
+4 to 12 ps clear, so a repair that stops at zero slack would leave the
+sign-off margin to chance. Sign-off and the layout check keep 27 ps.
 
 Releases 1.0 and 1.1 read none of these files. A step of the continuous
 integration holds every file that their builds read equal to release 1.1's

@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------------------
+.. g01_grade_closure.rst : the 1.25 GHz grade's first layouts and RTL changes
+.. ----------------------------------------------------------------------------
+
+Runs g01 to g04: the grade at 800 ps
+====================================
+
+1 Starting point
+----------------
+
+Release 1.0's routed layout (run p18) was timed again with its extracted
+parasitics at SS in func with ``core_clk`` at 800 ps. 1,634 endpoints failed,
+the worst at -94.3 ps, and release 1.1's layout (run e03) gave -95.2 ps with
+1,680 failing endpoints. The worst path of each unit, from the same reports:
+
+==============================  ==============================================  ==========
+Unit                            Worst path at 800 ps                            Slack (ps)
+==============================  ==============================================  ==========
+Lane (p18)                      ``select_a`` through the multiply to            -94.3
+                                ``product_iq``
+Writer, release 1.1 (e03)       ``s_axis_tuser`` to ``wr_valid``                -91.6
+Unwrap (p18)                    ``input_scale`` to ``predicted``                -88.8
+Solver (p18)                    ``exp_base`` to ``exp_common``                  -84.1
+Slowness stream (p18)           ``m_axis_tready`` to ``beat_index``             -61.0
+CORDIC (p18)                    ``ring_pass`` to ``ring_x``                     -58.7
+==============================  ==============================================  ==========
+
+Release 1.0's netlist was synthesized for 901 ps with 9.1% SLVT cells, so
+most of these paths were expected to close with synthesis at 800 ps and the
+flow's sizing. The runs below test that.
+
+2 Runs
+------
+
+Run g01 synthesized release 1.1's RTL at 800 ps with high effort and placed
+it in release 1.0's core; g01m did the same with medium effort. Both were
+judged at placement:
+
+.. code-block:: text
+
+   g01   place  worst slack max -36.2   tns max -94.6
+         g_angle[0].u_buffer.g_bank[0].u_sram.u_macro/ce_in       -36.22
+         g_lane[7].u_lane.product_iq[18]$_DFF_P_/D                -10.91
+   g01m  place  worst slack max -10.2   tns max -71.2
+         g_lane[0].u_lane.product_iq[22]$_DFF_P_/D                -10.20
+         u_solver.g_mac[2].u_mac.product_high[22]$_DFF_P_/D        -7.02
+
+Every unit but the lanes' product stage closed at placement. The chip
+enable path of g01 is a long net from the writer that placement repair
+buffered with RVT cells, and g01m did not show it. The product stage stayed
+about 10 ps short in both, and release 1.0 lost 10 to 19 ps between
+placement and sign-off, so it was changed in the RTL: each 12 x 12 real
+product became two 12 x 6 partial products on the upper and lower six bits
+of b, and the stage after adds the four terms of each sum (specification,
+section 9.3). Latency and every result bit stay as they were.
+
+Run g02 placed the changed lanes at -8.3 ps (one solver address path), the
+next endpoint at +12.1 ps, and went on to the routed layout. Its sign-off
+timing (``signoff run --only slack,clocks,electrical``) gave +12.2 ps of setup
+slack in func at SS, on the slowness stream's ready path:
+
+.. code-block:: text
+
+   slack  max  setup  0.012183  u_stream_out.beat_index[7]$_DFF_P_/D  m_axis_tready
+   slack  max  setup  0.019407  g_lane[5].u_lane.product_ii_high[16]$_DFF_P_/D
+   slack  min  hold   0.032370  u_crossbar.g_operand[0].operand_b[11]$_DFFE_PP_/SI
+
+The flow's own extraction read the same path at -5.0 ps. ``m_axis_tready``
+arrives 405 ps into the cycle and then ran through the carry chain of the
+beat counter, which added it as a carry in. The RTL now forms the
+incremented index from the registers alone and lets the ready signal only
+select it. Run g03 added the 720 spare cells to g02 (specification, section
+9.8), and run g04 added the beat index change to g03.
+
+3 Results
+---------
+
+The following table gives the slack of each run at its stages, at SS with
+the flow's constraints: placement and the clock tree with placement
+parasitics, the last stage on the flow's extraction of the routed layout.
+
+======  =================================  ==========  ========  =========  ===========
+Run     Change                             Placed      Tree      Routed     Routed hold
+======  =================================  ==========  ========  =========  ===========
+g01     release 1.1's RTL, high effort     -36.2       n/a       n/a        n/a
+g01m    release 1.1's RTL, medium effort   -10.2       n/a       n/a        n/a
+g02     lane partial products              -8.3        -38.7     -5.0       +5.5
+g03     g02 with spare cells               -17.8       -9.8      -8.1       -8.1
+g04     g03, beat index select             +22.0       -3.5      -7.0       +5.1
+======  =================================  ==========  ========  =========  ===========
+
+The worst routed paths of g03 and g04 are the writer's from ``s_axis_tuser``
+(``bank_strip`` in g03, ``misplaced`` in g04). The routed hold miss of g03 is
+on the ``m_axis_tdata`` outputs and did not recur in g04. On g04 the hold
+buffers take 4.69% of the standard-cell area and SLVT cells are 13.11% of
+the cells (``make cell-share``).
