@@ -99,3 +99,31 @@ the resynthesized netlist, and the routed proof of ``tools/equiv.sh`` for
 that netlist against the patched RTL. The direct proof of the ECO's layout
 against the patched RTL ended undecided (exit 2), which the project counts
 as a failure, so the two-step proof stands in for it.
+
+Release 2.0 added the following own checks, each seen to fail on the bad
+input given in the following table.
+
+==============================  ======================================================  ============================================
+Check                           Bad input                                               Result
+==============================  ======================================================  ============================================
+``scripts/check_frozen.sh``     one comment line added to ``flow/route.tcl``            ``flow/route.tcl: FAILED``, exit 1
+``scripts/check_frozen.sh``     ``THREADS := 3`` in a new make file                     recipe lines differ (``THREADS=3``), exit 1
+``scripts/check_frozen.sh``     the grade's rule for release 1.0's abstract             "overriding recipe", recipes differ, exit 1
+``scripts/check_die.py``        release 1.0's floorplan against a die 0.1 um taller     FAIL, exit 1
+``scripts/compare_lef.py``      release 1.1's abstract with ``clk`` moved by 1 um       "pin clk: shapes differs", FAIL, exit 1
+``scripts/spare_list.py``       the placed DEF with one spare cell removed              "spare_c2r1_XOR2x2_0 is missing", exit 1
+``scripts/spare_list.py``       a spare flip-flop left out of the chain file            exit 1
+``scripts/spare_list.py``       one function's count under 1.5 times its cone count     exit 1; missing section or file exit 2
+AHB unit bench, grade's copy    release 1.0's ID value and framing on release 1.1's     14 errors on each of four seeds
+                                RTL
+==============================  ======================================================  ============================================
+
+The third row was no planted input: a rule of the grade's make file for
+release 1.0's abstract overrode release 1.0's own, and the frozen check
+failed on it during development. The rule was removed. The last row is
+release 1.1's own copy of the bench, which release 1.1 left at release
+1.0's ID and framing; the grade's copy was fitted by ``grade/tests.patch``.
+The crossbar unit bench fails on release 1.1's RTL in the same way, on the
+framing faults that it injects with release 1.0's rules ("strip 21 item 0:
+tags item 0 strip 0 last 1"); the grade's copy streams correct framing,
+which release 1.1's top-level realign run covers.
