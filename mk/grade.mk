@@ -270,3 +270,19 @@ grade-handoff: grade-gds grade-spares $(GRADE_FUNC_SDC)
 	  > $(GRADE_HANDOFF_LOGS)/lef_reference.txt; status=$$?; cat $(GRADE_HANDOFF_LOGS)/lef_reference.txt; exit $$status
 	cp $(GRADE)/spares.txt $(GRADE_HANDOFF)/sse.spares
 	cd $(GRADE_HANDOFF) && sha256sum sse.spares >> SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The grade's layout drawn as release 1.0's floorplan picture, with the spare
+# cells over it
+GRADE_IMAGE := doc/images/sse_1g25.png
+
+.PHONY: grade-image
+
+grade-image: grade-spares flow/floorplan_image.py
+	awk 'NR > 3 { print $$2 }' $(GRADE)/spares.txt > $(GRADE)/spare_names.txt
+	DEF_FILE=$(GRADE_FINAL_DEF) LEF_FILES="$(LAYOUT_LEFS)" IMAGE_FILE=$(GRADE_IMAGE) \
+	  HIGHLIGHT_FILE=$(GRADE)/spare_names.txt HIGHLIGHT_TITLE="spare cells" \
+	  $(PYTHON_EXE) flow/floorplan_image.py

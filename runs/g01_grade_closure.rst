@@ -2,7 +2,7 @@
 .. g01_grade_closure.rst : the 1.25 GHz grade's first layouts and RTL changes
 .. ----------------------------------------------------------------------------
 
-Runs g01 to g04: the grade at 800 ps
+Runs g01 to g05: the grade at 800 ps
 ====================================
 
 1 Starting point
@@ -87,6 +87,7 @@ g01m    release 1.1's RTL, medium effort   -10.2       n/a       n/a        n/a
 g02     lane partial products              -8.3        -38.7     -5.0       +5.5
 g03     g02 with spare cells               -17.8       -9.8      -8.1       -8.1
 g04     g03, beat index select             +22.0       -3.5      -7.0       +5.1
+g05     g04, spares, repair margin         +10.5       -11.7     +0.6       +5.2
 ======  =================================  ==========  ========  =========  ===========
 
 The worst routed paths of g03 and g04 are the writer's from ``s_axis_tuser``
@@ -94,3 +95,26 @@ The worst routed paths of g03 and g04 are the writer's from ``s_axis_tuser``
 on the ``m_axis_tdata`` outputs and did not recur in g04. On g04 the hold
 buffers take 4.69% of the standard-cell area and SLVT cells are 13.11% of
 the cells (``make cell-share``).
+
+Sign-off of g04 (``--only slack,clocks,electrical``, func at SS) read the
+writer's path at +4.0 ps and the lanes' new third stage close behind:
+
+.. code-block:: text
+
+   slack  max  setup  0.003993  u_writer.misplaced$_SDFF_PP0_/D         s_axis_tuser
+   slack  max  setup  0.005107  g_lane[4].u_lane.product_im[24]$_DFF_P_/D
+   slack  max  setup  0.008043  u_crossbar.g_operand[5].transport_b[26]$_DFFE_PP_/D
+
+4 Repair margin and spares
+--------------------------
+
+The flow's extraction read the routed grade 7 to 8 ps short where sign-off
+found it 4 to 12 ps clear, so the flow's repair, which stops at zero on its
+own figures, left the sign-off margin to the spread between the two. From
+run g05 the layout stages read ``constraints/1g25/flow_test.sdc``, which
+repairs ``core_clk`` against 37 ps of setup uncertainty; sign-off and the
+layout check keep the specification's 27 ps. The review's finding SG-9 also
+added buffers, inverters and AND2 cells to every spare group (816 spares and
+120 tie cells in 24 groups). Run g05 ended at +0.6 ps on its own 37 ps,
+that is +10.6 ps at 27 ps, with hold at +5.2 ps, and the hold buffers take
+4.33% of the cell area and SLVT cells 11.23% of the cells.

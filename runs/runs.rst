@@ -94,3 +94,42 @@ slack is the flow's extraction of the patched layout; its cells and area
 are those of the patched RTL's synthesis (``e01_realign.rst``). Records of the runs that decided
 something: ``p01_fabric_reset.rst``,
 ``p03_crossbar_rounding.rst``, ``lanes.rst`` and, for the bench, ``mutants.rst``. ``signoff.rst`` holds excerpts of the sign-off reports and ``checks.rst`` how each own check was seen to fail.
+
+Release 2.0 runs
+----------------
+
+The runs of the 1.25 GHz grade are of the full design at LANES = 8 in
+release 1.0's core, at the 800 ps core clock. Up to the clock tree, slack is
+at SS with the flow's constraints, scan flip-flops, clock gates, 5% derates
+and placement parasitics; the last stage is read on the flow's extraction of
+the routed layout, setup at SS and hold at FF. From g05 on the flow repairs
+against 37 ps of setup uncertainty, and the table gives its slack at that
+figure. Cells and area are the synthesized netlist's, from Liberty; the
+spare cells come on top in the layout.
+
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+Run     Change                       Stage    WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Cells       Area (um2)
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+g01     release 1.1's RTL at 800 ps  place    -36.2     -94.6     +8.2        n/a       n/a    75,738      53,400.6
+g01m    g01 at medium effort         place    -10.2     -71.2     +8.5        n/a       n/a    82,091      53,740.3
+g02     lane partial products        final    -5.0      -5.0      +5.5        0         0      76,230      53,552.2
+g03     g02 with 720 spare cells     GDS      -8.1      -60.3     -8.1        0         0      76,230      53,552.2
+g04     g03, beat index select       GDS      -7.0      -7.0      +5.1        0         0      81,028      53,786.0
+g05     g04, 816 spares, margin      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+
+The record of g01 to g05 is ``g01_grade_closure.rst``. Sign-off read g02 at
++12.2 ps and g04 at +4.0 ps of func setup slack at SS, where the flow's
+extraction read -5.0 and -7.0 ps. Run g05 is the grade's layout of this
+commit series; its sign-off is in ``signoff.rst``.
+
+Grade RTL freeze
+----------------
+
+The grade's RTL was frozen with run g02, whose placed timing at SS was
+-8.3 ps, within 5% of the 800 ps period (40 ps), with room for the 10 to
+19 ps that release 1.0 lost between placement and sign-off. One change came
+after it, with a reason from g02's sign-off report: the slowness stream's
+beat index, whose carry chain took ``m_axis_tready`` (+12.2 ps at sign-off,
+-5.0 ps on the flow's extraction). Runs g04 and g05 are built from the frozen
+RTL with that change, ``grade/rtl.patch`` of commit 7354389.
