@@ -74,7 +74,7 @@ GRADE_SETTINGS := $(GRADE_FLOW)/settings.tcl $(GRADE_FLOW)/load.tcl constraints/
 
 GRADE_SYNTH_INPUTS     = $(GRADE_RTL) $(GRADE_SDC) $(GRADE_SYNTH_SCRIPT)
 GRADE_FLOORPLAN_INPUTS = $(GRADE_NETLIST) $(GRADE_SDC) $(GRADE_CELL_LEFS) $(GRADE_SETTINGS) \
-  $(addprefix $(GRADE_FLOW)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
+  $(addprefix $(GRADE_FLOW)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl pin_positions.tcl scan_swap.tcl bumps.tcl)
 GRADE_PLACE_INPUTS     = $(GRADE_FLOORPLAN_DEF) $(GRADE_SDC) $(GRADE_TEST_SDC) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,place.tcl spares.tcl scan_stitch.tcl)
 GRADE_CTS_INPUTS       = $(GRADE_PLACED_DEF) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
