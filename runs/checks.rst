@@ -111,6 +111,7 @@ Check                           Bad input                                       
 ``scripts/check_frozen.sh``     the grade's rule for release 1.0's abstract             "overriding recipe", recipes differ, exit 1
 ``scripts/check_die.py``        release 1.0's floorplan against a die 0.1 um taller     FAIL, exit 1
 ``scripts/compare_lef.py``      release 1.1's abstract with ``clk`` moved by 1 um       "pin clk: shapes differs", FAIL, exit 1
+``scripts/compare_lef.py``      the abstract of run g05 against release 1.0's           324 pins' shapes differ, FAIL, exit 1
 ``scripts/spare_list.py``       the placed DEF with one spare cell removed              "spare_c2r1_XOR2x2_0 is missing", exit 1
 ``scripts/spare_list.py``       a spare flip-flop left out of the chain file            exit 1
 ``scripts/spare_list.py``       one function's count under 1.5 times its cone count     exit 1; missing section or file exit 2
@@ -118,9 +119,12 @@ AHB unit bench, grade's copy    release 1.0's ID value and framing on release 1.
                                 RTL
 ==============================  ======================================================  ============================================
 
-The third row was no planted input: a rule of the grade's make file for
-release 1.0's abstract overrode release 1.0's own, and the frozen check
-failed on it during development. The rule was removed. The last row is
+Two rows had no planted input. A rule of the grade's make file for release
+1.0's abstract overrode release 1.0's own, and the frozen check failed on it
+during development; the rule was removed. The pin placer put 324 pins of run
+g05 away from release 1.0's positions along their edges, and the abstract
+comparison failed on the hand-off of g05; the grade's pins now come from a
+table of release 1.0's positions (``flow/1g25/pin_positions.tcl``). The last row is
 release 1.1's own copy of the bench, which release 1.1 left at release
 1.0's ID and framing; the grade's copy was fitted by ``grade/tests.patch``.
 The crossbar unit bench fails on release 1.1's RTL in the same way, on the

@@ -2,7 +2,7 @@
 .. g01_grade_closure.rst : the 1.25 GHz grade's first layouts and RTL changes
 .. ----------------------------------------------------------------------------
 
-Runs g01 to g05: the grade at 800 ps
+Runs g01 to g06: the grade at 800 ps
 ====================================
 
 1 Starting point
@@ -88,6 +88,7 @@ g02     lane partial products              -8.3        -38.7     -5.0       +5.5
 g03     g02 with spare cells               -17.8       -9.8      -8.1       -8.1
 g04     g03, beat index select             +22.0       -3.5      -7.0       +5.1
 g05     g04, spares, repair margin         +10.5       -11.7     +0.6       +5.2
+g06     g05, release 1.0's pin table     -1.5        -43.5     +1.5       +5.1
 ======  =================================  ==========  ========  =========  ===========
 
 The worst routed paths of g03 and g04 are the writer's from ``s_axis_tuser``
@@ -118,3 +119,17 @@ added buffers, inverters and AND2 cells to every spare group (816 spares and
 120 tie cells in 24 groups). Run g05 ended at +0.6 ps on its own 37 ps,
 that is +10.6 ps at 27 ps, with hold at +5.2 ps, and the hold buffers take
 4.33% of the cell area and SLVT cells 11.23% of the cells.
+
+5 Pins
+------
+
+The hand-off of g05 compared its abstract with release 1.0's and found 324
+signal pins away from release 1.0's positions along their edges: the pin
+placer chooses slots within each window by the netlist, and the grade's
+netlist is not release 1.0's. Run g06 places every signal pin from
+``flow/1g25/pin_positions.tcl``, a table that ``scripts/pin_table.py`` wrote
+from release 1.0's floorplan, and a trial floorplan gave release 1.0's PINS
+section exactly, with the pins fixed. g06 routed at +1.5 ps on its 37 ps
+(+11.5 ps at 27 ps), hold +5.1 ps, and its layout check, chains, spare
+list, floorplan and die checks and four-state check pass; hold buffers are
+5.00% of the cell area and SLVT cells 11.15% of the cells.

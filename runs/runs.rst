@@ -116,12 +116,16 @@ g02     lane partial products        final    -5.0      -5.0      +5.5        0 
 g03     g02 with 720 spare cells     GDS      -8.1      -60.3     -8.1        0         0      76,230      53,552.2
 g04     g03, beat index select       GDS      -7.0      -7.0      +5.1        0         0      81,028      53,786.0
 g05     g04, 816 spares, margin      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
+g06     g05, release 1.0's pins     GDS      +1.5      0         +5.1        0         0      81,028      53,786.0
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 The record of g01 to g05 is ``g01_grade_closure.rst``. Sign-off read g02 at
 +12.2 ps and g04 at +4.0 ps of func setup slack at SS, where the flow's
-extraction read -5.0 and -7.0 ps. Run g05 is the grade's layout of this
-commit series; its sign-off is in ``signoff.rst``.
+extraction read -5.0 and -7.0 ps. Run g05 placed 324 pins away from release
+1.0's positions, which the hand-off's abstract check found, and its sign-off
+was stopped after 15 checks had passed. Run g06 takes every signal pin from
+a table of release 1.0's positions and is the layout of release 2.0; its
+sign-off is in ``signoff.rst``.
 
 Grade RTL freeze
 ----------------
@@ -132,4 +136,28 @@ The grade's RTL was frozen with run g02, whose placed timing at SS was
 after it, with a reason from g02's sign-off report: the slowness stream's
 beat index, whose carry chain took ``m_axis_tready`` (+12.2 ps at sign-off,
 -5.0 ps on the flow's extraction). Runs g04 and g05 are built from the frozen
-RTL with that change, ``grade/rtl.patch`` of commit 7354389.
+RTL with that change, ``grade/rtl.patch`` of commit 7354389, and so is g06.
+
+Releases 1.0 and 1.1 rebuilt
+----------------------------
+
+``make gds realign-gds THREADS=8`` in a fresh clone of commit 6fc0003, with an
+empty build folder and an empty HOME, rebuilt release 1.0's layout and release
+1.1's ECO in 1,340 s beside the grade's sign-off checks. Its netlists and DEF
+are byte for byte those of the clean build of commit d6fb0ec, whose layouts
+are runs p18 and e03. The following table gives their SHA-256 sums.
+
+=================================  ================================================================
+File                               SHA-256
+=================================  ================================================================
+sse/synth/sse.v                    7b68add1d6df0e70dc48183011bb78294d2407ae540b58c10a975b98f89d6da7
+sse/final/sse.v                    4b1d45dc4b4fc14d110624d071d1655457cbe9a30f9a5866df264a30e8543458
+sse/final/sse.def                  69d6dd7ac68a5f5300de5fe658fbd43ddd6be3acecbea746f133526b17e468ab
+realign/final/sse.v                62b37c7b110616960edc2abe102029c439bd12ccadde1a476e0b2dd519908e21
+realign/final/sse.def              95a71ce0dcbfa5d68f2fc9943634523302d4da6858113499ab1b3ed55834fdb7
+=================================  ================================================================
+
+The synthesized netlist is release 1.0's (``sse/synth/sse.v``), the routed
+netlist and DEF of ``sse/final`` are run p18's, and those of
+``realign/final`` run e03's. CI holds the files and make recipes that
+produce them to release 1.1's commit (``scripts/check_frozen.sh``).
