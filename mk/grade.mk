@@ -26,6 +26,7 @@ GRADE_FLOORPLAN_DIR := $(GRADE)/floorplan
 GRADE_PLACE_DIR     := $(GRADE)/place
 GRADE_CTS_DIR       := $(GRADE)/cts
 GRADE_ROUTE_DIR     := $(GRADE)/route
+GRADE_PIN_ECO_DIR   := $(GRADE)/pin_eco
 GRADE_FINAL_DIR     := $(GRADE)/final
 
 GRADE_NETLIST       := $(GRADE_SYNTH_DIR)/sse.v
@@ -35,10 +36,11 @@ GRADE_FLOORPLAN_DEF := $(GRADE_FLOORPLAN_DIR)/sse.def
 GRADE_PLACED_DEF    := $(GRADE_PLACE_DIR)/sse.def
 GRADE_CTS_ODB       := $(GRADE_CTS_DIR)/sse.odb
 GRADE_ROUTED_ODB    := $(GRADE_ROUTE_DIR)/sse.odb
+GRADE_PIN_ECO_ODB   := $(GRADE_PIN_ECO_DIR)/sse.odb
 GRADE_FINAL_DEF     := $(GRADE_FINAL_DIR)/sse.def
 GRADE_FINAL_GDS     := $(GRADE_FINAL_DIR)/sse.gds
 
-.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-finish grade-gds grade-flow
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-route grade-pin-eco grade-finish grade-gds grade-flow
 
 grade-src:       $(GRADE_SRC)/tree.sha
 grade-synth:     $(GRADE_NETLIST)
@@ -46,6 +48,7 @@ grade-floorplan: $(GRADE_FLOORPLAN_DEF)
 grade-place:     $(GRADE_PLACED_DEF)
 grade-cts:       $(GRADE_CTS_ODB)
 grade-route:     $(GRADE_ROUTED_ODB)
+grade-pin-eco:   $(GRADE_PIN_ECO_ODB)
 grade-finish:    $(GRADE_FINAL_DEF)
 grade-gds:       $(GRADE_FINAL_GDS)
 grade-flow:      grade-gds
@@ -74,14 +77,16 @@ GRADE_SETTINGS := $(GRADE_FLOW)/settings.tcl $(GRADE_FLOW)/load.tcl constraints/
 
 GRADE_SYNTH_INPUTS     = $(GRADE_RTL) $(GRADE_SDC) $(GRADE_SYNTH_SCRIPT)
 GRADE_FLOORPLAN_INPUTS = $(GRADE_NETLIST) $(GRADE_SDC) $(GRADE_CELL_LEFS) $(GRADE_SETTINGS) \
-  $(addprefix $(GRADE_FLOW)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl pin_positions.tcl scan_swap.tcl bumps.tcl)
+  $(addprefix $(GRADE_FLOW)/,floorplan.tcl macros.tcl channels.tcl pdn.tcl supply.tcl pins.tcl scan_swap.tcl bumps.tcl)
 GRADE_PLACE_INPUTS     = $(GRADE_FLOORPLAN_DEF) $(GRADE_SDC) $(GRADE_TEST_SDC) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,place.tcl spares.tcl scan_stitch.tcl)
 GRADE_CTS_INPUTS       = $(GRADE_PLACED_DEF) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,cts.tcl clock_balance.tcl)
 GRADE_ROUTE_INPUTS     = $(GRADE_CTS_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,route.tcl clock_balance.tcl)
-GRADE_FINISH_INPUTS    = $(GRADE_ROUTED_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
+GRADE_PIN_ECO_INPUTS   = $(GRADE_ROUTED_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
+  $(addprefix $(GRADE_FLOW)/,pin_eco.tcl pin_positions.tcl)
+GRADE_FINISH_INPUTS    = $(GRADE_PIN_ECO_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,supply.tcl finish.tcl)
 GRADE_GDS_INPUTS       = $(GRADE_FINAL_DEF) $(GRADE_FLOW)/gds.py
 
@@ -102,7 +107,10 @@ $(GRADE_CTS_DIR)/inputs.sha: $(GRADE_PLACED_DEF) FORCE
 $(GRADE_ROUTE_DIR)/inputs.sha: $(GRADE_CTS_ODB) FORCE
 	$(call stamp,$(GRADE_ROUTE_INPUTS))
 
-$(GRADE_FINAL_DIR)/inputs.sha: $(GRADE_ROUTED_ODB) FORCE
+$(GRADE_PIN_ECO_DIR)/inputs.sha: $(GRADE_ROUTED_ODB) FORCE
+	$(call stamp,$(GRADE_PIN_ECO_INPUTS))
+
+$(GRADE_FINAL_DIR)/inputs.sha: $(GRADE_PIN_ECO_ODB) FORCE
 	$(call stamp,$(GRADE_FINISH_INPUTS))
 
 $(GRADE_FINAL_DIR)/gds.sha: $(GRADE_FINAL_DEF) FORCE
@@ -147,8 +155,16 @@ $(GRADE_ROUTED_ODB): $(GRADE_ROUTE_DIR)/inputs.sha
 	  || { tail -30 $(GRADE_ROUTE_DIR)/route.log; exit 1; }
 	@grep -E "GRT-9011|^worst slack" $(GRADE_ROUTE_DIR)/route.log
 
+# Release 1.0's pin positions on the routed database, with their nets routed
+# again
+$(GRADE_PIN_ECO_ODB): $(GRADE_PIN_ECO_DIR)/inputs.sha
+	ROUTED_ODB=$(GRADE_ROUTED_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) RESULTS=$(GRADE_PIN_ECO_DIR) \
+	  THREADS=$(THREADS) $(PNR_RUN) $(GRADE_FLOW)/pin_eco.tcl > $(GRADE_PIN_ECO_DIR)/pin_eco.log 2>&1 \
+	  || { tail -30 $(GRADE_PIN_ECO_DIR)/pin_eco.log; exit 1; }
+	@grep -E "^pin eco" $(GRADE_PIN_ECO_DIR)/pin_eco.log
+
 $(GRADE_FINAL_DEF): $(GRADE_FINAL_DIR)/inputs.sha
-	ROUTED_ODB=$(GRADE_ROUTED_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) RESULTS=$(GRADE_FINAL_DIR) \
+	ROUTED_ODB=$(GRADE_PIN_ECO_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) RESULTS=$(GRADE_FINAL_DIR) \
 	  THREADS=$(THREADS) $(PNR_RUN) $(GRADE_FLOW)/finish.tcl > $(GRADE_FINAL_DIR)/finish.log 2>&1 \
 	  || { tail -30 $(GRADE_FINAL_DIR)/finish.log; exit 1; }
 	cp $(GRADE_PLACE_DIR)/sse.chains $(GRADE_FINAL_DIR)/sse.chains
@@ -286,3 +302,21 @@ grade-image: grade-spares flow/floorplan_image.py
 	DEF_FILE=$(GRADE_FINAL_DEF) LEF_FILES="$(LAYOUT_LEFS)" IMAGE_FILE=$(GRADE_IMAGE) \
 	  HIGHLIGHT_FILE=$(GRADE)/spare_names.txt HIGHLIGHT_TITLE="spare cells" \
 	  $(PYTHON_EXE) flow/floorplan_image.py
+
+# ----------------------------------------------------------------------------
+# Clock ECO trial
+# ----------------------------------------------------------------------------
+
+# One round of moving the gated clock trees on the routed database, into a
+# folder of its own; the release's layout does not take it (runs record
+# g01_grade_closure.rst, section 6)
+GRADE_CLOCK_ECO := $(GRADE)/clock_eco
+
+.PHONY: grade-clock-eco
+
+grade-clock-eco: $(GRADE_ROUTED_ODB)
+	@mkdir -p $(GRADE_CLOCK_ECO)
+	ROUTED_ODB=$(GRADE_ROUTED_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) RESULTS=$(GRADE_CLOCK_ECO) \
+	  THREADS=$(THREADS) $(PNR_RUN) $(GRADE_FLOW)/clock_eco.tcl > $(GRADE_CLOCK_ECO)/clock_eco.log 2>&1 \
+	  || { tail -30 $(GRADE_CLOCK_ECO)/clock_eco.log; exit 1; }
+	@grep "^clock eco" $(GRADE_CLOCK_ECO)/clock_eco.log
