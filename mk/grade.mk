@@ -292,14 +292,16 @@ grade-handoff: grade-gds grade-spares $(GRADE_FUNC_SDC)
 # ----------------------------------------------------------------------------
 
 # The grade's layout drawn as release 1.0's floorplan picture, with the spare
-# cells over it
+# cells over it. The picture's script reads placed pins only, and the pin
+# ECO fixes them, so it reads a copy that calls them placed.
 GRADE_IMAGE := doc/images/sse_1g25.png
 
 .PHONY: grade-image
 
 grade-image: grade-spares flow/floorplan_image.py
 	awk 'NR > 3 { print $$2 }' $(GRADE)/spares.txt > $(GRADE)/spare_names.txt
-	DEF_FILE=$(GRADE_FINAL_DEF) LEF_FILES="$(LAYOUT_LEFS)" IMAGE_FILE=$(GRADE_IMAGE) \
+	sed '/^PINS/,/^END PINS/s/+ FIXED (/+ PLACED (/' $(GRADE_FINAL_DEF) > $(GRADE)/image.def
+	DEF_FILE=$(GRADE)/image.def LEF_FILES="$(LAYOUT_LEFS)" IMAGE_FILE=$(GRADE_IMAGE) \
 	  HIGHLIGHT_FILE=$(GRADE)/spare_names.txt HIGHLIGHT_TITLE="spare cells" \
 	  $(PYTHON_EXE) flow/floorplan_image.py
 

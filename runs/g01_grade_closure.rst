@@ -2,7 +2,7 @@
 .. g01_grade_closure.rst : the 1.25 GHz grade's first layouts and RTL changes
 .. ----------------------------------------------------------------------------
 
-Runs g01 to g06: the grade at 800 ps
+Runs g01 to g07: the grade at 800 ps
 ====================================
 
 1 Starting point
@@ -88,7 +88,8 @@ g02     lane partial products              -8.3        -38.7     -5.0       +5.5
 g03     g02 with spare cells               -17.8       -9.8      -8.1       -8.1
 g04     g03, beat index select             +22.0       -3.5      -7.0       +5.1
 g05     g04, spares, repair margin         +10.5       -11.7     +0.6       +5.2
-g06     g05, release 1.0's pin table     -1.5        -43.5     +1.5       +5.1
+g06     g05, release 1.0's pin table       -1.5        -43.5     +1.5       +5.1
+g07     g05 to routing, pin ECO            +10.5       -11.7     +0.6       +5.2
 ======  =================================  ==========  ========  =========  ===========
 
 The worst routed paths of g03 and g04 are the writer's from ``s_axis_tuser``
@@ -133,3 +134,69 @@ section exactly, with the pins fixed. g06 routed at +1.5 ps on its 37 ps
 (+11.5 ps at 27 ps), hold +5.1 ps, and its layout check, chains, spare
 list, floorplan and die checks and four-state check pass; hold buffers are
 5.00% of the cell area and SLVT cells 11.15% of the cells.
+
+6 Clock trees of g06
+--------------------
+
+The clock script (``make clock-report`` on sign-off's parasitics) passed on
+g05     g04, spares, repair margin         +10.5       -11.7     +0.6       +5.2
+
+======================================  ==============  ==============  =======
+Figure                                  g05             g06             Limit
+======================================  ==============  ==============  =======
+Core skew, SS / FF                      57.6 / 51.8     77.7 / 73.3     60 ps
+Insertion, SS / FF                      361.9 / 248.6   384.2 / 273.0   380 ps
+Shift group 2 skew, SS / FF             57.6 / 51.8     77.7 / 73.3     60 ps
+Fabric against the group means, SS      10.7            11.1            30 ps
+Spread of the group means, SS / FF      14.7 / 6.7      10.2 / 7.2      100 ps
+======================================  ==============  ==============  =======
+
+Both ends lie in group 2, on the crossbar's gated trees: the operand gate of
+operand 7 and the transport gate of operand 1 reach their sinks at 383.5 and
+382.6 ps, the transport gate of operand 4 at 305.8 ps, while the group's
+ungated tree spans 311.7 to 338.4 ps. The gates sit together near the core's
+centre and their trees run out to the lanes, so their lengths differ by up
+to 50 ps. Three attempts were made on g06's routed database:
+
+#. The route stage's own evening out of the routed trees
+   (``repair_clock_tree``, judged by the worst slack) made one round, which
+   left core_clk at 92.2 ps of the router's own skew figure and cost setup
+   (-13.7 ps), and undid it.
+#. The same repair judged by the total slack of failing ends, in a stage of
+   its own: 92.7 to 89.2 ps, undone again.
+#. ``flow/1g25/clock_eco.tcl`` (``make grade-clock-eco``) moved six gated
+   trees up by the buffer that drives their gate and put delay cells ahead of
+   four gates. On the flow's extraction, one round took the sinks from 306.6
+   to 385.2 ps to 311.6 to 378.4 ps (78.6 to 66.8 ps); a second round on its
+   result gave 323.2 to 387.6 ps, because a moved gate loads its new net and
+   a delay cell with its wire adds about twice the 15.5 ps assumed.
+
+None reached 60 ps. Since g05's trees had passed, the pins went back to the
+pin placer at the floorplan, and a stage between routing and finish
+(``flow/1g25/pin_eco.tcl``) now moves them onto release 1.0's positions on
+the routed database and routes only their nets again.
+
+7 Run g07, the layout of release 2.0
+------------------------------------
+
+Run g07 rebuilt g05 byte for byte to routing (the same slack at every
+stage), and the pin ECO moved 324 of the 492 signal pins, destroyed their
+nets' wires and routed them again, with 0 router violations. Its PINS
+section equals release 1.0's final DEF but for the pins' FIXED status. The
+clock trees are g05's: core skew 57.6 / 51.8 ps and insertion 361.9 /
+248.6 ps at SS / FF, every shift group within 57.6 ps, and the fabric tree
+10.7 ps from the group means (``make clock-report`` on sign-off's
+parasitics). The flow's extraction read +0.6 ps of setup on its 37 ps, that
+is +10.6 ps at 27 ps, and +5.2 ps of hold; the layout, chain, spare-cell,
+floorplan and die checks, the shift simulation, the four-state check and
+the equivalence proof pass, and the shift IR drop is 0.24% (VDD) and 0.22%
+(VSS) at 1.25 times 14.2 mW.
+
+Its sign-off with the release bars failed on one hold endpoint in capture
+at FF, -12.0 ps from ``scan_en`` to the chip enable of the solver's even
+vector SRAM, whose 50 ps input hold the capture mode times with scan_en's
+minimum input delay of 0. The flow's test constraints give ``scan_en`` no
+input delay, so hold repair never saw that path; release 1.0 met it by its
+placement. The fix is an entry for ``scan_en`` in the grade's flow test
+constraints and another layout and sign-off, which this release did not
+reach; the miss stands in ``signoff/pending``.

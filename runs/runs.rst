@@ -116,16 +116,21 @@ g02     lane partial products        final    -5.0      -5.0      +5.5        0 
 g03     g02 with 720 spare cells     GDS      -8.1      -60.3     -8.1        0         0      76,230      53,552.2
 g04     g03, beat index select       GDS      -7.0      -7.0      +5.1        0         0      81,028      53,786.0
 g05     g04, 816 spares, margin      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
-g06     g05, release 1.0's pins     GDS      +1.5      0         +5.1        0         0      81,028      53,786.0
+g06     g05, release 1.0's pins      GDS      +1.5      0         +5.1        0         0      81,028      53,786.0
+g07     g05 to routing, pin ECO      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
-The record of g01 to g05 is ``g01_grade_closure.rst``. Sign-off read g02 at
+The record of g01 to g07 is ``g01_grade_closure.rst``. Sign-off read g02 at
 +12.2 ps and g04 at +4.0 ps of func setup slack at SS, where the flow's
 extraction read -5.0 and -7.0 ps. Run g05 placed 324 pins away from release
 1.0's positions, which the hand-off's abstract check found, and its sign-off
-was stopped after 15 checks had passed. Run g06 takes every signal pin from
-a table of release 1.0's positions and is the layout of release 2.0; its
-sign-off is in ``signoff.rst``.
+was stopped after 15 checks had passed. Run g06 took every signal pin from a
+table of release 1.0's positions at the floorplan, which moved placement
+enough to leave the crossbar's gated clock trees 78 ps apart; its sign-off
+was stopped after 24 checks had passed. Run g07 rebuilt g05 to routing and
+moved the 324 pins onto release 1.0's positions by an ECO on the routed
+database (``flow/1g25/pin_eco.tcl``); it is the layout of release 2.0, and
+its sign-off is in ``signoff.rst``.
 
 Grade RTL freeze
 ----------------
