@@ -1716,9 +1716,9 @@ RTL            ``grade/rtl.patch``                patches on top of release 1.1'
 Constraints    ``constraints/1g25/``              ``func.sdc`` and ``flow.sdc`` at 800 ps with
                                                   0.8 ns bounds, and ``flow_test.sdc``, beside
                                                   release 1.0's shift and capture files
-Flow           ``flow/1g25/``                     the grade's settings and fixed outline, with
-                                                  release 1.0's other stage scripts read through
-                                                  links
+Flow           ``flow/1g25/``                     the grade's settings, fixed outline, spare
+                                                  cells and pin ECO, with release 1.0's other
+                                                  stage scripts read through links
 Synthesis      ``tools/synth_1g25.tcl``           the grade's synthesis script, high effort
 Sign-off       ``signoff/sse_1g25.toml``          configuration and limits of the grade's sign-off
                ``signoff/sse_1g25.limits.toml``
@@ -1731,6 +1731,15 @@ own extraction read the routed grade 7 to 8 ps short where sign-off found it
 4 to 12 ps clear, so a repair that stops at zero slack would leave the
 sign-off margin to chance. Sign-off and the layout check keep 27 ps.
 
+The pins are placed by release 1.0's pin placer at the floorplan, and a
+stage between routing and finish (``flow/1g25/pin_eco.tcl``) then moves every
+signal pin onto release 1.0's position, layer and size from
+``flow/1g25/pin_positions.tcl``, which ``scripts/pin_table.py`` wrote from
+release 1.0's floorplan, and routes the moved pins' nets again. Taking the
+table at the floorplan instead changed the placement enough to leave the
+crossbar's gated clock trees 78 ps apart (run g06).
+
 Releases 1.0 and 1.1 read none of these files. A step of the continuous
 integration holds every file that their builds read equal to release 1.1's
-text, by checksum.
+text by checksum, and the commands of their make targets equal to release
+1.1's by a dry run.
