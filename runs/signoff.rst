@@ -5,6 +5,67 @@
 Sign-off excerpts
 =================
 
+Release 2.0, run g07, with the release bars
+--------------------------------------------
+
+The layout of run g07 (the flow of commit 41349cb, built in a folder of its
+own) was judged with the release bars in the project's workspace::
+
+    signoff run signoff/sse_1g25.toml --release -D layout=/var/cache/g1g25/g07 -j 8 --out build/signoff/grade
+
+It took 5,777 s on eight jobs. Every check passed but slack, whose one
+failing item is a hold endpoint in capture at FF, and record, which needs a
+row of ``runs/signoff.csv`` for the grade that only a run with ``--record``
+writes, and ``--record`` cannot be given with ``--release``::
+
+    PASS  bench        20 of 20 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 315 s
+    PASS  equiv        6 of 6 items passed, 398 s
+    PASS  lvs          7 of 7 items passed, 2603 s
+    PASS  rtl          7 of 7 items passed, 2637 s
+    PASS  electrical   19 of 19 items passed, 2917 s
+    FAIL  slack        53 of 54 items passed, 2925 s
+            fail hold/capture/FF: -0.012037 ns (at least 0), scan_en to u_solver.u_even.u_macro/ce_in; 1 of 49161 endpoints miss, by 0.01204 ns in all
+    PASS  gatesim      24 of 24 items passed, 3214 s
+    PASS  mutants      2 of 2 items passed, 3861 s
+    PASS  drc          3 of 3 items passed, 4190 s
+    PASS  clocks       36 of 36 items passed, 5000 s
+    PASS  ir           2 of 2 items passed, 5094 s
+    PASS  routing      6 of 6 items passed, 5777 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sse_1g25: run once with --record, and commit it
+    SIGNOFF FAIL sse_1g25 (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, levels, faults
+
+The worst slack by mode and corner, from the run's timing reports, is given
+in the following table.
+
+=======  ==============  ==============  ===========  ===========
+Mode     Setup SS (ps)   Setup FF (ps)   Hold SS      Hold FF
+=======  ==============  ==============  ===========  ===========
+func     +16.5           +173.1          +27.5        +4.0
+shift    +1,444.4        +1,772.0        +27.5        +4.0
+capture  +4,407.8        +5,051.8        +27.5        -12.0
+=======  ==============  ==============  ===========  ===========
+
+Static IR drop in func is 1.39% on VDD (9.71 mV) and 1.75% on VSS
+(12.3 mV) at 226 mW, against 2.4% at 1 x, with the active SRAMs counted at
+3.4 and 1.7 mW. Coverage is 98.99% of lines and 97.53% of branches, and
+the mutants caught are 27 of 30 (90%) and 20 of 20 in control. The three
+mutants that survive are release 1.1's (the result
+buffer's occupancy, the unwrap's last flag and a store SRAM's write enable),
+none in the grade's changes. The rtl check notes that 1,436 of 49,249
+compare points, the lanes' partial products, rest on 20,000 random cycles.
+The failing hold endpoint is the short path from ``scan_en`` through one
+NOR2 to the SRAM's chip enable, which capture mode times against the SRAM's
+50 ps input hold with ``scan_en``'s minimum input delay of 0; the flow's
+test constraints give ``scan_en`` no input delay, so repair never saw it
+(``g01_grade_closure.rst``, section 7).
+
+Run g05, the same layout before the pin ECO, and run g06 were signed off
+as far as 15 and 24 checks, every one passing, before they were stopped for
+the pin positions and for g06's clock trees.
+
 Release 1.1, run e03, from make signoff
 ---------------------------------------
 

@@ -5,41 +5,146 @@
 # Wetzlar-SSE
 
 Wetzlar-SSE is the sound-speed estimator of an ultrasound scanner ASIC, built as
-one flat level `sse` in ASAP7 at 1.11 GHz (901 ps). Complex images of eight
-angles arrive on a 256-bit AXI4-Stream, common-midpoint angle pairs are
-correlated over 8x8-sample patches in eight lanes, each correlation becomes an
-unwrapped phase through a CORDIC, and a conjugate-gradient solver inverts the
-phase map into a 512-cell slowness map that leaves on a 64-bit AXI4-Stream. A
-32-bit AHB-Lite port loads configuration and the solver's kernel. The block
-holds 27 SRAMs and 78,192 synthesized cells, with full scan in 32 chains on
-four staggered shift clocks.
+one flat level in ASAP7. Complex images of eight angles arrive on a 256-bit
+AXI4-Stream, common-midpoint angle pairs are correlated over 8x8-sample
+patches in eight lanes, each correlation becomes an unwrapped phase through a
+CORDIC, and a conjugate-gradient solver inverts the phase map into a 512-cell
+slowness map that leaves on a 64-bit AXI4-Stream. A 32-bit AHB-Lite port
+loads configuration and the solver's kernel. The block holds 27 SRAMs, with
+full scan in 32 chains on four staggered shift clocks. It comes in three
+releases: 1.0 (level `sse`, 1.11 GHz), 1.1 (the writer's realignment as an
+ECO on 1.0's layout, `sse_realign`) and 2.0 (the 1.25 GHz grade, `sse_1g25`,
+with release 1.1's function in release 1.0's outline, pins and bumps, and
+spare cells in its base layers).
 
-![Floorplan](doc/images/sse_floorplan.png)
+![Release 2.0](doc/images/sse_1g25.png)
 
-The picture shows the placed layout of the closing run p18 without its
-wires: the sixteen angle-buffer SRAMs in two tiers in the west, the crossbar
-and lanes beside them, the result SRAMs, CORDIC and unwrap in the northeast,
-the measurement store in the southeast, the solver's kernel and vector SRAMs
-along the south, and the pin groups on the edges (`make floorplan-image`).
-The routed layout is in `doc/images/sse_layout.png` (`make layout-image`).
+The picture shows release 2.0's layout (run g07) without its wires: the
+sixteen angle-buffer SRAMs in two tiers in the west, the crossbar and lanes
+beside them, the result SRAMs, CORDIC and unwrap in the northeast, the
+measurement store in the southeast, the solver along the south, the pin
+groups on the edges, and the 936 spare cells in black (`make grade-image`).
+Release 1.0's floorplan and routed layout are `doc/images/sse_floorplan.png`
+and `sse_layout.png`, release 1.1's `sse_realign.png`.
 
 ## Status
 
-**Signed off.** `make signoff`, run in a clean checkout of commit ff743fe
-with an empty build folder, rebuilt the layout to GDS (run p18), ran the
-whole sign-off and every own script, and ended with `SIGNOFF PASS sse: 29
-passed` and every own script passing, in 9,144 s (`runs/signoff.rst`).
-`signoff/pending` holds no item of `sse`. `make signoff` in a clean checkout of commit d6fb0ec, with an
-empty build folder, rebuilt the layout and gave `SIGNOFF PASS sse: 28
-passed` and every own script passing, with the same slack and IR figures (the lock comparison is not
-applicable outside the project's workspace). The RTL is frozen at commit 127c843. The figures
-below come from run p18 unless stated otherwise.
+**Release 2.0 is not signed off.** Its layout is run g07 (flow of commit
+41349cb); the figures below come from it. `signoff run
+signoff/sse_1g25.toml --release` on it failed on
+slack, by one hold endpoint in capture at FF (-12.0 ps, `scan_en` to a
+solver SRAM's chip enable), and on record, since no run with `--record` has
+written the grade's row of `runs/signoff.csv` yet: `SIGNOFF FAIL sse_1g25
+(not signed off): 28 passed; failed: slack, record` in 5,777 s
+(`runs/signoff.rst`, `runs/g01_grade_closure.rst`, section 7). Both stand in
+`signoff/pending`. Every other check passed, and every own script passes on
+g07. The
+grade's `make signoff-2.0` has not been run from a clean checkout.
+
+The following table gives release 2.0's targets at 800 ps against run g07.
+Slack, IR drop in func, DRC, LVS and the function checks are from its
+sign-off with the release bars; the rest from the own scripts on g07 with
+sign-off's parasitics.
+
+| Target | Limit | Run g07 | Check |
+|---|---|---|---|
+| Setup, func, SS / FF | met | +16.5 / +173.1 ps | sign-off |
+| Hold, func, SS / FF | met | +27.5 / +4.0 ps | sign-off |
+| Setup, shift, SS / FF | met | +1,444.4 / +1,772.0 ps | sign-off |
+| Hold, shift, SS / FF | met | +27.5 / +4.0 ps | sign-off |
+| Setup, capture, SS / FF | met | +4,407.8 / +5,051.8 ps | sign-off |
+| Hold, capture, SS / FF | met | +27.5 ps / **-12.0 ps, missed** (one endpoint) | sign-off, listed |
+| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.39% (9.71 mV), VSS 1.75% (12.3 mV) at 226 mW | sign-off |
+| Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.24%, VSS 0.22% at 17.8 mW | `make ir-shift` |
+| Core skew, insertion, SS / FF | 60 ps, 380 ps | 57.6 / 51.8 ps, 361.9 / 248.6 ps | `make clock-report` |
+| Shift group skew, SS / FF | 60 ps | 33.4, 31.7, 57.6, 47.0 / 25.9, 27.1, 51.8, 37.3 ps | `make clock-report` |
+| Group mean spread, SS / FF | 100 ps | 14.7 / 6.7 ps | `make clock-report` |
+| Fabric tree against the groups, SS / FF | 30 ps | 10.7 / 11.9 ps | `make clock-report` |
+| Scan chains | 32, placement-ordered, within 5% | 32 of 479 or 480 flip-flops (15,348 with 24 spares) | `make grade-chain-check` |
+| Shift through every chain | passes | 0 mismatches, functional inputs random | `make shift-sim` |
+| Hold buffers | under 7% of cell area | 4.33% | `make cell-share` |
+| SLVT | at most 35% of cells | 11.23% | `make cell-share` |
+| Synthesized cells, area | nearest 80,000, at most 110,000 | 81,028 cells (15,324 registers), 53,786.0 um2 | synthesis |
+| Utilization in 1.0's core | 63% within 1% | 63.5% (11,475.8 um2 of cells), die 363.20 x 243.54 um | `make grade-check-floorplan` |
+| Pins, abstract | release 1.0's | 492 signal pins at 1.0's positions; LEF equal in size and pins | `make grade-handoff` |
+| Router, DRC, LVS | clean | 0 violations; DRC deck and LVS pass (no error class beyond a stock block's, in 185 of 925 windows) | sign-off |
+| Equivalence, routed netlist to RTL | proved | proved (scan held off) | `make grade-equivalence`, sign-off |
+| Four-state check | no control output unknown | 0 misses | `make grade-xcheck` |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.99% lines, 97.53% branches; 27 of 30, 20 of 20 | sign-off |
+| Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench |
+| Spare cells | 1.5 x release 1.1's cone cells | 816 spares and 120 tie cells in 24 groups; lowest ratio 2.25 | `make grade-spares` |
+
+The flow repairs against 37 ps of core setup uncertainty (sign-off keeps
+27 ps); the flow's own extraction read +10.6 ps of setup at 27 ps and
++5.2 ps of hold. The SRAM views are typical only, so every figure on an
+SRAM's path or power is an estimate. The grade's RTL is release 1.1's with
+two changes (`grade/rtl.patch`): each lane's 12 x 12 products as two 12 x 6
+partial products, and the slowness stream's beat index taking
+`m_axis_tready` only as a select (`runs/g01_grade_closure.rst`). Software
+cannot tell the grades apart by `ID` (0x02 in both), and release 2.0 needs
+a core reset of at least 18 cycles (specification, section 9.9).
+
+**Release 1.1** is commit 97c3621 and **release 1.0** commit 06f7f00; both
+are described below, unchanged. A fresh clone of commit 6fc0003 rebuilt
+their netlists and DEF byte for byte equal to runs p18 and e03
+(`runs/runs.rst`), and CI holds every file and make recipe they build from
+to release 1.1's commit. `make signoff`, which now runs all three releases'
+sign-off targets, has not been run in this form.
+
+## Release 1.0
+
+Release 1.0 is signed off. `make signoff` in a clean checkout of commit
+ff743fe with an empty build folder rebuilt the layout to GDS (run p18), ran
+the whole sign-off and every own script, and ended with `SIGNOFF PASS sse:
+29 passed` in 9,144 s; a clean checkout of d6fb0ec gave `SIGNOFF PASS sse:
+28 passed` with the same figures (`runs/signoff.rst`). The RTL is frozen at
+commit 127c843.
 
 **Release 1.0** is commit 06f7f00, the commit that records run p18's
 sign-off figures; its layout is that of ff743fe, since no layout input
 changed between the two. The release's hand-off views are recorded in
 `runs/handoff.rst`. `signoff run --release` on the same layout at 06f7f00
 gave `SIGNOFF PASS sse: 30 passed` in 4,907 s (`runs/signoff.rst`).
+
+The following table compares release 1.0's targets with the measured results.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench `test=workload` |
+| Solve at default settings | within a frame (65,536 cycles) | 63,603 cycles | bench `test=workload` |
+| Synthesized cells | nearest 80,000, at most 110,000 | 78,192 at LANES = 8 (14,942 registers) | p18 |
+| Outline and utilization | 3:2 at 63%, die at most 88,460 um2 | die 363.20 x 243.54 um (88,455 um2), core 358.88 x 239.22 um, 63.0% (66.5% routed) | sign-off, p18 |
+| Setup, func, SS and FF | met | +16.6 ps (SS), +222.5 ps (FF) | sign-off, p18 |
+| Hold, func, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Setup, shift, SS and FF | met | +1,339.4 ps (SS), +1,731.9 ps (FF) | sign-off, p18 |
+| Hold, shift, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Setup, capture, SS and FF | met | +4,295.9 ps (SS), +5,003.0 ps (FF) | sign-off, p18 |
+| Hold, capture, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
+| Static IR drop, func, 1.25 x power | at most 3% per rail (2.4% at 1 x) | VDD 1.23% (8.59 mV), VSS 1.21% (8.45 mV) at 1 x, 199.3 mW | sign-off, p18 |
+| Static IR drop, shift, 1.25 x power | at most 3% per rail | VDD 0.21% (1.49 mV), VSS 0.21% (1.51 mV) at 17.6 mW | `make ir-shift`, p18 |
+| Core skew, insertion delay, SS | 60 ps, 380 ps | 53.8 ps, 359.4 ps | `make clock-report`, p18 |
+| Core skew, insertion delay, FF | 60 ps, 380 ps | 53.2 ps, 247.9 ps | `make clock-report`, p18 |
+| Fabric tree against the core groups | within 30 ps | 7.3 ps (SS), 11.0 ps (FF) | `make clock-report`, p18 |
+| Shift group skew, SS and FF | 60 ps | 49.5 ps, 45.1 ps (worst group) | `make clock-report`, p18 |
+| Spread of the group mean arrivals | 100 ps | 3.8 ps (SS), 9.6 ps (FF) | `make clock-report`, p18 |
+| Scan chains | 32, placement-ordered, within 5% | 32 chains of 466 or 467 flip-flops | `make chain-check`, p18 |
+| Shift through every chain | passes | 0 mismatches; functional inputs random in every shift cycle | `make shift-sim`, p18 |
+| Hold buffers | under 7% of cell area | 5.06% (SRAM input hold cells included) | `make cell-share`, p18 |
+| SLVT share | at most 35% of cells | 9.10% | `make cell-share`, p18 |
+| Router violations, antennas | none | 0 (the kit has no antenna rules) | sign-off, p18 |
+| DRC deck on the GDS | no error class beyond a stock block's | 0 markers outside the 14 rules that stock blocks break, in 185 of 925 windows | sign-off, p18 |
+| LVS (pins and nets of the GDS) | passes | passes | sign-off, p18 |
+| Equivalence, routed netlist to RTL | proved | proved (scan held off) | `make equivalence`, p18 |
+| Coverage | 90% of lines and branches | 98.98% lines, 97.49% branches | sign-off, p18 |
+| Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off, p18 |
+| No control output unknown after reset | none | 0 misses | `make xcheck`, p18 |
+
+The SRAM views are typical only, so every figure on a path or power of an
+SRAM is an estimate. Sign-off counts each SRAM at its Liberty power plus the
+specification's figure, 156.4 mW in all, which is more than the
+specification asks for, so the functional IR drop is read high.
+
+## Release 1.1
 
 **Release 1.1** makes the writer realign to `s_axis_tuser` after a beat out
 of place (Sound-speed estimator interfaces, section 2), with the `ID`
@@ -111,47 +216,14 @@ own scripts on the same layout.
 | Coverage | 90% of lines and branches | 98.98% lines, 97.52% branches |
 | Mutants on the patched RTL | 26 of 30, 14 of 20 | 27 of 30 (one more equivalent), 20 of 20 |
 
-The following table compares the targets with the measured results.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench `test=workload` |
-| Solve at default settings | within a frame (65,536 cycles) | 63,603 cycles | bench `test=workload` |
-| Synthesized cells | nearest 80,000, at most 110,000 | 78,192 at LANES = 8 (14,942 registers) | p18 |
-| Outline and utilization | 3:2 at 63%, die at most 88,460 um2 | die 363.20 x 243.54 um (88,455 um2), core 358.88 x 239.22 um, 63.0% (66.5% routed) | sign-off, p18 |
-| Setup, func, SS and FF | met | +16.6 ps (SS), +222.5 ps (FF) | sign-off, p18 |
-| Hold, func, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
-| Setup, shift, SS and FF | met | +1,339.4 ps (SS), +1,731.9 ps (FF) | sign-off, p18 |
-| Hold, shift, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
-| Setup, capture, SS and FF | met | +4,295.9 ps (SS), +5,003.0 ps (FF) | sign-off, p18 |
-| Hold, capture, SS and FF | met | +22.8 ps (SS), +3.5 ps (FF) | sign-off, p18 |
-| Static IR drop, func, 1.25 x power | at most 3% per rail (2.4% at 1 x) | VDD 1.23% (8.59 mV), VSS 1.21% (8.45 mV) at 1 x, 199.3 mW | sign-off, p18 |
-| Static IR drop, shift, 1.25 x power | at most 3% per rail | VDD 0.21% (1.49 mV), VSS 0.21% (1.51 mV) at 17.6 mW | `make ir-shift`, p18 |
-| Core skew, insertion delay, SS | 60 ps, 380 ps | 53.8 ps, 359.4 ps | `make clock-report`, p18 |
-| Core skew, insertion delay, FF | 60 ps, 380 ps | 53.2 ps, 247.9 ps | `make clock-report`, p18 |
-| Fabric tree against the core groups | within 30 ps | 7.3 ps (SS), 11.0 ps (FF) | `make clock-report`, p18 |
-| Shift group skew, SS and FF | 60 ps | 49.5 ps, 45.1 ps (worst group) | `make clock-report`, p18 |
-| Spread of the group mean arrivals | 100 ps | 3.8 ps (SS), 9.6 ps (FF) | `make clock-report`, p18 |
-| Scan chains | 32, placement-ordered, within 5% | 32 chains of 466 or 467 flip-flops | `make chain-check`, p18 |
-| Shift through every chain | passes | 0 mismatches; functional inputs random in every shift cycle | `make shift-sim`, p18 |
-| Hold buffers | under 7% of cell area | 5.06% (SRAM input hold cells included) | `make cell-share`, p18 |
-| SLVT share | at most 35% of cells | 9.10% | `make cell-share`, p18 |
-| Router violations, antennas | none | 0 (the kit has no antenna rules) | sign-off, p18 |
-| DRC deck on the GDS | no error class beyond a stock block's | 0 markers outside the 14 rules that stock blocks break, in 185 of 925 windows | sign-off, p18 |
-| LVS (pins and nets of the GDS) | passes | passes | sign-off, p18 |
-| Equivalence, routed netlist to RTL | proved | proved (scan held off) | `make equivalence`, p18 |
-| Coverage | 90% of lines and branches | 98.98% lines, 97.49% branches | sign-off, p18 |
-| Mutants caught by the bench | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off, p18 |
-| No control output unknown after reset | none | 0 misses | `make xcheck`, p18 |
-
-The SRAM views are typical only, so every figure on a path or power of an
-SRAM is an estimate. Sign-off counts each SRAM at its Liberty power plus the
-specification's figure, 156.4 mW in all, which is more than the
-specification asks for, so the functional IR drop is read high.
-
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
+Closed for release 2.0: its specification (`doc/plan.rst`, section 9), the
+review of the grade (`doc/design_review.rst`, section 6), its RTL patch, flow,
+spare cells, pin ECO and hand-off views (`make grade-handoff`, every check
+passing), and the checks that keep releases 1.0 and 1.1 as they were.
+
+Closed for release 1.0: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the reference model (`model/`), the RTL of
 every unit (`rtl/`, frozen), the unit benches and the top-level testbench, the
 constraints of the three modes (`constraints/`), the flow from synthesis
@@ -193,6 +265,41 @@ Open for release 1.1:
 * The sign-off of run e03 with the release bars fails on that goal alone,
   since the release bars let no pending item stand.
 
+Open for release 2.0:
+
+* The hold miss in capture at FF, -12.0 ps on one endpoint (`scan_en` to
+  the chip enable of `u_solver.u_even`), in `signoff/pending`. The flow's
+  test constraints give `scan_en` no input delay, so hold repair never saw
+  its short paths to the SRAM enables; the fix, a `scan_en` entry in the
+  grade's flow test constraints, needs another layout and sign-off.
+* Sign-off's record check has no row of the grade in `runs/signoff.csv` to
+  compare with; a run with `--record` writes it, which cannot be combined
+  with the release bars and was not made.
+* `make signoff-2.0` and `make signoff` have not been run from a clean
+  checkout. The grade's sign-off ran in the project's workspace on run g07's
+  folder (`-D layout=`), and the own scripts on the same files.
+* The locked bench's minimum-reset runs hold `rst_n` for 17 cycles, below the
+  grade's minimum of 18; they pass because simulation shows no metastable
+  sample. The grade's copy of the crossing unit bench runs at 800 ps with
+  18 cycles (`make grade-unit-control`).
+* Release 1.1's copies of the crossbar and host interface unit benches fail
+  on release 1.1's RTL (release 1.0's framing faults and `ID`); the grade's
+  copies are fitted by `grade/tests.patch`, release 1.1's are left as they
+  are.
+* Sign-off's rtl check rests 1,436 of 49,249 compare points, the lanes'
+  partial products, on 20,000 random cycles rather than a proof; the own
+  equivalence proof of the routed netlist is complete.
+* The spares are enough by count; a fix far from a group pays up to one
+  group pitch (about 60 um) of wire (review row SG-9).
+* The clock script reads release 1.0's functional constraints, whose period
+  does not enter the arrival times it measures.
+* The pin ECO leaves the grade's pins FIXED where release 1.0's are PLACED;
+  their positions, layers and sizes are equal.
+* The new CI was not tried whole in a fresh clone: its frozen check, model
+  checks and the grade's four-state check passed in a fresh clone of commit
+  e0c403e with an empty HOME, and its other steps are the make targets that
+  built and checked run g07 here.
+
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Building and checking
@@ -219,25 +326,41 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make floorplan-image    placed layout without wires, as in this file
     make signoff-function   signoff run --only lock,design,bench,mutants,coverage
     make signoff-early      signoff run --early on the placed layout
-    make signoff            both releases' sign-off and own scripts (SIGNOFF_JOBS, SIGNOFF_FLAGS)
+    make signoff            the sign-off and own scripts of all three releases (SIGNOFF_JOBS, SIGNOFF_FLAGS)
+    make signoff-1.0        release 1.0: its layout, sign-off, own scripts and the checks CI no longer runs
+    make signoff-1.1        release 1.1: its ECO on release 1.0's layout, sign-off and own scripts
+    make signoff-2.0        release 2.0: its layout, sign-off and own scripts
     make realign-src        release 1.1's sources: the patches of eco/realign/ applied to a copy
     make realign-bench      release 1.1's testbench on its patched RTL
     make realign-gds        release 1.1's ECO on release 1.0's routed database, to GDS in build/realign/
     make realign-proof      the ECO's layout against the patched RTL, in two proofs
     make realign-signoff    the ECO's sign-off and the own scripts on its layout
     make realign-handoff    release 1.1's hand-off views from the ECO's database
-    make realign-image      release 1.1's layout with the ECO's cells, as in this file
+    make realign-image      release 1.1's layout with the ECO's cells
+    make grade-src          release 2.0's sources: grade/ patches on release 1.1's sources, in a copy
+    make grade-gds          release 2.0's flow, synthesis to GDS in build/sse_1g25/ (about 25 minutes on 8 threads)
+    make grade-function     signoff run --only lock,design,bench,mutants,coverage on sse_1g25
+    make grade-unit         unit benches on the grade's RTL; grade-unit-control the crossing bench alone
+    make grade-xcheck       four-state check on the grade's RTL
+    make grade-early        early sign-off on the grade's placed layout
+    make grade-check-floorplan  floorplan targets, and the die held to release 1.0's
+    make grade-chain-check, grade-check-layout, grade-equivalence, grade-spares   checks of the grade's layout
+    make grade-signoff      the grade's sign-off and own scripts (as signoff-2.0)
+    make grade-handoff      release 2.0's views with their checks, the abstract against 1.0's, the spare list
+    make grade-image        the grade's layout with its spare cells, as in this file
 
-The test command of the repository is `bash .ci/run`, which runs the function
-checks beside the full-size flow through GDS, then the layout checks, the early
-sign-off and the equivalence proof, and ends with a line of passed and failed
-steps. CI also runs release 1.1's bench (`signoff run --only
-lock,design,bench` on `sse_realign`), and the ECO's layout stages from the
-routed database through fillers beside the layout checks, followed by the
-layout and chain checks of the ECO's layout. The ECO's mutants, coverage,
-GDS and whole sign-off run only in `make signoff`. A trial in a fresh clone
-of commit e615bc3 with an empty HOME passed all 15 steps in 1,564 s on this
-machine's 15 cores, while a whole sign-off ran beside it on eight jobs.
+The test command of the repository is `bash .ci/run`. It holds every file
+that the builds of releases 1.0 and 1.1 read, and the commands of their make
+targets, to release 1.1's commit (`scripts/check_frozen.sh`), runs the model
+checks, the benches of releases 1.0 and 1.1 and the grade's four-state check,
+and builds and checks release 2.0: its function checks with mutants and
+coverage, its flow at full size through detailed routing, the early sign-off
+beside the routing, the floorplan, chain, spare-cell and layout checks and
+the equivalence proof. It ends with a line of passed and failed steps.
+Release 1.0's flow, unit and top-level benches, floorplan check, early
+sign-off, mutants and coverage, and release 1.1's ECO stages and layout
+checks, moved to `make signoff-1.0` and `make signoff-1.1` when the grade
+joined CI.
 
 ## Layout of the repository
 
@@ -246,8 +369,9 @@ machine's 15 cores, while a whole sign-off ran beside it on eight jobs.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, generated cases |
 | `model/` | bit-accurate reference model and case generator |
-| `constraints/` | SDC for `func`, `shift`, `capture` and the flow |
-| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS and view scripts |
+| `constraints/` | SDC for `func`, `shift`, `capture` and the flow; `1g25/` the grade's |
+| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS and view scripts; `1g25/` the grade's settings, outline, pins, spares, and links to the rest |
+| `eco/realign/`, `grade/` | release 1.1's and release 2.0's patches on the sources, and their design files |
 | `scripts/` | own checks: floorplan, chains, layout, clocks, cell share, shift IR |
 | `tools/` | synthesis script, tool commands and hooks, proof excerpts |
 | `signoff/` | sign-off configuration, locked limits, bump feed points, pending items |
