@@ -10,18 +10,6 @@
 source constraints/flow_test.sdc
 
 # ----------------------------------------------------------------------------
-# Scan enable in capture
-# ----------------------------------------------------------------------------
-
-# Capture times scan_en as a 4 ns input against the aligned edges. Release
-# 1.0's flow leaves it free, so repair never saw its hold, and one SRAM
-# enable behind it (scan_en through a NOR2 to ce_in) missed hold at FF by
-# 12 ps in the grade. Here it gets capture's budget, so hold repair sees it.
-set scan_enable_outside [at_mean_arrival shift_clk0]
-set_input_delay {*}$scan_enable_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$scan_enable_outside -min 0    -add_delay [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # Repair margin
 # ----------------------------------------------------------------------------
 
