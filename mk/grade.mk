@@ -18,6 +18,7 @@ GRADE_CONFIG   := signoff/sse_1g25.toml
 GRADE_FLOW     := flow/1g25
 GRADE_SDC      := constraints/1g25/flow.sdc
 GRADE_TEST_SDC := constraints/1g25/flow_test.sdc
+GRADE_ROUTED_SDC := constraints/1g25/routed_test.sdc
 GRADE_DIE      := 363.20x243.54
 GRADE_RTL       = $(GRADE_SRC)/rtl/sse_pkg.sv $(filter-out %/sse_pkg.sv,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)))
 
@@ -84,7 +85,7 @@ GRADE_CTS_INPUTS       = $(GRADE_PLACED_DEF) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LA
   $(addprefix $(GRADE_FLOW)/,cts.tcl clock_balance.tcl)
 GRADE_ROUTE_INPUTS     = $(GRADE_CTS_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,route.tcl clock_balance.tcl)
-GRADE_PIN_ECO_INPUTS   = $(GRADE_ROUTED_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
+GRADE_PIN_ECO_INPUTS   = $(GRADE_ROUTED_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(GRADE_ROUTED_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,pin_eco.tcl pin_positions.tcl)
 GRADE_FINISH_INPUTS    = $(GRADE_PIN_ECO_ODB) $(GRADE_SDC) $(GRADE_TEST_SDC) $(LAYOUT_HOOKS) $(GRADE_SETTINGS) \
   $(addprefix $(GRADE_FLOW)/,supply.tcl finish.tcl)
@@ -158,7 +159,8 @@ $(GRADE_ROUTED_ODB): $(GRADE_ROUTE_DIR)/inputs.sha
 # Release 1.0's pin positions on the routed database, with their nets routed
 # again
 $(GRADE_PIN_ECO_ODB): $(GRADE_PIN_ECO_DIR)/inputs.sha
-	ROUTED_ODB=$(GRADE_ROUTED_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) RESULTS=$(GRADE_PIN_ECO_DIR) \
+	ROUTED_ODB=$(GRADE_ROUTED_ODB) SDC_FILE=$(GRADE_SDC) TEST_SDC_FILE=$(GRADE_TEST_SDC) ROUTED_TEST_SDC_FILE=$(GRADE_ROUTED_SDC) \
+	  RESULTS=$(GRADE_PIN_ECO_DIR) \
 	  THREADS=$(THREADS) $(PNR_RUN) $(GRADE_FLOW)/pin_eco.tcl > $(GRADE_PIN_ECO_DIR)/pin_eco.log 2>&1 \
 	  || { tail -30 $(GRADE_PIN_ECO_DIR)/pin_eco.log; exit 1; }
 	@grep -E "^pin eco" $(GRADE_PIN_ECO_DIR)/pin_eco.log

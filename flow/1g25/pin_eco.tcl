@@ -8,7 +8,8 @@
 # them from the table at the floorplan instead (run g06) changed placement
 # enough to leave the crossbar's gated clock trees 78 ps apart, so the pins
 # are moved here, on the routed database, and only their nets are routed
-# again. The clock trees stay as they are.
+# again. The clock trees stay as they are. The repair after that also sees
+# scan_en's capture budget, which the earlier stages leave out.
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set flow_corners {SS FF}
@@ -18,6 +19,7 @@ read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_sdc $::env(TEST_SDC_FILE)
+read_sdc $::env(ROUTED_TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 hook_extraction_rules $platform_dir/rcx_patterns.rules
