@@ -1714,8 +1714,9 @@ Part           Files                              Content
 RTL            ``grade/rtl.patch``                patches on top of release 1.1's patched sources,
                                                   applied in a copy in ``build/sse_1g25/src``
 Constraints    ``constraints/1g25/``              ``func.sdc`` and ``flow.sdc`` at 800 ps with
-                                                  0.8 ns bounds, and ``flow_test.sdc``, beside
-                                                  release 1.0's shift and capture files
+                                                  0.8 ns bounds, ``flow_test.sdc`` and
+                                                  ``routed_test.sdc``, beside release 1.0's
+                                                  shift and capture files
 Flow           ``flow/1g25/``                     the grade's settings, fixed outline, spare
                                                   cells and pin ECO, with release 1.0's other
                                                   stage scripts read through links
@@ -1738,6 +1739,14 @@ signal pin onto release 1.0's position, layer and size from
 release 1.0's floorplan, and routes the moved pins' nets again. Taking the
 table at the floorplan instead changed the placement enough to leave the
 crossbar's gated clock trees 78 ps apart (run g06).
+
+The repair that ends the same stage also reads
+``constraints/1g25/routed_test.sdc``, which gives ``scan_en`` capture's
+4 ns input budget with a minimum of 0 against ``shift_clk0``. The earlier
+stages leave ``scan_en`` free, as release 1.0 does, and a path from it to
+an SRAM's chip enable then missed hold in capture at FF (run g07). Given to
+placement and the tree as well, the budget changed the placement enough to
+leave 107 ps of core skew (run g08).
 
 Releases 1.0 and 1.1 read none of these files. A step of the continuous
 integration holds every file that their builds read equal to release 1.1's

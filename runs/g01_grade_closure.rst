@@ -2,7 +2,7 @@
 .. g01_grade_closure.rst : the 1.25 GHz grade's first layouts and RTL changes
 .. ----------------------------------------------------------------------------
 
-Runs g01 to g07: the grade at 800 ps
+Runs g01 to g09: the grade at 800 ps
 ====================================
 
 1 Starting point
@@ -200,3 +200,51 @@ input delay, so hold repair never saw that path; release 1.0 met it by its
 placement. The fix is an entry for ``scan_en`` in the grade's flow test
 constraints and another layout and sign-off, which this release did not
 reach; the miss stands in ``signoff/pending``.
+
+8 Run g08, scan_en in the flow's test constraints
+-------------------------------------------------
+
+Run g08 gave ``scan_en`` capture's input budget (4 ns, minimum 0, against
+``shift_clk0``) in ``constraints/1g25/flow_test.sdc``, which every layout
+stage from placement on reads. Placement then came out differently, and the
+tree with it:
+
+=====================================  ==========  ==========
+Figure                                 g07         g08
+=====================================  ==========  ==========
+Core tree skew, tree builder           58.9 ps     88.8 ps
+Setup after the tree, 37 ps            -11.7 ps    -21.3 ps
+Hold buffers after the tree            4,210       5,304
+Routed setup, 37 ps                    +0.6 ps     -10.0 ps
+Core skew, func SS, flow's SPEF        56.9 ps     106.7 ps
+Insertion, func SS, flow's SPEF        364.2 ps    423.0 ps
+=====================================  ==========  ==========
+
+The core skew and insertion figures are from ``make clock-report`` with the
+flow's own extraction on both runs. g08 misses both clock targets by far, so
+the change was reverted and g08 went no further than GDS.
+
+9 Run g09, scan_en in the routed-database repair
+------------------------------------------------
+
+From run g09 the budget stands in ``constraints/1g25/routed_test.sdc`` and is
+read only by the repair at the end of the pin ECO, after routing. Placement,
+the tree and routing are g07's byte for byte. The repair found the one
+endpoint that sign-off had found:
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack 0.622, total 0.000, hold slack -11.486, pins at or over limits 0.
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO RCX-0911] Round 1 kept: setup slack 0.622, total 0.000, hold slack 5.215, pins at or over limits 0.
+
+``make grade-gds`` in an empty ``build/sse_1g25`` at commit 9a46f83 gave the
+same final DEF and netlist as the stage run on g07's folder. Sign-off timing
+(``--only slack,electrical``) then passed every item, with +16.5 ps of setup
+and +4.0 ps of hold, the worst of all modes and corners.
+
+``make grade-signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on g09 gave
+``SIGNOFF PASS sse_1g25: 29 passed``, with hold in capture at FF at
++4.0 ps, and every own script of the target passed (``signoff.rst``).
+

@@ -118,9 +118,11 @@ g04     g03, beat index select       GDS      -7.0      -7.0      +5.1        0 
 g05     g04, 816 spares, margin      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
 g06     g05, release 1.0's pins      GDS      +1.5      0         +5.1        0         0      81,028      53,786.0
 g07     g05 to routing, pin ECO      GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
+g08     g07, scan_en budget in flow  GDS      -10.0     -86.7     +5.2        0         0      81,028      53,786.0
+g09     g07, scan_en budget in ECO   GDS      +0.6      0         +5.2        0         0      81,028      53,786.0
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
-The record of g01 to g07 is ``g01_grade_closure.rst``. Sign-off read g02 at
+The record of g01 to g09 is ``g01_grade_closure.rst``. Sign-off read g02 at
 +12.2 ps and g04 at +4.0 ps of func setup slack at SS, where the flow's
 extraction read -5.0 and -7.0 ps. Run g05 placed 324 pins away from release
 1.0's positions, which the hand-off's abstract check found, and its sign-off
@@ -129,8 +131,13 @@ table of release 1.0's positions at the floorplan, which moved placement
 enough to leave the crossbar's gated clock trees 78 ps apart; its sign-off
 was stopped after 24 checks had passed. Run g07 rebuilt g05 to routing and
 moved the 324 pins onto release 1.0's positions by an ECO on the routed
-database (``flow/1g25/pin_eco.tcl``); it is the layout of release 2.0, and
-its sign-off is in ``signoff.rst``.
+database (``flow/1g25/pin_eco.tcl``). Its sign-off with the release bars
+failed on one hold endpoint in capture at FF, from ``scan_en`` to an SRAM's
+chip enable. Run g08 gave ``scan_en`` its capture budget in the flow's test
+constraints from placement on, which left 107 ps of core skew. Run g09
+reads that budget only in the repair at the end of the pin ECO, which added
+two hold buffers to g07's routed layout; it is the layout of release 2.0,
+and its sign-off is in ``signoff.rst``.
 
 Grade RTL freeze
 ----------------

@@ -19,6 +19,26 @@ sse,strip_lane_cycles,16384
 sse,synth_cells,78165
 sse,timed_endpoints,114392
 sse,wire_length_um,788316
+sse_1g25,bench_cycles,268449
+sse_1g25,bench_frame_cycles,65536
+sse_1g25,bench_lanes,8
+sse_1g25,bench_solve_cycles,63600
+sse_1g25,bench_strip_cycles,2048
+sse_1g25,cell_area_um2,14023
+sse_1g25,core_area_um2,85852.2
+sse_1g25,die_area_um2,88454.7
+sse_1g25,excepted_endpoints,3228
+sse_1g25,exceptions,19
+sse_1g25,hold_slack_ns,0.004007
+sse_1g25,max_delays_ns,0.8
+sse_1g25,multicycles,3
+sse_1g25,period_ns,0.8
+sse_1g25,power_mw,225.815
+sse_1g25,setup_slack_ns,0.016462
+sse_1g25,strip_lane_cycles,16384
+sse_1g25,synth_cells,81001
+sse_1g25,timed_endpoints,117162
+sse_1g25,wire_length_um,807740
 sse_realign,bench_cycles,267682
 sse_realign,bench_frame_cycles,65536
 sse_realign,bench_lanes,8

@@ -5,6 +5,54 @@
 Sign-off excerpts
 =================
 
+Release 2.0, run g09, recorded
+------------------------------
+
+Run g09's layout was built by ``make grade-gds`` at commit 9a46f83 in an
+empty ``build/sse_1g25`` of the project's workspace, and signed off there
+with the grade's make target, which runs the own scripts after the
+command::
+
+    make grade-signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
+
+The command took about 5,200 s on eight jobs and wrote the grade's row of
+``runs/signoff.csv``::
+
+    PASS  bench        20 of 20 items passed, 139 s
+    PASS  equiv        6 of 6 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 341 s
+    PASS  lvs          7 of 7 items passed, 1531 s
+    PASS  electrical   19 of 19 items passed, 2128 s
+    PASS  slack        54 of 54 items passed, 2136 s
+    PASS  gatesim      24 of 24 items passed, 2765 s
+    PASS  mutants      2 of 2 items passed, 3056 s
+    PASS  drc          3 of 3 items passed, 4115 s
+    PASS  clocks       36 of 36 items passed, 4127 s
+    PASS  ir           2 of 2 items passed, 4378 s
+    PASS  routing      6 of 6 items passed, 5023 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sse_1g25: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own script of the target passed after it: the four-state check, the
+unit benches, the floorplan and die check, the spare-cell list, the chain
+check, the shift simulation, the layout check, the clock report, the cell
+shares, the shift IR drop and the equivalence proof. The worst slack by
+mode and corner is given in the following table.
+
+=======  ==============  ==============  ===========  ===========
+Mode     Setup SS (ps)   Setup FF (ps)   Hold SS      Hold FF
+=======  ==============  ==============  ===========  ===========
+func     +16.5           +173.1          +27.5        +4.0
+shift    +1,444.4        +1,772.0        +27.5        +4.0
+capture  +4,409.7        +5,053.3        +27.5        +4.0
+=======  ==============  ==============  ===========  ===========
+
+The hold figures at FF are on the path from an angle buffer's staging
+register to its SRAM's write data in every mode. Static IR drop in func is
+1.39% on VDD (9.71 mV) and 1.75% on VSS (12.3 mV) at 225.8 mW; coverage is
+98.99% of lines and 97.53% of branches, and the mutants caught are 27 of
+30 and 20 of 20 in control, as on g07.
+
 Release 2.0, run g07, with the release bars
 --------------------------------------------
 
