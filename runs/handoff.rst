@@ -270,12 +270,11 @@ chains of 465 to 468 flip-flops. The views of run e01 passed the same checks.
 Release 1.1 is not signed off, so these views are delivered with that
 status.
 
-Release 2.0, run g07
+Release 2.0, run g09
 --------------------
 
-``make grade-handoff`` wrote release 2.0's views from run g07 into
-``build/sse_1g25/handoff/`` (run here on g07's folder), with every check
-passing. Its abstract equals release 1.0's in size, pins, pin shapes and
+``make grade-handoff`` wrote release 2.0's views from run g09 into
+``build/sse_1g25/handoff/``, with every check passing. Its abstract equals release 1.0's in size, pins, pin shapes and
 order (``scripts/compare_lef.py``), its functional constraints clock
 ``core_clk`` at 800 ps, and the spare-cell list gives each spare's master,
 position and orientation, and a spare flip-flop's chain and position:
@@ -291,22 +290,22 @@ position and orientation, and a spare flip-flop's chain and position:
    spare list: 936 cells in 24 groups, 816 spares placed (24 flip-flops in chains), 120 tie cells
 
 The Liberty views of both corners matched flat timing within the checks'
-tolerances. The views are those of a layout that is not signed off (one
-hold endpoint in capture at FF, ``runs/signoff.rst``).
+tolerances. The views of run g07, written the same way, differed from these
+by g09's two hold buffers on ``scan_en``'s path to an SRAM enable.
 
 The following table gives the files and their sizes.
 
 ==================  ===============  ============================================
 File                Bytes            Content
 ==================  ===============  ============================================
-``sse.gds``         195,073,078      routed layout with fillers
+``sse.gds``         195,073,656      routed layout with fillers
 ``sse.lef``         83,931           abstract, release 1.0's pins and supply pins
 ``sse_SS.lib``      1,304,710        timing view at SS
 ``sse_FF.lib``      1,311,523        timing view at FF
-``sse.v``           47,858,658       routed netlist
+``sse.v``           47,858,662       routed netlist
 ``sse.chains``      851,188          scan chains, spare flip-flops included
-``sse_SS.spef``     130,558,633      parasitics
-``sse_FF.spef``     130,558,633      parasitics
-``*.sdc``           5,038 to 6,777   constraints of each mode and corner
+``sse_SS.spef``     130,559,216      parasitics
+``sse_FF.spef``     130,559,216      parasitics
+``*.sdc``           5,032 to 6,771   constraints of each mode and corner
 ``sse.spares``      79,842           spare cells
 ==================  ===============  ============================================
