@@ -247,4 +247,5 @@ and +4.0 ps of hold, the worst of all modes and corners.
 ``make grade-signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on g09 gave
 ``SIGNOFF PASS sse_1g25: 29 passed``, with hold in capture at FF at
 +4.0 ps, and every own script of the target passed (``signoff.rst``).
-
+``signoff run signoff/sse_1g25.toml --release`` on the same layout then
+gave ``SIGNOFF PASS sse_1g25: 30 passed`` in 5,540 s.

@@ -5,6 +5,28 @@
 Sign-off excerpts
 =================
 
+Release 2.0, run g09, with the release bars
+-------------------------------------------
+
+After the recorded run below, the same layout was judged with the release
+bars in the project's workspace, with ``runs/signoff.csv`` holding the row
+that the recorded run wrote::
+
+    signoff run signoff/sse_1g25.toml --release -j 8 --out build/signoff/grade_release
+
+It took 5,540 s on eight jobs, and every figure lay within the record::
+
+    PASS  bench        20 of 20 items passed, 140 s
+    PASS  lvs          7 of 7 items passed, 909 s
+    PASS  slack        54 of 54 items passed, 3137 s
+    PASS  mutants      2 of 2 items passed, 3189 s
+    PASS  drc          3 of 3 items passed, 4017 s
+    PASS  clocks       36 of 36 items passed, 4864 s
+    PASS  ir           2 of 2 items passed, 4939 s
+    PASS  routing      6 of 6 items passed, 5540 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sse_1g25: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 2.0, run g09, recorded
 ------------------------------
 

@@ -19,7 +19,7 @@ spare cells in its base layers).
 
 ![Release 2.0](doc/images/sse_1g25.png)
 
-The picture shows release 2.0's layout (run g07) without its wires: the
+The picture shows release 2.0's layout (run g09) without its wires: the
 sixteen angle-buffer SRAMs in two tiers in the west, the crossbar and lanes
 beside them, the result SRAMs, CORDIC and unwrap in the northeast, the
 measurement store in the southeast, the solver along the south, the pin
@@ -29,32 +29,32 @@ and `sse_layout.png`, release 1.1's `sse_realign.png`.
 
 ## Status
 
-**Release 2.0 is not signed off.** Its layout is run g07 (flow of commit
-41349cb); the figures below come from it. `signoff run
-signoff/sse_1g25.toml --release` on it failed on
-slack, by one hold endpoint in capture at FF (-12.0 ps, `scan_en` to a
-solver SRAM's chip enable), and on record, since no run with `--record` has
-written the grade's row of `runs/signoff.csv` yet: `SIGNOFF FAIL sse_1g25
-(not signed off): 28 passed; failed: slack, record` in 5,777 s
-(`runs/signoff.rst`, `runs/g01_grade_closure.rst`, section 7). Both stand in
-`signoff/pending`. Every other check passed, and every own script passes on
-g07. The
-grade's `make signoff-2.0` has not been run from a clean checkout.
+**Release 2.0 is signed off on its layout, run g09** (built by
+`make grade-gds` at commit 9a46f83 in an empty `build/sse_1g25`; the figures
+below come from it). `make grade-signoff SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS sse_1g25: 29 passed`, wrote the
+grade's row of `runs/signoff.csv`, and every own script of the target
+passed; `signoff run signoff/sse_1g25.toml --release` on the same layout
+then gave `SIGNOFF PASS sse_1g25: 30 passed` in 5,540 s (`runs/signoff.rst`). Both ran in the
+project's workspace, not in a clean checkout, and `make signoff-2.0` has
+not been run from one. Run g07, the layout before, missed hold in capture
+at FF by 12.0 ps on one path from `scan_en` to an SRAM enable; g09 repairs
+it after routing (`runs/g01_grade_closure.rst`, sections 7 to 9).
 
-The following table gives release 2.0's targets at 800 ps against run g07.
+The following table gives release 2.0's targets at 800 ps against run g09.
 Slack, IR drop in func, DRC, LVS and the function checks are from its
-sign-off with the release bars; the rest from the own scripts on g07 with
-sign-off's parasitics.
+sign-off; the rest from the own scripts on g09 with sign-off's
+parasitics.
 
-| Target | Limit | Run g07 | Check |
+| Target | Limit | Run g09 | Check |
 |---|---|---|---|
 | Setup, func, SS / FF | met | +16.5 / +173.1 ps | sign-off |
 | Hold, func, SS / FF | met | +27.5 / +4.0 ps | sign-off |
 | Setup, shift, SS / FF | met | +1,444.4 / +1,772.0 ps | sign-off |
 | Hold, shift, SS / FF | met | +27.5 / +4.0 ps | sign-off |
-| Setup, capture, SS / FF | met | +4,407.8 / +5,051.8 ps | sign-off |
-| Hold, capture, SS / FF | met | +27.5 ps / **-12.0 ps, missed** (one endpoint) | sign-off, listed |
-| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.39% (9.71 mV), VSS 1.75% (12.3 mV) at 226 mW | sign-off |
+| Setup, capture, SS / FF | met | +4,409.7 / +5,053.3 ps | sign-off |
+| Hold, capture, SS / FF | met | +27.5 / +4.0 ps | sign-off |
+| Static IR drop, func, at 1 x | 2.4% per rail | VDD 1.39% (9.71 mV), VSS 1.75% (12.3 mV) at 225.8 mW | sign-off |
 | Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.24%, VSS 0.22% at 17.8 mW | `make ir-shift` |
 | Core skew, insertion, SS / FF | 60 ps, 380 ps | 57.6 / 51.8 ps, 361.9 / 248.6 ps | `make clock-report` |
 | Shift group skew, SS / FF | 60 ps | 33.4, 31.7, 57.6, 47.0 / 25.9, 27.1, 51.8, 37.3 ps | `make clock-report` |
@@ -267,17 +267,10 @@ Open for release 1.1:
 
 Open for release 2.0:
 
-* The hold miss in capture at FF, -12.0 ps on one endpoint (`scan_en` to
-  the chip enable of `u_solver.u_even`), in `signoff/pending`. The flow's
-  test constraints give `scan_en` no input delay, so hold repair never saw
-  its short paths to the SRAM enables; the fix, a `scan_en` entry in the
-  grade's flow test constraints, needs another layout and sign-off.
-* Sign-off's record check has no row of the grade in `runs/signoff.csv` to
-  compare with; a run with `--record` writes it, which cannot be combined
-  with the release bars and was not made.
 * `make signoff-2.0` and `make signoff` have not been run from a clean
-  checkout. The grade's sign-off ran in the project's workspace on run g07's
-  folder (`-D layout=`), and the own scripts on the same files.
+  checkout. The grade's layout was built by `make grade-gds` in an empty
+  `build/sse_1g25` of the project's workspace, and its sign-off and own
+  scripts ran there.
 * The locked bench's minimum-reset runs hold `rst_n` for 17 cycles, below the
   grade's minimum of 18; they pass because simulation shows no metastable
   sample. The grade's copy of the crossing unit bench runs at 800 ps with
@@ -295,10 +288,10 @@ Open for release 2.0:
   does not enter the arrival times it measures.
 * The pin ECO leaves the grade's pins FIXED where release 1.0's are PLACED;
   their positions, layers and sizes are equal.
-* The new CI was not tried whole in a fresh clone: its frozen check, model
-  checks and the grade's four-state check passed in a fresh clone of commit
-  e0c403e with an empty HOME, and its other steps are the make targets that
-  built and checked run g07 here.
+* CI was not tried whole in a fresh clone here. Its last run failed on a
+  race between two background makes over release 1.1's patched source copy,
+  which is now made once before they start; its other 13 steps passed, in
+  1,641 s.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
