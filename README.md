@@ -39,7 +39,9 @@ then gave `SIGNOFF PASS sse_1g25: 30 passed` in 5,540 s (`runs/signoff.rst`). Bo
 project's workspace, not in a clean checkout, and `make signoff-2.0` has
 not been run from one. Run g07, the layout before, missed hold in capture
 at FF by 12.0 ps on one path from `scan_en` to an SRAM enable; g09 repairs
-it after routing (`runs/g01_grade_closure.rst`, sections 7 to 9).
+it after routing (`runs/g01_grade_closure.rst`, sections 7 to 9). No
+layout input changed after commit 9a46f83; later commits hold records
+alone.
 
 The following table gives release 2.0's targets at 800 ps against run g09.
 Slack, IR drop in func, DRC, LVS and the function checks are from its
