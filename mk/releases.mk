@@ -14,6 +14,7 @@ signoff-1.0: gds
 	  $(MAKE) -k own-checks model-check unit bench check-floorplan signoff-early || status=1; exit $$status
 
 signoff-1.1:
+	$(MAKE) gds
 	$(MAKE) realign-signoff
 
 signoff-2.0:
