@@ -172,4 +172,6 @@ realign/final/sse.def              95a71ce0dcbfa5d68f2fc9943634523302d4da6858113
 The synthesized netlist is release 1.0's (``sse/synth/sse.v``), the routed
 netlist and DEF of ``sse/final`` are run p18's, and those of
 ``realign/final`` run e03's. CI holds the files and make recipes that
-produce them to release 1.1's commit (``scripts/check_frozen.sh``).
+produce them to release 1.1's commit (``scripts/check_frozen.sh``). The clean checkouts of commit f97aac1 in which
+the three releases were signed off gave the same five sums, and their
+grade layout the DEF and netlists of run g09 (``signoff.rst``).

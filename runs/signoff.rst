@@ -5,6 +5,100 @@
 Sign-off excerpts
 =================
 
+Clean checkouts of commit f97aac1
+---------------------------------
+
+Three fresh clones of commit f97aac1, outside the project's workspace and
+each with an empty build folder, rebuilt the three releases' layouts and
+ran their sign-off targets with ``SIGNOFF_JOBS=8``. The layouts were built
+side by side, and the sign-off runs one after the other, since two at once
+do not fit the machine's memory. There is no lock to compare in such a
+clone, so the lock check is not applicable. The record check held every
+run's figures to ``runs/signoff.csv``.
+
+The following table gives the commands of each clone and what they took.
+
+=======  ================================================  ===================================  ============
+Release  Commands                                          Layout                               Time (s)
+=======  ================================================  ===================================  ============
+2.0      ``make grade-gds``, ``make signoff-2.0``          g09, DEF and netlist equal           968, 6,936
+1.0      ``make gds``, ``make signoff-1.0``                p18, netlists and DEF equal          510, 8,441
+1.1      ``make gds realign-gds``, ``make signoff-1.1``    e03, netlist and DEF equal           1,227, 8,627
+=======  ================================================  ===================================  ============
+
+Release 2.0's sign-off took 5,151 s, with the layouts of releases 1.0 and 1.1
+being built beside it::
+
+    PASS  bench        20 of 20 items passed, 141 s
+    PASS  rtl          7 of 7 items passed, 1785 s
+    PASS  lvs          7 of 7 items passed, 2178 s
+    PASS  slack        54 of 54 items passed, 2318 s
+    PASS  gatesim      24 of 24 items passed, 2935 s
+    PASS  mutants      2 of 2 items passed, 3168 s
+    PASS  drc          3 of 3 items passed, 3945 s
+    PASS  ir           2 of 2 items passed, 3970 s
+    PASS  clocks       36 of 36 items passed, 4639 s
+    PASS  routing      6 of 6 items passed, 5151 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sse_1g25: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure of its report equals that of run g09's recorded sign-off in
+the workspace, and so do the logs of the clock script, the cell shares and
+the shift IR drop. Every own script of the target passed.
+
+Release 1.0's sign-off took 4,764 s::
+
+    PASS  bench        20 of 20 items passed, 146 s
+    PASS  rtl          7 of 7 items passed, 1616 s
+    PASS  lvs          7 of 7 items passed, 1650 s
+    PASS  gatesim      24 of 24 items passed, 1879 s
+    PASS  slack        54 of 54 items passed, 1942 s
+    PASS  mutants      2 of 2 items passed, 2130 s
+    PASS  drc          3 of 3 items passed, 3147 s
+    PASS  clocks       36 of 36 items passed, 3774 s
+    PASS  ir           2 of 2 items passed, 3868 s
+    PASS  routing      6 of 6 items passed, 4764 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sse: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Its slack, IR drop, clock, chain and cell-share figures are those of p18 in
+the README. Every own script of the target passed, and so did the model
+checks, the unit and top-level benches, the floorplan check and the early
+sign-off that it runs for CI.
+
+Release 1.1's sign-off took 6,271 s, with release 1.0's own scripts
+running beside it for its first hour. It ended open on the goal that
+``signoff/pending`` lists, the ceiling on nets rerouted::
+
+    PASS  bench        20 of 20 items passed, 167 s
+    PASS  frozen       7 of 7 items passed, 747 s
+    PASS  lvs          7 of 7 items passed, 2352 s
+    PASS  rtl          7 of 7 items passed, 2536 s
+    PASS  mutants      2 of 2 items passed, 3224 s
+    PASS  slack        54 of 54 items passed, 3510 s
+    PASS  ir           2 of 2 items passed, 3728 s
+    PASS  drc          3 of 3 items passed, 4627 s
+    PASS  clocks       36 of 36 items passed, 5503 s
+    PASS  routing      6 of 6 items passed, 6271 s
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 452 (at most 400) [open: ...]
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF OPEN sse_realign (not signed off): 29 passed; open: goals; not applicable: lock, antenna, levels, faults
+
+Every own script of the target passed after it: the four-state check, the
+two-step proof of the ECO, the chain check, the shift simulation, the layout
+check, the clock script, the cell shares and the shift IR drop. The target
+exited 0.
+At commit f97aac1, ``make signoff-1.1`` alone did not build release 1.0's
+layout: the ECO's make file reads release 1.0's netlists and database
+without naming them as prerequisites, and ``make signoff`` passed only
+because release 1.0's target runs first. In the first attempt of the third
+clone, ``make realign-gds`` stopped at the cone step for want of
+``build/sse/synth/sse.v``. That clone then ran ``make gds`` before the ECO,
+as ``make signoff`` does, and commit 675f2e9 makes ``signoff-1.1`` build
+release 1.0's GDS first. Nothing else that a build reads changed after
+f97aac1.
+
 Release 2.0, run g09, with the release bars
 -------------------------------------------
 

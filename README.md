@@ -29,19 +29,26 @@ and `sse_layout.png`, release 1.1's `sse_realign.png`.
 
 ## Status
 
-**Release 2.0 is signed off on its layout, run g09** (built by
-`make grade-gds` at commit 9a46f83 in an empty `build/sse_1g25`; the figures
-below come from it). `make grade-signoff SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS sse_1g25: 29 passed`, wrote the
-grade's row of `runs/signoff.csv`, and every own script of the target
-passed; `signoff run signoff/sse_1g25.toml --release` on the same layout
-then gave `SIGNOFF PASS sse_1g25: 30 passed` in 5,540 s (`runs/signoff.rst`). Both ran in the
-project's workspace, not in a clean checkout, and `make signoff-2.0` has
-not been run from one. Run g07, the layout before, missed hold in capture
-at FF by 12.0 ps on one path from `scan_en` to an SRAM enable; g09 repairs
-it after routing (`runs/g01_grade_closure.rst`, sections 7 to 9). No
-layout input changed after commit 9a46f83; later commits hold records
-alone.
+**Releases 1.0 and 2.0 are signed off, and release 1.1 is open on its one
+listed goal, in clean checkouts of commit f97aac1.** Three fresh clones of
+that commit, each with an empty build folder, rebuilt the layouts and ran
+the release targets, which run the sign-off command and then the own
+scripts (`runs/signoff.rst`). The following table gives their verdicts.
+
+| Release | Target | Layout | Verdict | Own scripts |
+|---|---|---|---|---|
+| 2.0 | `make signoff-2.0` | run g09, DEF and netlist byte-equal | `SIGNOFF PASS sse_1g25: 29 passed` | every one passed |
+| 1.0 | `make signoff-1.0` | run p18, netlists and DEF byte-equal | `SIGNOFF PASS sse: 29 passed` | every one passed |
+| 1.1 | `make signoff-1.1` | run e03, netlist and DEF byte-equal | `SIGNOFF OPEN sse_realign: 29 passed; open: goals` (nets rerouted, listed) | every one passed |
+
+`make signoff` runs the three targets in turn, which takes over five hours
+here, so the clones ran them side by side with one sign-off at a time. At
+f97aac1 `make signoff-1.1` alone did not build release 1.0's layout, so
+its clone ran `make gds` first; commit 675f2e9 makes the target do so.
+Release 2.0 was also judged with the release bars (`signoff run --release`,
+`SIGNOFF PASS sse_1g25: 30 passed`) on the same layout in the project's
+workspace. No layout input changed after commit 9a46f83, and nothing that
+a build reads after f97aac1; the figures below are from run g09.
 
 The following table gives release 2.0's targets at 800 ps against run g09.
 Slack, IR drop in func, DRC, LVS and the function checks are from its
@@ -90,8 +97,8 @@ a core reset of at least 18 cycles (specification, section 9.9).
 are described below, unchanged. A fresh clone of commit 6fc0003 rebuilt
 their netlists and DEF byte for byte equal to runs p18 and e03
 (`runs/runs.rst`), and CI holds every file and make recipe they build from
-to release 1.1's commit. `make signoff`, which now runs all three releases'
-sign-off targets, has not been run in this form.
+to release 1.1's commit. Their clean checkouts of f97aac1 rebuilt the same
+netlists and DEF again.
 
 ## Release 1.0
 
@@ -269,10 +276,6 @@ Open for release 1.1:
 
 Open for release 2.0:
 
-* `make signoff-2.0` and `make signoff` have not been run from a clean
-  checkout. The grade's layout was built by `make grade-gds` in an empty
-  `build/sse_1g25` of the project's workspace, and its sign-off and own
-  scripts ran there.
 * The locked bench's minimum-reset runs hold `rst_n` for 17 cycles, below the
   grade's minimum of 18; they pass because simulation shows no metastable
   sample. The grade's copy of the crossing unit bench runs at 800 ps with
@@ -290,10 +293,6 @@ Open for release 2.0:
   does not enter the arrival times it measures.
 * The pin ECO leaves the grade's pins FIXED where release 1.0's are PLACED;
   their positions, layers and sizes are equal.
-* CI was not tried whole in a fresh clone here. Its last run failed on a
-  race between two background makes over release 1.1's patched source copy,
-  which is now made once before they start; its other 13 steps passed, in
-  1,641 s.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -356,6 +355,10 @@ Release 1.0's flow, unit and top-level benches, floorplan check, early
 sign-off, mutants and coverage, and release 1.1's ECO stages and layout
 checks, moved to `make signoff-1.0` and `make signoff-1.1` when the grade
 joined CI.
+
+`bash .ci/run` in a fresh clone of commit f97aac1 with an empty HOME passed
+all 15 steps in 1,618 s, with the grade's flow and sign-off running in
+another clone beside it.
 
 ## Layout of the repository
 
