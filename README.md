@@ -47,8 +47,9 @@ f97aac1 `make signoff-1.1` alone did not build release 1.0's layout, so
 its clone ran `make gds` first; commit 675f2e9 makes the target do so.
 Release 2.0 was also judged with the release bars (`signoff run --release`,
 `SIGNOFF PASS sse_1g25: 30 passed`) on the same layout in the project's
-workspace. No layout input changed after commit 9a46f83, and nothing that
-a build reads after f97aac1; the figures below are from run g09.
+workspace. No layout input changed after commit 9a46f83, and after f97aac1
+only release 1.1's sign-off target changed; the figures below are from
+run g09.
 
 The following table gives release 2.0's targets at 800 ps against run g09.
 Slack, IR drop in func, DRC, LVS and the function checks are from its
