@@ -139,7 +139,8 @@ list, floorplan and die checks and four-state check pass; hold buffers are
 --------------------
 
 The clock script (``make clock-report`` on sign-off's parasitics) passed on
-g05     g04, spares, repair margin         +10.5       -11.7     +0.6       +5.2
+g05 and failed on g06 in core skew, insertion at SS and the skew of shift
+group 2. The following table gives the figures of both runs.
 
 ======================================  ==============  ==============  =======
 Figure                                  g05             g06             Limit

@@ -1,27 +1,38 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# check_frozen.sh : release 1.0 and 1.1 build inputs against their commit
+# check_frozen.sh : build inputs of releases 1.0 to 2.0 against their commit
 # ----------------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source scripts/frozen_common.sh
 
-fail() {
+stop() {
   echo "FAIL: $1"
   exit 1
 }
+
+sums=scripts/frozen_sources.sha256
+recipes=tools/frozen_recipes.txt
+[ -s "$sums" ] || stop "no $sums"
+[ -s "$recipes" ] || stop "no $recipes"
+release=$(head -n 1 "$sums" | awk '{ print $NF }')
+
+# Both parts run before the verdict, so that an edited make file shows its
+# changed recipes as well as its sum
+failures=0
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
-sums=scripts/frozen_sources.sha256
-[ -s "$sums" ] || fail "no $sums"
 count=$(grep -vc '^#' "$sums")
-[ "$count" -gt 0 ] || fail "$sums lists no file"
-grep -v '^#' "$sums" | sha256sum --check --strict --quiet \
-  || fail "a file that release 1.0 or 1.1 builds from has changed"
-echo "frozen sources: $count files equal to release 1.1"
+[ "$count" -gt 0 ] || stop "$sums lists no file"
+if grep -v '^#' "$sums" | sha256sum --check --strict --quiet; then
+  echo "frozen sources: $count files equal to commit $release"
+else
+  echo "FAIL: a file that release 1.0, 1.1 or 2.0 builds from differs from commit $release"
+  failures=$((failures + 1))
+fi
 
 # ----------------------------------------------------------------------------
 # Make recipes
@@ -29,19 +40,26 @@ echo "frozen sources: $count files equal to release 1.1"
 
 # The make files of every release are read together, so a changed or added
 # make file could still move a frozen recipe. The dry run of this tree, in a
-# clean copy of its files, must give release 1.1's commands exactly.
-recipes=tools/frozen_recipes.txt
-[ -s "$recipes" ] || fail "no $recipes"
+# clean copy of its files, must give the recorded commands exactly.
 tree=$(mktemp -d)
-trap 'rm -rf "$tree"' EXIT
+trap 'rm -rf "$tree" "$tree.recipes" "$tree.diff"' EXIT
 git ls-files -z --cached --others --exclude-standard | xargs -0 cp -P --parents -t "$tree" \
-  || fail "cannot copy the tree"
-dry_run "$tree" > "$tree/recipes.txt"
-lines=$(wc -l < "$tree/recipes.txt")
-[ "$lines" -gt 0 ] || fail "the dry run printed nothing"
-if ! diff <(grep -v '^#' "$recipes") "$tree/recipes.txt" > "$tree/recipes.diff"; then
-  head -20 "$tree/recipes.diff"
-  fail "make would run other commands for release 1.0 or 1.1 than at release 1.1's commit"
+  || stop "cannot copy the tree"
+
+if ! dry_run "$tree" > "$tree.recipes"; then
+  tail -20 "$tree.recipes"
+  echo "FAIL: the dry run stopped"
+  failures=$((failures + 1))
+else
+  lines=$(wc -l < "$tree.recipes")
+  if diff <(tail -n +2 "$recipes") "$tree.recipes" > "$tree.diff"; then
+    echo "frozen recipes: $lines lines equal to commit $release"
+  else
+    head -20 "$tree.diff"
+    echo "FAIL: make would run other commands for release 1.0, 1.1 or 2.0 than at commit $release"
+    failures=$((failures + 1))
+  fi
 fi
-echo "frozen recipes: $lines lines equal to release 1.1"
+
+[ "$failures" -eq 0 ] || exit 1
 echo PASS
