@@ -227,22 +227,43 @@ must be budgeted against the hold of those paths.
 ``rst_n`` is the core reset. It may be asserted at any time, asynchronously,
 and it is synchronized inside the block for both edges, so it needs no
 synchronizer in the chip. ``s_axis_tready`` and ``m_axis_tvalid`` fall at
-the third rising ``clk`` edge after ``rst_n`` falls and change only at
-``clk`` edges, so the neighbours see clocked handshakes throughout.
+the third rising ``clk`` edge after ``rst_n`` falls (the fourth in release
+2.1) and change only at ``clk`` edges, so the neighbours see clocked
+handshakes throughout.
 ``hresetn`` is the fabric reset and must be asserted and released
 synchronously to ``hclk``, as the AHB system does. Both clocks must run while
 either reset is low, and no flip-flop has an asynchronous set or clear.
 
-The minimum length of each reset is given in the following table. The
-specification derives both from the synchronizers and the crossing handshake.
+The minimum length of each reset in each release is given in the following
+table. The specification derives them from the synchronizers and the crossing
+handshake. ``rst_n`` must be low with ``clk`` and ``hclk`` running, and
+``hresetn`` must be sampled low at the given number of rising ``hclk`` edges
+with ``clk`` running.
 
-===========  =========================  ===========================================
-Reset        Minimum length             Condition
-===========  =========================  ===========================================
-``rst_n``    17 core cycles (15.3 ns)   low, with ``clk`` and ``hclk`` running
-``hresetn``  5 fabric cycles (12.5 ns)  sampled low at 5 rising ``hclk`` edges,
-                                        with ``clk`` running
-===========  =========================  ===========================================
+===========================  =========================  =========================  =========================
+Reset                        Releases 1.0 and 1.1       Release 2.0                Release 2.1
+===========================  =========================  =========================  =========================
+``rst_n``                    17 core cycles (15.3 ns)   18 core cycles (14.4 ns)   17 core cycles (13.6 ns)
+``rst_n``, crossing bound    19 core cycles (17.1 ns)   20 core cycles (16.0 ns)   17 core cycles (13.6 ns)
+``hresetn``                  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)
+``hresetn``, crossing bound  6 fabric cycles (15.0 ns)  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)
+===========================  =========================  =========================  =========================
+
+The minimums stated for releases 1.0, 1.1 and 2.0 rest on crossing delays as
+short as the layouts' (about 0.15 ns a crossing), because their derivation
+left out the crossings' own path delays. The rows marked crossing bound hold
+for any delay within the constraints' bound (0.9 ns a crossing in releases
+1.0 and 1.1, 0.8 ns in release 2.0). A reset controller for release 1.0 or 1.1
+should therefore hold ``rst_n`` low for 19 core cycles at 901 ps and
+``hresetn`` for 6 fabric cycles, and one for release 2.0 should hold
+``rst_n`` low for 20 core cycles at 800 ps.
+
+Release 2.1 holds its core reset three core cycles past the synchronizer's
+release, and its minimum is derived at the bound. ``rst_n`` low for 17 core
+cycles at 800 ps (13.6 ns), with ``clk`` and ``hclk`` running, resets it
+completely, and ``hresetn`` needs 5 fabric cycles as before. Its stream pins
+can rise from the eighth ``clk`` edge after ``rst_n`` rises, where earlier
+releases allow the fourth.
 
 A reset of one domain alone is allowed at any time, and the order in which
 the two resets are released is free. The effect of each reset is given in the
@@ -268,7 +289,8 @@ The cycle-by-cycle detail is given in Sound-speed estimator interfaces,
 section 8.9. After both resets the host brings the block up as follows:
 
 #. poll ``STATUS`` until it answers OKAY, which shows the core out of reset
-   (about 10 to 12 fabric cycles after ``rst_n`` rises),
+   (about 10 to 12 fabric cycles after ``rst_n`` rises, and 10 to 14 in
+   release 2.1),
 #. write ``FRAME_STRIPS``, ``SOLVE``, ``MAG_THRESHOLD`` and the pair table,
 #. set ``CTRL.kernel_lock``, poll ``STATUS`` until ``kernel_granted`` is 1,
    write the forward and normal kernels, one whole line at a time, ending each
@@ -666,10 +688,13 @@ Active SRAM in the IR case  3 mW, 1.5 mW (256x64)       3.4 mW, 1.7 mW (256x64)
 
 The bounds in func are those of ``rst_n``, ``scan_in``, ``scan_out`` and the
 crossings. The SRAM figures are the specification's scaled with the clock,
-and the block's functional IR case counts the SRAMs at them.
+and the block's functional IR case counts the SRAMs at them. The ``rst_n``
+minimum of 18 core cycles holds only for the layout's short crossing delays,
+and at the 0.8 ns bound it is 20 core cycles (section 4).
 
 The grade changes no register, so ``ID`` reads 0x55E0_0802 in release 1.1
-and in release 2.0 alike, and software cannot tell the grades apart by it.
+and in release 2.0 alike, and software cannot tell the grades apart by it
+(section 9).
 
 The base layers hold spare cells for a fix in metal alone. The spare
 flip-flops are stitched into the scan chains, and the chain definitions of
@@ -678,3 +703,52 @@ type and position, and each spare flip-flop with its chain position.
 
 The figures of the grade's layout, its timing, clock trees, IR drop and
 hand-off views, are given in the runs records.
+
+9 Release 2.1
+=============
+
+Release 2.1 is a metal-only ECO of release 2.0, built as the level
+``sse_1g25_m1`` (Sound-speed estimator specification, section 10). It holds
+the core reset three core cycles longer, so that a reset controller built
+for release 1.0, which counts 17 core cycles, resets it completely at
+800 ps, and it gives ``ID`` a field for the speed grade. The die, the pins,
+their order and positions, the base layers and the clock tree are release
+2.0's, and only metal and via layers differ. The hand-off lists the layers
+whose masks must be made again. What changes for the chip is given in the
+following table.
+
+==================================  ==============================  ==============================
+Item                                Release 2.0                     Release 2.1
+==================================  ==============================  ==============================
+``rst_n`` minimum                   18 core cycles (14.4 ns),       17 core cycles (13.6 ns)
+                                    20 at the crossing bound
+``hresetn`` minimum                 5 fabric cycles                 5 fabric cycles
+Stream pins fall at                 ``clk`` edge 3 after ``rst_n``  ``clk`` edge 4 after ``rst_n``
+                                    falls                           falls
+Stream pins can rise from           ``clk`` edge 4 after ``rst_n``  ``clk`` edge 8 after ``rst_n``
+                                    rises                           rises
+First OKAY after ``rst_n`` rises    about 10 to 12 fabric cycles    about 10 to 14 fabric cycles
+``ID``                              0x55E0_0802                     0x55E0_0813
+==================================  ==============================  ==============================
+
+From release 2.1, bits [7:4] of ``ID`` hold the speed grade (0 at 1.11 GHz,
+1 at 1.25 GHz) and bits [3:0] the function revision. Earlier releases hold a
+single version number in bits [7:0], which reads as grade 0. The value of
+``ID`` in each release is given in the following table, for 8 lanes.
+
+=========  ==========  =============  ===========  ==============
+Release    ``clk``     ``ID``         [7:4] grade  [3:0] revision
+=========  ==========  =============  ===========  ==============
+1.0        901 ps      0x55E0_0801    0            1
+1.1        901 ps      0x55E0_0802    0            2
+2.0        800 ps      0x55E0_0802    0            2
+2.1        800 ps      0x55E0_0813    1            3
+=========  ==========  =============  ===========  ==============
+
+Software reads the revision in bits [3:0] first. Revision 1 is release 1.0,
+and revision 3 is release 2.1, whose bits [7:4] give the grade. Revision 2 is
+release 1.1 or release 2.0, which ``ID`` cannot tell apart, so software that
+must know the grade of such a part takes it from outside the block.
+
+The figures of release 2.1's layout and hand-off views are given in the runs
+records.

@@ -22,7 +22,7 @@ The clock, reset and test ports are listed in the following table.
 ==================  ====  =====  ============  ===============================================
 Port                Dir   Width  Clock         Description
 ==================  ====  =====  ============  ===============================================
-``clk``             in    1                    core clock, 901 ps (800 ps in release 2.0)
+``clk``             in    1                    core clock, 901 ps (800 ps from release 2.0)
 ``hclk``            in    1                    fabric clock, 2.5 ns
 ``rst_n``           in    1      (async)       core reset, active low
 ``hresetn``         in    1      fabric        fabric synchronous reset, active low
@@ -299,8 +299,8 @@ configuration register, which is written only while ``STATUS.busy`` is 0.
 ==============  ==================  ========  ============  ============================================
 Address         Name                Access    Reset         Fields
 ==============  ==================  ========  ============  ============================================
-0x0000          ``ID``              RO        0x55E0_0802   [31:16] 0x55E0, [15:8] LANES, [7:0] version
-                                                            0x02
+0x0000          ``ID``              RO        see below     [31:16] 0x55E0, [15:8] LANES, [7:4] grade,
+                                                            [3:0] revision
 0x0004          ``CTRL``            RW        0             [0] run, [1] kernel_lock
 0x0008          ``STATUS``          RO, W1C   0             [0] busy, [1] frame_done (W1C), [2]
                                                             stream_error (W1C), [3] solver_busy,
@@ -317,11 +317,29 @@ Address         Name                Access    Reset         Fields
 0x4000-0x5FFF   ``KERNEL``          WO        none          line = haddr[12:5], word = haddr[4:2]
 ==============  ==================  ========  ============  ============================================
 
-The reset value of ``ID`` is given for LANES = 8, and the version is 0x02 from
-release 1.1 on (0x01 in release 1.0). The reset value of
-``ITERATIONS`` is derived for that lane count in the specification, section
-4.9. Unlisted bits read as 0 and ignore writes, and writes to ``ID`` and
-``FRAME_COUNT`` are ignored with OKAY.
+The reset value of ``ITERATIONS`` is derived for LANES = 8 in the
+specification, section 4.9. Unlisted bits read as 0 and ignore writes, and
+writes to ``ID`` and ``FRAME_COUNT`` are ignored with OKAY.
+
+Up to release 2.0, bits [7:0] of ``ID`` hold a single version number. From
+release 2.1 they hold the speed grade in bits [7:4] (0 at 1.11 GHz, 1 at
+1.25 GHz) and the function revision in bits [3:0]. Release 2.0 predates the
+split, so its grade field reads 0 although it is the 1.25 GHz grade. The
+value of ``ID`` in each release is given in the following table, for
+LANES = 8 in bits [15:8].
+
+=========  ==========  =============  ===========  ==============
+Release    ``clk``     ``ID``         [7:4] grade  [3:0] revision
+=========  ==========  =============  ===========  ==============
+1.0        901 ps      0x55E0_0801    0            1
+1.1        901 ps      0x55E0_0802    0            2
+2.0        800 ps      0x55E0_0802    0            2
+2.1        800 ps      0x55E0_0813    1            3
+=========  ==========  =============  ===========  ==============
+
+Software takes the revision from bits [3:0] and reads bits [7:4] as the grade
+only from revision 3 on. Releases 1.1 and 2.0 read alike, so ``ID`` cannot
+tell them apart.
 
 The pair table resets to neighbouring angles first, then angles two apart,
 then three apart. The scale of pair j is 256 times the angle distance of pair
@@ -547,12 +565,28 @@ just before the reset (section 8.9). A core reset also clears
 ``CTRL.kernel_lock`` and the grant, so a load cut by it restarts at step 1 of
 section 5.1. Lines committed before the reset stay in the kernel SRAM.
 
-After ``rst_n`` rises, the fabric sees the core out of reset within 2 to 3
-core cycles and 2 to 3 fabric cycles. An access in the first fabric cycle
-after ``rst_n`` rises is always answered with ERROR, and a host that polls
-``STATUS`` receives the first OKAY about 10 to 12 fabric cycles after the
-release. After ``hresetn`` rises, the address phase at the release edge is
-accepted and served.
+Release 2.1 holds the core reset longer (section 8.9), so its fabric sees
+the reset start one core cycle later and end four core cycles later. The
+latencies of each release are given in the following table. Core cycles are
+rising ``clk`` edges after ``rst_n`` changes, fabric cycles are the ``hclk``
+edges of the synchronizer that follow, and the crossing's path delay (at most
+0.9 ns in releases 1.0 and 1.1, 0.8 ns from release 2.0) comes on top.
+
+=========================================  =============================  =============================
+Latency                                    Releases 1.0 to 2.0            Release 2.1
+=========================================  =============================  =============================
+Reset seen after ``rst_n`` falls           2 to 3 core cycles and         3 to 4 core cycles and
+                                           2 to 3 fabric cycles           2 to 3 fabric cycles
+Reset end seen after ``rst_n`` rises       2 to 3 core cycles and         6 to 7 core cycles and
+                                           2 to 3 fabric cycles           2 to 3 fabric cycles
+Always ERROR after ``rst_n`` rises         address phases at the first    address phases at the first
+                                           2 ``hclk`` edges               3 ``hclk`` edges
+First OKAY of a ``STATUS`` poll            about 10 to 12 fabric          about 10 to 14 fabric
+                                           cycles after ``rst_n`` rises   cycles after ``rst_n`` rises
+=========================================  =============================  =============================
+
+After ``hresetn`` rises, the address phase at the release edge is accepted and
+served, in every release.
 
 8.8 Scan enable protocol (DR-12)
 --------------------------------
@@ -580,7 +614,7 @@ of each reset at the ports is given in the following table.
 Reset              At the ports
 =================  ==========================================================================
 ``rst_n`` alone    ``s_axis_tready`` and ``m_axis_tvalid`` fall at a ``clk`` edge, as given in
-                   the table below, and a map in progress ends without ``m_axis_tlast``.
+                   the tables below, and a map in progress ends without ``m_axis_tlast``.
                    Every core-side register takes its reset value, ``CTRL.kernel_lock``
                    included. AHB accesses to core-side registers and the kernel are
                    answered with ERROR until the fabric sees the reset end, and the staging
@@ -597,11 +631,12 @@ both               Each domain behaves as for its own reset. The order in which 
                    resets end is free.
 =================  ==========================================================================
 
-The core reset reaches the logic in the steps of the following table, counted
-in rising ``clk`` edges from the change of ``rst_n``. Edge 1 is the first edge
-that samples the new level. Every count is one higher when the first sample is
-metastable and resolves to the old level. ``rst`` is the synchronized core
-reset, and the pins change only at ``clk`` edges.
+The core reset reaches the logic in the steps of the following tables,
+counted in rising ``clk`` edges from the change of ``rst_n``. Edge 1 is the
+first edge that samples the new level. Every count is one higher when the
+first sample is metastable and resolves to the old level. ``rst`` is the
+synchronized core reset, and the pins change only at ``clk`` edges. The steps
+of releases 1.0 to 2.0 are given in the following table.
 
 =====================================================  ==================  ==================
 Event                                                  ``rst_n`` falls     ``rst_n`` rises
@@ -613,23 +648,47 @@ All other core registers                               reset at edge 3     run f
 Earliest rise of ``s_axis_tready``, ``m_axis_tvalid``                      edge 4
 =====================================================  ==================  ==================
 
-Beats handshaken at edges 1 to 3 after ``rst_n`` falls are taken on both sides
-and discarded by the reset, and no beat is taken from edge 4 until the writer
-and the output stream run again. After the reset ``s_axis_tready`` rises only
-once ``CTRL.run`` has been written 1, and ``m_axis_tvalid`` only with the first
-beat of a new map.
+In these releases, beats handshaken at edges 1 to 3 after ``rst_n`` falls are
+taken on both sides and discarded by the reset, and no beat is taken from
+edge 4 until the writer and the output stream run again.
 
-The minimum lengths, derived in the specification, section 6.7, are given in
-the following table.
+Release 2.1 holds ``rst`` three core cycles past the synchronizer's release
+(specification, section 10.3). Its steps are given in the following table.
 
-===========  =========================  ===========================================
-Reset        Minimum length             Condition
-===========  =========================  ===========================================
-``rst_n``    17 core cycles (15.3 ns)   low, with ``clk`` and ``hclk`` running
-``hresetn``  5 fabric cycles (12.5 ns)  sampled low at 5 rising ``hclk`` edges,
-                                        with ``clk`` running
-===========  =========================  ===========================================
+=====================================================  ==================  ==================
+Event                                                  ``rst_n`` falls     ``rst_n`` rises
+=====================================================  ==================  ==================
+``rst`` changes                                        after edge 3        after edge 6
+``s_axis_tready`` and ``m_axis_tvalid``                low from edge 4     low through edge 7
+Writer and output stream state                         reset at edge 5     run from edge 8
+All other core registers                               reset at edge 4     run from edge 7
+Earliest rise of ``s_axis_tready``, ``m_axis_tvalid``                      edge 8
+=====================================================  ==================  ==================
 
-Release 2.0, whose core clock runs at 800 ps, needs ``rst_n`` low for at
-least 18 core cycles (14.4 ns), and ``hresetn`` stays at 5 fabric cycles, as
-derived in the specification, section 9.9.
+In release 2.1, beats handshaken at edges 1 to 4 after ``rst_n`` falls are
+taken on both sides and discarded by the reset, and no beat is taken from
+edge 5 until the writer and the output stream run again. ``rst`` lasts at
+least 4 core cycles however briefly ``rst_n`` is seen low. In every release,
+``s_axis_tready`` rises after the reset only once ``CTRL.run`` has been
+written 1, and ``m_axis_tvalid`` only with the first beat of a new map.
+
+The minimum lengths, derived in the specification, sections 6.7, 9.9 and
+10.4, are given in the following table. ``rst_n`` is counted low with ``clk``
+and ``hclk`` running, and ``hresetn`` in rising ``hclk`` edges that sample it
+low, with ``clk`` running.
+
+===========================  =========================  =========================  =========================
+Reset                        Releases 1.0 and 1.1       Release 2.0                Release 2.1
+===========================  =========================  =========================  =========================
+``rst_n``                    17 core cycles (15.3 ns)   18 core cycles (14.4 ns)   17 core cycles (13.6 ns)
+``rst_n``, crossing bound    19 core cycles (17.1 ns)   20 core cycles (16.0 ns)   17 core cycles (13.6 ns)
+``hresetn``                  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)
+``hresetn``, crossing bound  6 fabric cycles (15.0 ns)  5 fabric cycles (12.5 ns)  5 fabric cycles (12.5 ns)
+===========================  =========================  =========================  =========================
+
+The minimums of releases 1.0 to 2.0 were derived without the crossings' own
+path delays, so they hold for delays as short as the layouts'. The rows
+marked crossing bound hold for any delay within the constraints' bound on
+each crossing (0.9 ns in releases 1.0 and 1.1, 0.8 ns from release 2.0), and a
+reset controller must count those. Release 2.1's lengths are derived at the
+bound.

@@ -964,7 +964,9 @@ while either ``rst`` or its copy is high, so it stays low until the state
 behind it is out of reset. The pins thus fall on the third core edge after
 ``rst_n`` falls and can rise from the fourth edge after ``rst_n`` rises, one
 edge later each after a metastable first sample. The cycle-by-cycle table is
-given in Sound-speed estimator interfaces, section 8.9.
+given in Sound-speed estimator interfaces, section 8.9. Release 2.1 holds
+``rst`` three cycles past the synchronizer's release, which moves these
+edges (section 10.3).
 
 The fabric reset ``hresetn`` is released synchronously by the AHB system, so it
 is used directly as the fabric domain's synchronous reset and is timed as an
@@ -1037,7 +1039,8 @@ running:
 
 The fabric domain itself needs one edge for its synchronous clear. The
 metastable margins in both lengths are derived and cannot be shown in
-simulation.
+simulation. Section 10.4 derives both lengths again with the crossings' own
+path delays, which this derivation leaves out.
 
 6.8 Timing exceptions
 ---------------------
@@ -1687,7 +1690,10 @@ Tf = 2.5 ns. ``rst`` must last 4 Tf + 3 Tc = 12.4 ns, so
 
 which is 17.5 core cycles. ``rst_n`` must therefore be low for at least 18
 core cycles (14.4 ns), where release 1.0 needs 17. The gather pipeline of 12
-stages flushes in 9.6 ns, within that time.
+stages flushes in 9.6 ns, within that time. The 18 cycles hold only for
+crossing delays as short as the layout's. At the constraints' 0.8 ns bound on
+each crossing the minimum is 20 cycles, and release 2.1 needs 17 (section
+10.4).
 
 ``hresetn`` stays at 5 fabric cycles (12.5 ns). The core drops its
 acknowledge 4 Tc = 3.2 ns after the request register clears at t0, and the
@@ -1752,3 +1758,292 @@ Releases 1.0 and 1.1 read none of these files. A step of the continuous
 integration holds every file that their builds read equal to release 1.1's
 text by checksum, and the commands of their make targets equal to release
 1.1's by a dry run.
+
+10 Release 2.1, the reset ECO
+=============================
+
+10.1 Change
+-----------
+
+Release 2.1 is a metal-only ECO of release 2.0, built as the level
+``sse_1g25_m1``. It holds the core reset three core cycles past the
+synchronizer's release, so that ``rst_n`` low for 17 core cycles at 800 ps
+(13.6 ns), with ``clk`` and ``hclk`` running, resets the block completely.
+It also splits the version field of ``ID``, so that software can tell the
+speed grade and the function revision apart.
+
+Release 2.0 is sold as a drop-in for release 1.0, but it needs ``rst_n`` low
+for 18 core cycles where release 1.0 needs 17 (section 9.9). A reset
+controller built for release 1.0 counts 17 core cycles, which at 800 ps is
+13.6 ns against release 2.0's 14.4 ns. ``ID`` reads 0x55E0_0802 in releases
+1.1 and 2.0 alike (section 9.1), so software cannot find out which grade it
+drives.
+
+The ports, pins, clocks and modes, every other register and the interfaces
+between the units stay as in release 2.0. A fabric reset alone, both resets
+in either order, and a core reset during any activity (a core-side access
+waiting, a kernel load with its staging line, a map leaving, the writer's
+realignment hunt) end as sections 6.6 and 6.7 give for release 2.0. The
+``hresetn`` minimum stays 5 fabric cycles.
+
+10.2 Function
+-------------
+
+Release 2.1 differs from release 2.0 only in the items of the following
+table. Edges are rising ``clk`` edges after ``rst_n`` changes, without a
+metastable first sample, and the stream pins are ``s_axis_tready`` and
+``m_axis_tvalid``.
+
+================================================  ==========================  ==========================
+Item                                              Release 2.0                 Release 2.1
+================================================  ==========================  ==========================
+``rst`` rises after ``rst_n`` falls               edge 2                      edge 3
+``rst`` falls after ``rst_n`` rises               edge 2                      edge 6
+Shortest ``rst``                                  1 cycle                     4 cycles
+Stream pins fall                                  edge 3                      edge 4
+Stream pins can rise from                         edge 4                      edge 8
+Minimum ``rst_n`` low time                        18 core cycles (14.4 ns)    17 core cycles (13.6 ns)
+Minimum ``hresetn`` low time                      5 fabric cycles (12.5 ns)   5 fabric cycles (12.5 ns)
+``ID``                                            0x55E0_0802                 0x55E0_0813
+================================================  ==========================  ==========================
+
+10.3 Core reset
+---------------
+
+``sse_reset_sync`` keeps its two-flop synchronizer, whose output ``released``
+follows ``rst_n``. Three flip-flops without a reset, ``reset_delay[2:0]``,
+shift in the inverse of ``released``, and a fourth, ``running``, takes
+``released`` while all three are 0. ``rst`` is the inverse of ``running``:
+
+   running <= released & ~(reset_delay[0] | reset_delay[1] | reset_delay[2])
+
+``rst`` therefore rises one edge after ``released`` falls and falls four
+edges after ``released`` rises. ``released`` low for n cycles gives n + 3
+cycles of ``rst``, so a core reset of any length, even one seen at a single
+edge, lasts at least 4 cycles. The new flip-flops need no reset, because
+``released`` low clears ``running`` at the next edge and fills
+``reset_delay`` within three.
+
+The core reset now leaves the block's reset logic from a register,
+``u_reset_sync.running``, and crosses from it to the fabric's synchronizer
+``u_cdc.u_core_reset_sync``. An OR of ``released`` and a delayed copy would
+have kept the reset's rise at edge 2, but it would have sent a gate's output
+across the crossing. The register costs one cycle on every edge of the
+reset.
+
+The events of a core reset are given in the following table, in rising
+``clk`` edges after ``rst_n`` changes. Every count is one higher after a
+metastable first sample. The stream pin registers are cleared at the first
+edge that sees ``rst`` and held low while ``rst`` or its registered copy is
+high (section 6.6), so they follow ``rst`` by one edge on the fall and two on
+the rise.
+
+==================================  ============  ============  ==============  ==============
+Event                               Fall, 2.0     Fall, 2.1     Rise, 2.0       Rise, 2.1
+==================================  ============  ============  ==============  ==============
+``rst`` changes                     after 2       after 3       after 2         after 6
+Stream pins                         low from 3    low from 4    low through 3   low through 7
+Writer and output stream state      reset at 4    reset at 5    run from 4      run from 8
+Other core registers                reset at 3    reset at 4    run from 3      run from 7
+==================================  ============  ============  ==============  ==============
+
+The assertion thus moves one core cycle later and the release four. Every
+effect that follows ``rst`` moves with it. The fabric's view of the core
+reset (``core_in_reset``) starts one core cycle later and ends four core
+cycles (3.2 ns) later than in release 2.0, and so does the window in which
+AHB accesses to core-side registers and the kernel are answered with ERROR.
+The fall of the kernel lock's grant and of ``irq`` after a core reset move
+one core cycle later. The fabric reset's paths do not pass ``sse_reset_sync``,
+so nothing moves for ``hresetn``. The latencies at the ports are given in
+Sound-speed estimator interfaces, sections 8.7 and 8.9.
+
+10.4 Minimum reset lengths
+--------------------------
+
+The derivation of section 6.7 leaves out the path delays of the two
+crossings in its chain, the core reset into the fabric's synchronizer and the
+request back into the core's. The grade's constraints bound each at 0.8 ns
+(``set_max_delay 800 -ignore_clock_latency`` between ``core_clk`` and
+``fabric_clk``, 0.9 ns in release 1.0), so together they take up to
+d = 1.6 ns. The derivation uses Tc = 0.8 ns and Tf = 2.5 ns and takes a
+two-flop synchronizer to follow its input within 3 periods.
+
+``rst_n`` must be low for at least 17 core cycles (13.6 ns), with ``clk`` and
+``hclk`` running:
+
+#. ``rst`` rises at most 4 Tc after ``rst_n`` falls and falls at least 5 Tc
+   after ``rst_n`` rises, so it lasts at least L + Tc for a low time L.
+#. Before ``rst`` falls, the core reset must cross (up to 0.8 ns) and the
+   fabric must see it (3 Tf) and drop its request at the next fabric edge
+   (Tf), and the request must cross back (up to 0.8 ns) and the core must
+   see it low (3 Tc). ``rst`` must therefore last
+   4 Tf + 3 Tc + d = 10 + 2.4 + 1.6 = 14.0 ns.
+#. Hence
+
+      L >= 4 Tf + 2 Tc + d = 10 + 1.6 + 1.6 = 13.2 ns
+
+   which is 16.5 core cycles, rounded up to 17.
+#. The gather pipeline of 12 stages flushes in 9.6 ns, and the writer and the
+   output stream take ``rst`` one cycle later for as many cycles.
+#. The fabric sees the grant of the kernel lock fall within 0.8 + 3 Tf =
+   8.3 ns after ``rst`` has cleared it, well before ``rst`` ends.
+
+The delay counted is the constraints' own bound, so the length needs no
+tighter constraint on the crossings. Sign-off's slack on both crossings is
+given in the runs records.
+
+With ``rst`` held k cycles past the synchronizer's release, ``rst`` lasts at
+least L - (2 - k) Tc, and the minimum is
+
+   L >= 4 Tf + (5 - k) Tc + d
+
+The minimum at 800 ps is given in the following table, at the constraints'
+bound and at about the crossing delays of release 2.0's layout (run g09).
+Three cycles is the least hold that gives 17 cycles at the bound.
+
+======================  ===========================  ===========================
+k                       d = 1.6 ns (bound)           d = 0.3 ns (layout)
+======================  ===========================  ===========================
+0 (release 2.0)         15.6 ns, 20 core cycles      14.3 ns, 18 core cycles
+1                       14.8 ns, 19 core cycles      13.5 ns, 17 core cycles
+2                       14.0 ns, 18 core cycles      12.7 ns, 16 core cycles
+3 (release 2.1)         13.2 ns, 17 core cycles      11.9 ns, 15 core cycles
+======================  ===========================  ===========================
+
+The minimums of releases 1.0 and 2.0 (sections 6.7 and 9.9) hold only for
+crossing delays as short as the layouts', about 0.15 ns a crossing in run
+g09. At the constraints' bound release 1.0 needs
+4 Tf + 5 Tc + 1.8 ns = 16.3 ns, which is 19 core cycles at 901 ps (17.1 ns),
+and release 2.0 needs 15.6 ns, which is 20 core cycles at 800 ps (16.0 ns).
+Release 1.0's 17 cycles hold for d up to 0.8 ns and release 2.0's 18 cycles
+for d up to 0.4 ns. Release 1.1 has release 1.0's reset logic, clock and
+bounds, and so its lengths.
+
+``hresetn`` must be low for at least 5 fabric cycles (12.5 ns), with ``clk``
+running, as in release 2.0. The change does not touch its path. The request
+register clears at the first reset edge t0, the request crosses and the core
+sees it low within 3 Tc, and the acknowledge falls one core cycle later. The
+acknowledge crosses back and the fabric's synchronizer follows within 3 Tf,
+so the fabric reads it low from
+
+   t0 + 4 Tc + 3 Tf + d = 3.2 + 7.5 + 1.6 = 12.3 ns
+
+and N Tf >= 12.3 ns gives N = 5. Counted the same way, release 1.0 needs
+3.6 + 7.5 + 1.8 = 12.9 ns at its 0.9 ns bound, which is 6 fabric cycles.
+Its 5 cycles hold for d up to 1.39 ns.
+
+The testbench's minimum-reset runs hold ``rst_n`` low for 17 core cycles,
+which is release 2.1's minimum at 800 ps. The metastable margins remain
+derived and cannot be shown in simulation.
+
+10.5 ID
+-------
+
+Up to release 2.0, bits [7:0] of ``ID`` hold a single version number. Release
+2.1 splits them into the speed grade in bits [7:4] (0 at 1.11 GHz, 1 at
+1.25 GHz) and the function revision in bits [3:0] (1 for release 1.0, 2 for
+releases 1.1 and 2.0, 3 for release 2.1). Release 2.0 predates the split, so
+its grade field reads 0 although it is the 1.25 GHz grade. ``sse_ahb`` holds
+the two fields as ``ID_GRADE`` and ``ID_REVISION``. The value read in each
+release is given in the following table, for LANES = 8 in bits [15:8].
+
+=========  ==========  =============  ===========  ==============
+Release    Core clock  ``ID``         [7:4] grade  [3:0] revision
+=========  ==========  =============  ===========  ==============
+1.0        901 ps      0x55E0_0801    0            1
+1.1        901 ps      0x55E0_0802    0            2
+2.0        800 ps      0x55E0_0802    0            2
+2.1        800 ps      0x55E0_0813    1            3
+=========  ==========  =============  ===========  ==============
+
+The grade field is valid from revision 3 on. ``ID`` cannot tell release 2.0
+from release 1.1.
+
+10.6 Implementation
+-------------------
+
+Release 2.1 is made on release 2.0's routed layout as an ECO in metal alone.
+Only metal and via layers change, and every new function uses spare cells
+that release 2.0 placed (section 9.8). Eleven spares are used, as given in
+the following table. The mapping table ``eco/m1/mapping.txt`` names each
+spare, what it becomes, the reason for its choice and every pin it connects.
+
+=============================================  ==============================================
+RTL                                            Spare cells
+=============================================  ==============================================
+``running``                                    SDFHx1 of group c3r0, 23 um from the reset
+                                               tree's root inverter
+``reset_delay[0]`` to ``[2]``                  SDFHx1 of groups c2r0, c2r1 and c3r1
+``running``'s next state                       AND4x1 of group c3r0, of ``released`` and the
+                                               three delayed resets' inverses (the flip-flops'
+                                               QN)
+``released``                                   INVx1 of group c3r0, on ``stage[1]``'s QN
+Polarity of ``reset_delay[1]`` and ``[2]``     INVx1 of groups c2r0 and c2r1
+Drive of ``reset_delay[1]``'s inverse          BUFx4 of group c2r1, over the 112 um to the
+                                               AND
+``hrdata[0]`` and ``hrdata[4]``                two AO32x1 of group c3r0
+=============================================  ==============================================
+
+The flip-flops have QN only, so each delayed reset is inverted again
+before the next flip-flop, which thus holds its RTL register's value. The
+two new ``ID`` bits need no new decode: release 2.0's netlist already holds
+an AND gate and an inverter whose outputs together select a word read of
+address 0 in IDLE (the load of the ``ID`` value). Each AO32x1 gives the old
+next state of its ``hrdata`` bit, or that selection with ``hresetn`` high,
+so bits 0 and 4 read 1 for ``ID`` and keep every other load and the fabric
+reset's clear.
+
+``running`` drives the reset tree where ``u_reset_sync.u_sync.stage[1]``, an
+SDFHx4, did, and ``stage[1]`` now feeds only the new cells. ``stage[0]`` still
+feeds only ``stage[1]``, so no new crossing or synchronizer is made. The path
+from ``running`` to the fabric's synchronizer falls under the existing 0.8 ns
+bound between ``core_clk`` and ``fabric_clk``, and the constraints are
+release 2.0's. In the layout ``running`` keeps the spare's instance name,
+``spare_c3r0_SDFHx1_0``, which sign-off's crossing entry therefore names.
+
+The ECO follows these rules:
+
+* A spare flip-flop keeps its clock-tree leaf and its position in its scan
+  chain, so the clock trees and the chains stay release 2.0's.
+* Only the changed nets are routed, and every other net keeps its wires.
+* Where a new net needs repair, it is made on the ECO's own nets alone, with
+  spare buffers and inverters. Every path through a changed net must keep
+  0 ps of setup at SS and 10 ps of hold at FF in each mode on the flow's
+  extraction, twice the grade's routed repair margin, since no hold cell can
+  be added. Endpoints that the ECO does not touch are judged by sign-off and
+  not repaired (M1-4).
+* No cell is added, removed, moved or resized.
+* The masks to be made again are those of the metal and via layers whose
+  shapes differ from release 2.0's, and the hand-off lists them.
+
+The figures of the ECO's layout, its timing, the nets routed and the layers
+changed, are given in the runs records.
+
+10.7 Build
+----------
+
+Release 2.1's sources are release 2.0's patched sources with the patches of
+``eco/m1/`` on top, applied in a copy in ``build/sse_1g25_m1/src``. Release
+2.0's copy in ``build/sse_1g25/src``, its scripts and its layout are read and
+never written, and ``rtl/``, ``tb/``, ``model/``, ``tests/``, ``eco/realign/``
+and ``grade/`` keep their text. The ECO's build folder is
+``build/sse_1g25_m1/``, and its make targets are given in the following
+table.
+
+====================  ==============================================================
+Target                Builds
+====================  ==============================================================
+``m1-src``            release 2.1's sources, from release 2.0's and ``eco/m1/``
+``m1-bench``          the top-level testbench on release 2.1's sources
+``m1-gds``            the ECO on release 2.0's routed layout, to GDS
+``m1-signoff``        sign-off of the level ``sse_1g25_m1``
+``m1-handoff``        the hand-off views, with the list of metal and via layers that
+                      changed
+``m1-image``          the picture of the ECO's layout
+``signoff-2.1``       release 2.1's sign-off from a clean checkout
+====================  ==============================================================
+
+Sign-off reads ``signoff/sse_1g25_m1.toml``. It takes release 2.0's limits
+and constraints, checks that release 2.0's pins, outline, base layers and
+clock tree are kept, and counts every cell added, removed, moved or resized
+against a limit of 0.
