@@ -677,7 +677,130 @@ build.
      - Both sections name the grade's values.
      - ``constraints/1g25/func.sdc``, its ``set_max_delay 800`` lines
 
-7 Items found sound
+7 Review of release 2.1
+=======================
+
+Release 2.1, the reset ECO, was reviewed by the same method, by reading and
+arithmetic alone. The review covered section 10 of the specification with the
+reset sections 6.6, 6.7 and 9.9 that it builds on, sections 4.2, 8.7 and 8.9
+of the interfaces, sections 4 and 9 of the integration notes, and the
+requirements. The RTL, the benches and the ECO's scripts were not read. Each
+end of a core reset was worked through edge by edge at 800 ps and 2.5 ns,
+with crossing delays from 0 to 0.8 ns each way and with and without a
+metastable first sample at each synchronizer. The failing case of M1-5 was
+confirmed with a short cycle model of the reset chain, which is not kept.
+Section 9.8 was not part of the review, so two points of section 10.6 were
+not checked by it: that the spare groups hold the AND4x1 that it takes, and
+that the four spare flip-flops sit on ungated core clock leaves, on which the
+statement that no new crossing is made rests. Both were checked afterwards on
+the ECO's layout: every group holds one AND4x1, and the clock pin of each
+used spare flip-flop reaches its group's clock multiplexer through buffers
+alone, as that of the synchronizer's last stage does. Findings M1-1 to M1-4 came from
+the plan's own review and are fixed in the specification. M1-5 and M1-6 come
+from this review, and their fixes are proposed for it. The faults found are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+
+   * - M1-1
+     - A register that only delays ``rst`` moves both of its edges and
+       lengthens nothing. With ``rst_n`` low for 17 cycles, ``rst`` still
+       lasts L - 2 Tc = 12.0 ns against the 12.4 ns needed.
+     - serious
+     - ``rst`` is held k = 3 cycles past the synchronizer's release by a
+       register at the root of the reset tree, which takes the
+       synchronizer's output or any of three delayed copies (specification,
+       section 10.3).
+     - the patched bench's reset runs at 17 cycles, the new minimum, each
+       with a request raised in the last fabric cycle before the core reset
+       is seen
+
+   * - M1-2
+     - The derivation left out the path delays of the two crossings, which
+       the constraints bound at 0.8 ns each way. At that bound release 2.0
+       needs 20 cycles, not 18, and release 1.0 needs 19 at 901 ps.
+     - serious
+     - The specification counts d = 1.6 ns, the constraints' bound, which
+       gives 17 cycles with k = 3. The integration notes list the
+       understatement of releases 1.0 and 2.0.
+     - the derivation (specification, section 10.4), the constraints' bounds
+       on both crossings, and sign-off's slack on them in the run record
+
+   * - M1-3
+     - A ceiling on rerouted nets equal to the count before routing fails
+       the release bars on any net that the router releases.
+     - serious
+     - The ceiling is the counted nets plus a stated allowance, with the
+       reason in the sign-off configuration.
+     - the count beside the frozen check's figure in the run record
+
+   * - M1-4
+     - A design-wide hold repair cannot be served from spares. Release 1.1's
+       repair drew 1,595 buffers from 4.97 ps of hold.
+     - serious
+     - Repair touches only the ECO's own nets, with a hold aim of 10 ps on
+       the flow's extraction for every path through a changed net, and uses
+       spare buffers and inverters alone.
+     - the frozen check (cells added 0, base layers) and sign-off hold at FF
+       in every mode
+
+   * - M1-5
+     - The covers of M1-1 and M1-2 cannot fail. In simulation no
+       synchronizer takes its third period and the crossings have no delay,
+       so the fabric drops its request within 3 Tf = 7.5 ns of the rise of
+       ``rst`` and the core's synchronizer reads it low by the 11th core
+       edge. Release 2.0's logic, whose ``rst`` lasts 17 cycles when
+       ``rst_n`` is low for 17, passes with 6 cycles to spare and keeps
+       passing down to 11. In the specification's own model, with the third
+       period at all three synchronizers and 0.8 ns on each crossing, it
+       fails at 17 cycles by one core cycle in about a sixth of the phases of
+       ``hclk`` against ``clk``, and release 2.1's logic passes with 2 cycles
+       to spare. Neither the third period alone nor the delays alone make
+       release 2.0's logic fail.
+     - serious
+     - The bench gets a simulation model of the synchronizer wrapper. On
+       each change of its input it can take the old level at the first edge,
+       and it delays its input by a set crossing delay. The
+       17-cycle reset runs take the third period at the falling end of
+       ``rst_n`` and at both synchronizers of the chain, 0.8 ns on both
+       crossings and a request raised in the last fabric cycle before the
+       reset is seen. They sweep the phase of ``hclk`` against ``clk`` over
+       one fabric period in steps of 0.1 ns, a quarter of the 0.4 ns window
+       in which release 2.0's logic fails. An assertion at the edge where
+       ``rst`` falls checks that the core's synchronized request is low.
+       Section 10.4 then drops the statement that the margins cannot be shown
+       in simulation.
+     - ``make m1-bench`` reset runs with the synchronizer model, which pass
+       on release 2.1's sources and must be seen to fail at 17 cycles on
+       release 2.0's reset logic (k = 0)
+
+   * - M1-6
+     - ``ID`` is read on the ECO's layout. Bits 0 and 4 go from 0 to 1
+       (0x02 to 0x13), and in release 2.0's netlist both bits of the read
+       data are 0 at address 0x0000 by construction, so each needs at least
+       one gate that the netlist does not have for it. Section 10.6 takes
+       spares only for ``sse_reset_sync``. A layout built to it still reads
+       0x55E0_0802, and the statement that only metal and via layers change
+       is not shown for the ``ID`` half of the change.
+     - serious
+     - Section 10.6 lists the cells of both bits. Release 2.0's netlist has
+       no single net for the decode, but an AND gate and an inverter whose
+       outputs together select a word read of address 0 in IDLE. Two spare
+       AO32x1 of group c3r0 give each bit its old next state, or that
+       selection with ``hresetn`` high (mapping table of the ECO).
+     - ``make m1-proof`` (the new netlist against the RTL, and the layout
+       against the new netlist) and sign-off's equiv check; the bench's
+       ``ID`` checks on the ECO's netlist in sign-off's gate-level runs
+
+8 Items found sound
 ===================
 
 The following points were checked by the same arithmetic and found to hold:
@@ -705,3 +828,30 @@ added; the strip number s - 1 of a closing bank, which always fits five bits;
 ``CTRL.run`` falling and written 1 again while hunting; ``m_axis_tready`` held
 low and released; a core reset while hunting; the fabric reset alone; and the
 minimum core reset length, which the change leaves as it was.
+
+For release 2.1 the review also worked these cases through and found them to
+hold: the edges of ``rst``, of the stream pins and of the state behind them
+in the table of the specification, section 10.3, and the latencies of the
+interfaces, section 8.7, where address phases are answered with ERROR at the
+first 3 to 6 ``hclk`` edges after ``rst_n`` rises against the 3 stated;
+``rst_n`` low for 17 and 18 core cycles with a metastable first sample at the
+falling end, at the rising end and at both, which gives ``rst`` of 19 to 22
+cycles against the 17 that the chain of section 10.4 needs when its edges are
+counted on the core clock, and 16 cycles, below the minimum, which still gives
+at least 18; ``rst_n`` falling while a core-side access waits and during a
+kernel commit with its staging line; a request raised in the last fabric
+cycle before the fabric sees the core reset, which is dropped at the next
+fabric edge inside the 4 Tf of the derivation; ``hresetn`` alone while
+``rst`` is held past the synchronizer's release, and both resets released in
+either order, since ``hresetn`` does not clear the fabric's copy of the core
+reset; ``test_mode`` high with ``rst_n`` toggling in capture, where the
+synchronizer, ``reset_delay`` and ``running`` are scan flip-flops without an
+asynchronous clear and capture like any other register; the first access
+after ``hresetn`` ends, served at the release edge, and after the core reset
+ends, answered with ERROR until the fabric sees the end; reads of ``ID`` in
+every release and during a core reset; the arithmetic of the derivation, of
+the table of k against d and of the ``hresetn`` minimum (12.3 ns against
+12.5 ns), whose bounds err on the safe side, because counted edge by edge
+release 2.1 meets the chain from 15 cycles; and the reset logic of section
+10.6, whose flip-flops keep their clock leaves and chain positions and whose
+crossing, now from ``running``, stays under the 0.8 ns bound.
