@@ -59,7 +59,8 @@ signoff:
 	status=0; \
 	  $(MAKE) signoff-1.0 || status=1; \
 	  $(MAKE) signoff-1.1 || status=1; \
-	  $(MAKE) signoff-2.0 || status=1; exit $$status
+	  $(MAKE) signoff-2.0 || status=1; \
+	  $(MAKE) signoff-2.1 || status=1; exit $$status
 
 .PHONY: own-checks
 

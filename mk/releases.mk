@@ -25,3 +25,11 @@ signoff-2.0:
 
 signoff-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CHECK_OUT)/bench
+
+# Release 2.1's ECO is built on release 2.0's layout, so its target builds
+# that first
+.PHONY: signoff-2.1
+
+signoff-2.1:
+	$(MAKE) grade-gds
+	$(MAKE) m1-signoff

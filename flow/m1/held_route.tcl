@@ -1,0 +1,1 @@
+../eco_held_route.tcl

@@ -1,0 +1,1 @@
+../1g25/settings.tcl
