@@ -150,11 +150,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The edit stage counts the nets whose pins change before the route (25 in
+# The edit stage counts the nets whose pins change before the route (26 in
 # build/sse_1g25_m1/edit/changed_nets.txt: the new nets, the nets that gain
 # or lose a pin, and the tie nets of the used spares). The allowance of 8
 # is for held nets that the route stage may release, one for each pin that
 # held wires shut in; release 1.1's held route released 16 beside 434.
 [[goal]]
 figure = "nets_rerouted"
-max    = 33
+max    = 34

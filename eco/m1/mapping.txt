@@ -27,6 +27,12 @@ spare spare_c3r0_AO32x1_1    next state of hrdata[4]          as above, for hrda
 # The spare flip-flops keep their clock leaf, SI, SE and the chain net on QN.
 #     cell                                    pin  net
 pin   rebuffer6589                            A    spare_c3r0_SDFHx1_0/QN
+
+# Chain 5 ends on the synchronizer's last stage, whose QN reached scan_out[5]
+# through the reset tree's first three buffers. The branch to scan_out[5]
+# (rebuffer6525 onward, which feeds nothing else) goes back to stage[1], so
+# that the chain keeps its last flip-flop (run m02's chain check).
+pin   rebuffer6525                            A    u_reset_sync.u_sync.stage[1]$_DFF_P_/QN
 pin   spare_c2r0_SDFHx1_0                     D    u_reset_sync.u_sync.stage[1]$_DFF_P_/QN
 pin   spare_c3r0_INVx1_0                      A    u_reset_sync.u_sync.stage[1]$_DFF_P_/QN
 pin   spare_c3r0_INVx1_0                      Y    new:m1_released
