@@ -90,9 +90,9 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+29",
+      "+test=reset_cases",
+      "+test=reset_race +verilator+rand+reset+2 +verilator+seed+11 +seed=11",
+      "+test=reset_race +verilator+rand+reset+2 +verilator+seed+29 +seed=29",
       "+test=backpressure",
       "+test=long_solve",
       "+test=pairs_taps",
