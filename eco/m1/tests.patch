@@ -1,15 +1,131 @@
+--- a/tests/unit/run_control.sh
++++ b/tests/unit/run_control.sh
+@@ -11,31 +11,43 @@
+ 
+ mkdir -p "$out"
+ 
+-# Build
+-verilator --binary --timing -j 2 --threads 1 -Wno-fatal \
+-  --x-assign unique --x-initial unique --timescale 1ns/1ps \
+-  --top-module sse_ahb_tb -Mdir "$out/obj" -o sse_ahb_tb \
+-  "$root/rtl/sse_pkg.sv" \
+-  "$root/rtl/sse_sync.sv" \
+-  "$root/rtl/sse_reset_sync.sv" \
+-  "$root/rtl/sse_ahb.sv" \
+-  "$root/rtl/sse_cdc.sv" \
+-  "$root/rtl/sse_writer.sv" \
+-  "$root/rtl/sse_stream_out.sv" \
+-  "$root/tests/unit/sse_ahb_tb.sv" > "$out/build.log" 2>&1 || {
+-  cat "$out/build.log"
+-  echo "run_control: build failed"
+-  exit 1
++# Build, with the given synchronizer. The testbench becomes one large C++
++# file, which takes minutes to compile with optimization and about 30 s
++# without, while the runs last well under a second either way.
++build() {
++  verilator --binary --timing -j 2 --threads 1 -Wno-fatal \
++    --x-assign unique --x-initial unique --timescale 1ns/1ps \
++    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
++    --top-module sse_ahb_tb -Mdir "$out/$1" -o sse_ahb_tb \
++    "$root/rtl/sse_pkg.sv" \
++    "$2" \
++    "$root/rtl/sse_reset_sync.sv" \
++    "$root/rtl/sse_ahb.sv" \
++    "$root/rtl/sse_cdc.sv" \
++    "$root/rtl/sse_writer.sv" \
++    "$root/rtl/sse_stream_out.sv" \
++    "$root/tests/unit/sse_ahb_tb.sv" > "$out/$1.log" 2>&1 || {
++    cat "$out/$1.log"
++    echo "run_control: build of $1 failed"
++    exit 1
++  }
+ }
+ 
++# The simulator's own closing lines start with "- "
++passed() {
++  last=$(grep -v '^- ' "$1" | tail -n 1)
++  [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$1"
++}
++
++build obj "$root/rtl/sse_sync.sv"
++build model "$root/tests/unit/sse_sync_model.sv"
++
+ # Runs from a random start state, one per seed
+ status=0
+ for seed in $seeds; do
+   log="$out/seed_$seed.log"
+   "$out/obj/sse_ahb_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || true
+-  # The simulator's own closing lines start with "- "
+-  last=$(grep -v '^- ' "$log" | tail -n 1)
+-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
++  if passed "$log"; then
+     echo "seed $seed: pass"
+   else
+     grep -E "BENCH FAIL|Error|error" "$log" | head -n 20
+@@ -44,4 +56,45 @@
+   fi
+ done
+ 
++# Reset margin runs on the synchronizer model: the first sample is late at
++# the reset synchronizer as rst_n falls and at both synchronizers of the
++# chain, both crossings take 0.8 ns, and the phase of hclk is swept over a
++# fabric period in steps of 0.1 ns
++chain="+sync_late.sse_ahb_tb.u_reset_sync.u_sync=fall
++  +sync_late.sse_ahb_tb.u_cdc.u_core_reset_sync=both
++  +sync_delay_ps.sse_ahb_tb.u_cdc.u_core_reset_sync=800
++  +sync_late.sse_ahb_tb.u_cdc.u_request_sync=both
++  +sync_delay_ps.sse_ahb_tb.u_cdc.u_request_sync=800"
++
++margin_sweep() {
++  failed=""
++  for phase in $(seq 0 100 2400); do
++    log="$out/margin_$1_$phase.log"
++    # shellcheck disable=SC2086
++    "$out/model/sse_ahb_tb" +test=reset_margin +rst_n_cycles="$1" +hclk_phase_ps="$phase" $chain \
++      +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1 || true
++    passed "$log" || failed="$failed $phase"
++  done
++  least=$(cat "$out"/margin_"$1"_*.log | sed -n 's/^reset margin: .*margin \(-*[0-9]*\) cycles$/\1/p' | sort -n | head -n 1)
++}
++
++margin_sweep 17
++if [ -z "$failed" ]; then
++  echo "reset margin, rst_n 17 cycles: pass at 25 phases, least margin $least cycles"
++else
++  cat "$out"/margin_17_*.log | grep -E "BENCH FAIL|Error" | head -n 20
++  echo "reset margin, rst_n 17 cycles: FAIL at hclk phases$failed ps"
++  status=1
++fi
++
++# At 14 cycles rst lasts as long as release 2.0's at 17, and the runs must
++# fail in some phases
++margin_sweep 14
++if [ -n "$failed" ]; then
++  echo "reset margin, rst_n 14 cycles: fails as it must at hclk phases$failed ps, least margin $least cycles"
++else
++  echo "reset margin, rst_n 14 cycles: FAIL, no phase fails"
++  status=1
++fi
++
+ exit $status
 --- a/tests/unit/sse_ahb_tb.sv
 +++ b/tests/unit/sse_ahb_tb.sv
-@@ -14,7 +14,7 @@
+@@ -14,8 +14,13 @@
    // --------------------------------------------------------------------------
  
    // Minimum reset lengths; plusargs shorten them to show what they cover
 -  int RST_N_CYCLES   = 18;
 +  int RST_N_CYCLES   = 17;  // was 18: rst is now held three cycles past the synchronizer
    int HRESETN_CYCLES = 5;
++
++  // Fabric phase and test, from plusargs
++  int    HCLK_PHASE_PS;
++  string TEST = "all";
++
    localparam int WAIT_LIMIT     = 7;
    localparam int RELEASE_LIMIT  = 14;
-@@ -30,7 +30,7 @@
+ 
+@@ -30,7 +35,7 @@
    localparam logic [15:0] ADDR_PAIR          = 16'h0040;
    localparam logic [15:0] ADDR_KERNEL        = 16'h4000;
  
@@ -18,7 +134,14 @@
    localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd30, 3'd0, 5'd9, 8'd8};
  
    localparam logic [2:0] SIZE_BYTE = 3'b000;
-@@ -66,7 +66,7 @@
+@@ -60,19 +65,22 @@
+     end
+   end
+ 
+-  // Fabric phase against the core clock is drawn from the seed
++  // Fabric phase against the core clock is drawn from the seed unless set
+   initial begin
+     if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
      if (!$value$plusargs("rst_n_cycles=%d", RST_N_CYCLES)) begin
@@ -27,7 +150,17 @@
      end
      if (!$value$plusargs("hresetn_cycles=%d", HRESETN_CYCLES)) begin
        HRESETN_CYCLES = 5;
-@@ -1093,35 +1093,36 @@
+     end
++    void'($value$plusargs("test=%s", TEST));
+     void'($urandom(seed));
+-    #(($urandom % 900) * 1ps);
++    HCLK_PHASE_PS = $urandom % 900;
++    void'($value$plusargs("hclk_phase_ps=%d", HCLK_PHASE_PS));
++    #(HCLK_PHASE_PS * 1ps);
+     forever begin
+       #1.25ns hclk = 1'b1;
+       #1.25ns hclk = 1'b0;
+@@ -1093,35 +1101,36 @@
        end
        repeat (3) core_step();
  
@@ -72,7 +205,7 @@
        while (!m_axis_tvalid && first_valid < 40) begin
          core_step();
          first_valid++;
-@@ -1130,13 +1131,13 @@
+@@ -1130,13 +1139,13 @@
        expect_equal("beats taken at m_axis before the state left reset", 32'(out_beats), 32'(out_held));
        expect_equal("beats taken against beats written", 32'(written_beats), 32'(in_beats));
        expect_equal("s_axis_tready before run", 32'(s_axis_tready), 32'd0);
@@ -89,7 +222,7 @@
      write_word(ADDR_CTRL, 32'd1, OKAY);
      map_valid = 1'b0;
      repeat (2) core_step();
-@@ -1154,9 +1155,12 @@
+@@ -1154,9 +1163,12 @@
      core_step();
      expect_equal("s_axis_tready after edge 2 of a one-edge pulse", 32'(s_axis_tready), 32'd1);
      expect_equal("m_axis_tvalid after edge 2 of a one-edge pulse", 32'(m_axis_tvalid), 32'd1);
@@ -103,3 +236,236 @@
        core_step();
        expect_equal($sformatf("s_axis_tready after edge %0d of a one-edge pulse", edge_count),
                     32'(s_axis_tready), 32'd0);
+@@ -1352,6 +1364,116 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // Reset margin
++  // --------------------------------------------------------------------------
++
++  // First event of each kind after the chain is armed
++  realtime chain_time [string];
++  bit      chain_armed = 0;
++
++  function automatic void chain_event(input string name);
++    if (chain_armed && !chain_time.exists(name)) begin
++      chain_time[name] = $realtime;
++    end
++  endfunction
++
++  always @(posedge rst)                 chain_event("rst rise");
++  always @(negedge rst)                 chain_event("rst fall");
++  always @(posedge core_in_reset)       chain_event("fabric sees reset");
++  always @(posedge u_cdc.request)       chain_event("request rise");
++  always @(posedge u_cdc.request_core)  chain_event("core request rise");
++  always @(negedge u_cdc.request_core) begin
++    if (chain_time.exists("core request rise")) begin
++      chain_event("core request fall");
++    end
++  end
++
++  // The first edge without rst would serve a request still seen by the core
++  always @(negedge rst) begin
++    #0.05ns;
++    if (chain_armed && u_cdc.request_core) begin
++      fail("core's synchronized request still high at the edge where rst falls");
++    end
++  end
++
++  // Both clocks repeat every 20 ns, which is 25 core and 8 fabric cycles
++  task automatic wait_common_period();
++    realtime next;
++    next = 20ns * ($floor($realtime / 20ns) + 1.0);
++    #(next - $realtime);
++  endtask
++
++  function automatic int core_cycles(input realtime from, input realtime to);
++    return int'((to - from) / 0.8ns);
++  endfunction
++
++  // A core-side write whose request rises at the fabric edge that first sees
++  // a core reset of RST_N_CYCLES. The edge is found by a first reset without
++  // the write, and the second starts at the same place in the common period.
++  task automatic test_reset_margin();
++    logic [31:0] value = 32'h0001_2345;
++    int          edges;
++    bit          seen;
++    int          cycles;
++    int          margin;
++
++    idle_fabric(4);
++    wait_common_period();
++    fork
++      core_reset(RST_N_CYCLES);
++      begin
++        @(negedge rst_n);
++        edges = 0;
++        do begin
++          @(posedge hclk);
++          edges++;
++          #0.05ns;
++        end while (!core_in_reset && edges < 40);
++        seen = core_in_reset;
++      end
++    join
++    wait_core_ready(cycles);
++    if (!seen || edges < 2) begin
++      fail($sformatf("fabric sees the core reset at its edge %0d after rst_n falls", edges));
++    end
++
++    // The address phase is taken at the edge before the one that sees the reset
++    idle_fabric(4);
++    wait_common_period();
++    chain_time.delete();
++    fork
++      core_reset(RST_N_CYCLES);
++      begin
++        @(negedge rst_n);
++        chain_armed = 1;
++        repeat (edges - 2) fabric_step();
++        write_word(ADDR_MAG_THRESHOLD, value, ERROR);
++      end
++    join
++    wait_core_ready(cycles);
++    chain_armed = 0;
++
++    // The run must have raced the request against the reset as intended
++    if (chain_time.size() != 6) begin
++      fail($sformatf("%0d of the six events of the chain seen", chain_time.size()));
++    end else begin
++      if (chain_time["request rise"] != chain_time["fabric sees reset"]) begin
++        fail("request does not rise at the fabric edge that first sees the core reset");
++      end
++      if (chain_time["core request rise"] > chain_time["rst fall"]) begin
++        fail("request does not reach the core during the reset");
++      end
++      margin = core_cycles(chain_time["core request fall"], chain_time["rst fall"]);
++      $display("reset margin: hclk phase %0d ps, rst_n %0d cycles, fabric sees the reset at its edge %0d, core request low %0d and rst low %0d core cycles after rst rose, margin %0d cycles",
++               HCLK_PHASE_PS, RST_N_CYCLES, edges,
++               core_cycles(chain_time["rst rise"], chain_time["core request fall"]),
++               core_cycles(chain_time["rst rise"], chain_time["rst fall"]), margin);
++    end
++    read_word(ADDR_MAG_THRESHOLD, 32'd0, OKAY);
++    expect_equal("mag_threshold port after the reset", 32'(mag_threshold), 32'd0);
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Sequence
+   // --------------------------------------------------------------------------
+ 
+@@ -1373,17 +1495,23 @@
+     check_reset_values();
+     armed = 1;
+ 
+-    test_registers();
+-    test_busy();
+-    test_status();
+-    test_wait_states();
+-    test_kernel();
+-    test_kernel_lock();
+-    test_core_in_reset();
+-    test_core_reset_sweep();
+-    test_fabric_reset_sweep();
+-    test_both_resets();
+-    test_pin_reset();
++    if (TEST == "reset_margin") begin
++      test_reset_margin();
++    end else if (TEST == "all") begin
++      test_registers();
++      test_busy();
++      test_status();
++      test_wait_states();
++      test_kernel();
++      test_kernel_lock();
++      test_core_in_reset();
++      test_core_reset_sweep();
++      test_fabric_reset_sweep();
++      test_both_resets();
++      test_pin_reset();
++    end else begin
++      fail($sformatf("no test %s", TEST));
++    end
+ 
+     if (errors == 0) begin
+       $display("BENCH PASS");
+--- /dev/null
++++ b/tests/unit/sse_sync_model.sv
+@@ -0,0 +1,78 @@
++// ----------------------------------------------------------------------------
++// sse_sync_model.sv : synchronizer with crossing delay and late sample
++// ----------------------------------------------------------------------------
++
++module sse_sync #(
++  parameter int STAGES = 2
++) (
++  input  logic clk,
++  input  logic data_in,
++  output logic data_out
++);
++
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  logic [STAGES-1:0] stage;
++  logic              arrived;
++  logic              sample;
++  logic              held      = 1'b0;
++  realtime           delay     = 0.0;
++  int                delay_ps  = 0;
++  bit                late_rise = 1'b0;
++  bit                late_fall = 1'b0;
++  string             path;
++  string             late;
++
++  // Settings, from plusargs keyed on the instance path, such as
++  // +sync_delay_ps.sse_ahb_tb.u_cdc.u_request_sync=800 and
++  // +sync_late.sse_ahb_tb.u_cdc.u_request_sync=fall (rise, fall or both).
++  // Without them the model behaves as the RTL.
++  initial begin
++    path = $sformatf("%m");
++    if ($value$plusargs({"sync_delay_ps.", path, "=%d"}, delay_ps)) begin
++      delay = delay_ps * 1ps;
++    end
++    if ($value$plusargs({"sync_late.", path, "=%s"}, late)) begin
++      if (late != "rise" && late != "fall" && late != "both") begin
++        $fatal(1, "%s: sync_late takes rise, fall or both, not %s", path, late);
++      end
++      late_rise = (late != "fall");
++      late_fall = (late != "rise");
++    end
++    if (delay_ps != 0 || late != "") begin
++      $display("sync model %s: delay %0d ps, late first sample on %s", path, delay_ps,
++               late == "" ? "no edge" : late);
++    end
++  end
++
++  // Crossing delay, a transport delay so that no change is lost
++  always @(data_in) begin
++    automatic logic level = data_in;
++    if (delay > 0.0) begin
++      fork
++        begin
++          #(delay);
++          arrived = level;
++        end
++      join_none
++    end
++  end
++
++  assign sample = (delay > 0.0) ? arrived : data_in;
++
++  // A late change is kept out of the first flop for one edge, as a
++  // metastable first sample that resolves to the old level
++  always_ff @(posedge clk) begin
++    if (!held && sample !== stage[0] && (sample ? late_rise : late_fall)) begin
++      stage <= {stage[STAGES-2:0], stage[0]};
++      held  <= 1'b1;
++    end else begin
++      stage <= {stage[STAGES-2:0], sample};
++      held  <= 1'b0;
++    end
++  end
++
++  assign data_out = stage[STAGES-1];
++
++endmodule
