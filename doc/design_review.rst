@@ -719,9 +719,10 @@ listed in the following table.
        register at the root of the reset tree, which takes the
        synchronizer's output or any of three delayed copies (specification,
        section 10.3).
-     - the patched bench's reset runs at 17 cycles, the new minimum, each
-       with a request raised in the last fabric cycle before the core reset
-       is seen
+     - the patched bench's runs ``test=reset_race`` (seeds 11 and 29): a
+       17-cycle core reset from a random start, with a core-side write
+       whose request rises from five fabric cycles before the fabric sees
+       the reset to two after; and M1-5's margin sweep
 
    * - M1-2
      - The derivation left out the path delays of the two crossings, which
@@ -766,9 +767,9 @@ listed in the following table.
        to spare. Neither the third period alone nor the delays alone make
        release 2.0's logic fail.
      - serious
-     - The bench gets a simulation model of the synchronizer wrapper. On
-       each change of its input it can take the old level at the first edge,
-       and it delays its input by a set crossing delay. The
+     - The crossing unit bench gets a simulation model of the synchronizer
+       wrapper. On each change of its input it can take the old level at the
+       first edge, and it delays its input by a set crossing delay. The
        17-cycle reset runs take the third period at the falling end of
        ``rst_n`` and at both synchronizers of the chain, 0.8 ns on both
        crossings and a request raised in the last fabric cycle before the
@@ -778,9 +779,10 @@ listed in the following table.
        ``rst`` falls checks that the core's synchronized request is low.
        Section 10.4 then drops the statement that the margins cannot be shown
        in simulation.
-     - ``make m1-bench`` reset runs with the synchronizer model, which pass
-       on release 2.1's sources and must be seen to fail at 17 cycles on
-       release 2.0's reset logic (k = 0)
+     - the crossing unit bench's margin sweep with the synchronizer model
+       (``make m1-unit``): 25 phases at 17 cycles pass on release 2.1 with
+       two core cycles to spare and fail in 4 phases on release 2.0's reset
+       logic (k = 0); the top-level bench cannot reach inside the design
 
    * - M1-6
      - ``ID`` is read on the ECO's layout. Bits 0 and 4 go from 0 to 1

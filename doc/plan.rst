@@ -1933,8 +1933,19 @@ and N Tf >= 12.3 ns gives N = 5. Counted the same way, release 1.0 needs
 Its 5 cycles hold for d up to 1.39 ns.
 
 The testbench's minimum-reset runs hold ``rst_n`` low for 17 core cycles,
-which is release 2.1's minimum at 800 ps. The metastable margins remain
-derived and cannot be shown in simulation.
+which is release 2.1's minimum at 800 ps, and lose a sample at either end
+by placing the edges of ``rst_n`` just after and just before a core edge.
+The unit bench of the crossing shows the margins themselves with a model of
+the two-flop synchronizer that delays its input by the 0.8 ns bound and
+keeps the old level at the first edge after a change. With the third
+period at the synchronizer of ``rst_n`` and at both synchronizers of the
+chain, and a request raised as the fabric first sees the core reset, a
+17-cycle reset passes at every phase of ``hclk`` against ``clk`` on a 0.1 ns
+grid with at least two core cycles to spare, where release 2.0's logic
+fails by one cycle in a 0.4 ns window of phases. Under that model release
+2.1 passes from 15 cycles and release 2.0 from 18. The model starts the
+chain on core edges and takes ``rst_n`` low for whole cycles, so it does not
+reach the worst case of the derivation, which stands.
 
 10.5 ID
 -------
