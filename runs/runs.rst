@@ -139,6 +139,24 @@ reads that budget only in the repair at the end of the pin ECO, which added
 two hold buffers to g07's routed layout; it is the layout of release 2.0,
 and its sign-off is in ``signoff.rst``.
 
+Release 2.1 is a metal-only ECO on run g09 (``mk/m1.mk``), whose runs
+change no cell: cells and area stay g09's, and the table gives the spares
+used and the nets whose pins change in place of the cell count. Slack is on
+the flow's extraction of the routed layout, setup at SS and hold at FF.
+
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+Run     Change                       Stage    WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Spares      Nets
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+m01     reset stretch and ID bits    GDS      +0.6      0         +5.2        0         0      10          24
+m02     m01, spare buffer for slew   GDS      +0.6      0         +5.2        0         0      11          25
+m03     m02, chain 5 kept            GDS      +0.6      0         +5.2        0         0      11          26
+======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
+
+The record of m01 to m03 is ``m01_reset_eco.rst``. m01 left four pins over
+the slew limit on one spare flip-flop's output, and m02's hand-off chain
+check found chain 5's output taken from the new reset register. Run m03 is
+the layout of release 2.1, and its sign-off is in ``signoff.rst``.
+
 Grade RTL freeze
 ----------------
 
