@@ -39,6 +39,26 @@ sse_1g25,strip_lane_cycles,16384
 sse_1g25,synth_cells,81001
 sse_1g25,timed_endpoints,117162
 sse_1g25,wire_length_um,807740
+sse_1g25_m1,bench_cycles,268449
+sse_1g25_m1,bench_frame_cycles,65536
+sse_1g25_m1,bench_lanes,8
+sse_1g25_m1,bench_solve_cycles,63600
+sse_1g25_m1,bench_strip_cycles,2048
+sse_1g25_m1,cell_area_um2,14023
+sse_1g25_m1,core_area_um2,85852.2
+sse_1g25_m1,die_area_um2,88454.7
+sse_1g25_m1,excepted_endpoints,3228
+sse_1g25_m1,exceptions,19
+sse_1g25_m1,hold_slack_ns,0.004007
+sse_1g25_m1,max_delays_ns,0.8
+sse_1g25_m1,multicycles,3
+sse_1g25_m1,period_ns,0.8
+sse_1g25_m1,power_mw,225.818
+sse_1g25_m1,setup_slack_ns,0.016467
+sse_1g25_m1,strip_lane_cycles,16384
+sse_1g25_m1,synth_cells,75893
+sse_1g25_m1,timed_endpoints,117174
+sse_1g25_m1,wire_length_um,808319
 sse_realign,bench_cycles,267682
 sse_realign,bench_frame_cycles,65536
 sse_realign,bench_lanes,8

@@ -5,6 +5,95 @@
 Sign-off excerpts
 =================
 
+Release 2.1, run m03, in a clean checkout of commit 9876e18
+-----------------------------------------------------------
+
+A fresh clone of commit 9876e18, outside the project's workspace with an
+empty build folder and an empty HOME, ran release 2.1's target with the
+release bars::
+
+    make signoff-2.1 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+
+It rebuilt release 2.0's layout, whose DEF is byte-equal to run g09's, and
+the ECO, whose DEF and netlist are byte-equal to run m03's in the workspace,
+in about 20 minutes, and ran the sign-off in 5,257 s, with the last part of
+it beside the CI trial of the same commit::
+
+    PASS  bench        20 of 20 items passed, 173 s
+    PASS  equiv        6 of 6 items passed, 450 s
+    PASS  crossings    9 of 9 items passed, 466 s
+    PASS  frozen       6 of 6 items passed, 681 s
+    PASS  lvs          7 of 7 items passed, 1234 s
+    PASS  slack        54 of 54 items passed, 2333 s
+    PASS  mutants      2 of 2 items passed, 2520 s
+    PASS  rtl          7 of 7 items passed, 2589 s
+    PASS  gatesim      24 of 24 items passed, 3100 s
+    PASS  drc          3 of 3 items passed, 3825 s
+    PASS  ir           2 of 2 items passed, 4483 s
+    PASS  clocks       36 of 36 items passed, 4541 s
+    PASS  routing      6 of 6 items passed, 5257 s
+    PASS  goals        7 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sse_1g25_m1: run once with --record, and commit it
+    SIGNOFF FAIL sse_1g25_m1 (not signed off): 29 passed; failed: record; not applicable: lock, antenna, levels, faults
+
+Every check passed but the record, which the release bars hold to a row of
+``runs/signoff.csv`` that no run had written for the new level. The frozen
+check gave 0 cells added, removed, moved and resized and 26 nets rerouted,
+the count of the edit stage, against the ceiling of 34. The worst slack by
+mode and corner is given in the following table. It equals run g09's but
+for func setup at FF (+172.6 ps against +173.1 ps) and capture setup at FF
+(+5,053.2 ps against +5,053.3 ps).
+
+=======  ==============  ==============  ===========  ===========
+Mode     Setup SS (ps)   Setup FF (ps)   Hold SS      Hold FF
+=======  ==============  ==============  ===========  ===========
+func     +16.5           +172.6          +27.5        +4.0
+shift    +1,444.4        +1,772.0        +27.5        +4.0
+capture  +4,409.7        +5,053.2        +27.5        +4.0
+=======  ==============  ==============  ===========  ===========
+
+Static IR drop in func is 1.75% (12.27 mV) on the worst rail at 225.8 mW,
+coverage is 98.99% of lines and 97.53% of branches, and 27 of 30 mutants
+and 20 of 20 in control logic are caught. The draw on the patched RTL
+placed one mutant in the new reset logic (the next state of ``running``
+inverted), which the bench caught; the three survivors lie outside the
+change (the result buffer's credit count, the unwrap's last-product flag
+and a measurement-store write enable). Sign-off's worst crossing path, in
+the path group of the 0.8 ns bounds at SS, has +120.6 ps of slack. On the
+flow's extraction the two crossings of the reset chain, ``running`` into
+the fabric's synchronizer and the request into the core's, take 271.1 ps
+and 190.7 ps.
+
+Every own script of the target passed after it, on the same layout: the
+four-state checks of the RTL and of the routed netlist (0 misses), the unit
+benches, the paths through the changed nets in each mode, the mask
+comparison, the spare list, both steps of the proof, the chain check, the
+shift simulation, the layout check, the clock report (core skew 57.6 and
+51.8 ps, insertion 361.9 and 248.6 ps at SS and FF), the cell shares
+(4.33% hold buffers, 11.23% SLVT) and the shift IR drop (0.24% on VDD at
+1.25 x 14.2 mW). The target took 8,475 s in all and exited 2, on the
+sign-off's verdict alone.
+
+The row was then written in the project's workspace, on the same layout
+(its DEF and netlist byte-equal to the clean checkout's), by a recorded run
+of the checks that give the main figures::
+
+    signoff run signoff/sse_1g25_m1.toml --record --only bench,size,placement,routing,power,parasitics,slack,corners,exceptions,sdc,constrained,goals -j 8 --out build/signoff/m1_record
+
+It took about 3,700 s and wrote 20 figures, each equal to the clean checkout's
+within the rounding of the file::
+
+    PASS  slack        54 of 54 items passed, 1432 s
+    PASS  power        4 of 4 items passed, 2853 s
+    PASS  routing      6 of 6 items passed, 3558 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL sse_1g25_m1 (not signed off): 11 passed; failed: goals; not applicable: record; not run: ...
+
+Its goals check failed only because the checks that measure the frozen
+figures were left out of the run. A full run of ``make signoff-2.1`` with
+the row committed, and one with the release bars, have not been made.
+
 Clean checkouts of commit f97aac1
 ---------------------------------
 

@@ -11,47 +11,128 @@ patches in eight lanes, each correlation becomes an unwrapped phase through a
 CORDIC, and a conjugate-gradient solver inverts the phase map into a 512-cell
 slowness map that leaves on a 64-bit AXI4-Stream. A 32-bit AHB-Lite port
 loads configuration and the solver's kernel. The block holds 27 SRAMs, with
-full scan in 32 chains on four staggered shift clocks. It comes in three
+full scan in 32 chains on four staggered shift clocks. It comes in four
 releases: 1.0 (level `sse`, 1.11 GHz), 1.1 (the writer's realignment as an
-ECO on 1.0's layout, `sse_realign`) and 2.0 (the 1.25 GHz grade, `sse_1g25`,
+ECO on 1.0's layout, `sse_realign`), 2.0 (the 1.25 GHz grade, `sse_1g25`,
 with release 1.1's function in release 1.0's outline, pins and bumps, and
-spare cells in its base layers).
+spare cells in its base layers) and 2.1 (`sse_1g25_m1`, a metal-only fix of
+2.0 that holds the core reset three cycles longer and gives `ID` a speed
+grade field).
 
-![Release 2.0](doc/images/sse_1g25.png)
+![Release 2.1](doc/images/sse_1g25_m1.png)
 
-The picture shows release 2.0's layout (run g09) without its wires: the
+The picture shows release 2.1's layout (run m03) without its wires: the
 sixteen angle-buffer SRAMs in two tiers in the west, the crossbar and lanes
 beside them, the result SRAMs, CORDIC and unwrap in the northeast, the
 measurement store in the southeast, the solver along the south, the pin
-groups on the edges, and the 936 spare cells in black (`make grade-image`).
-Release 1.0's floorplan and routed layout are `doc/images/sse_floorplan.png`
-and `sse_layout.png`, release 1.1's `sse_realign.png`.
+groups on the edges, and in black the eleven spare cells of release 2.0
+that the fix uses (`make m1-image`). Release 2.0's picture with all 936
+spare cells is `doc/images/sse_1g25.png`, release 1.0's floorplan and routed
+layout `sse_floorplan.png` and `sse_layout.png`, release 1.1's
+`sse_realign.png`.
 
 ## Status
 
-**Releases 1.0 and 2.0 are signed off, and release 1.1 is open on its one
-listed goal, in clean checkouts of commit f97aac1.** Three fresh clones of
-that commit, each with an empty build folder, rebuilt the layouts and ran
-the release targets, which run the sign-off command and then the own
-scripts (`runs/signoff.rst`). The following table gives their verdicts.
+**Release 2.1 is not signed off yet; releases 1.0 and 2.0 are signed off,
+and release 1.1 is open on its one listed goal.** Release 2.1 (commit
+9876e18 for its layout and sign-off inputs) was judged in a fresh clone of
+that commit with an empty build folder by
+`make signoff-2.1 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, which rebuilt
+release 2.0's layout byte for byte (run g09), ran the ECO (run m03,
+byte-equal to the workspace's), the sign-off command with the release bars
+and then the own scripts. Every check of the command passed but the record,
+since `runs/signoff.csv` had no row for the new level, which the command
+asks a recorded run to write first:
 
-| Release | Target | Layout | Verdict | Own scripts |
-|---|---|---|---|---|
-| 2.0 | `make signoff-2.0` | run g09, DEF and netlist byte-equal | `SIGNOFF PASS sse_1g25: 29 passed` | every one passed |
-| 1.0 | `make signoff-1.0` | run p18, netlists and DEF byte-equal | `SIGNOFF PASS sse: 29 passed` | every one passed |
-| 1.1 | `make signoff-1.1` | run e03, netlist and DEF byte-equal | `SIGNOFF OPEN sse_realign: 29 passed; open: goals` (nets rerouted, listed) | every one passed |
+    SIGNOFF FAIL sse_1g25_m1 (not signed off): 29 passed; failed: record; not applicable: lock, antenna, levels, faults
 
-`make signoff` runs the three targets in turn, which takes over five hours
-here, so the clones ran them side by side with one sign-off at a time. At
-f97aac1 `make signoff-1.1` alone did not build release 1.0's layout, so
-its clone ran `make gds` first; commit 675f2e9 makes the target do so.
-Release 2.0 was also judged with the release bars (`signoff run --release`,
-`SIGNOFF PASS sse_1g25: 30 passed`) on the same layout in the project's
-workspace. No layout input changed after commit 9a46f83, and after f97aac1
-only release 1.1's sign-off target changed; the figures below are from
-run g09.
+A recorded run on the same layout in the workspace then wrote the row
+(`runs/signoff.rst`); a sign-off with the row committed is the step that
+remains. Releases 1.0, 1.1 and 2.0 were signed off in clean checkouts of
+commit f97aac1. The following table gives the verdicts.
 
-The following table gives release 2.0's targets at 800 ps against run g09.
+| Release | Commit | Target | Layout | Verdict | Own scripts |
+|---|---|---|---|---|---|
+| 2.1 | 9876e18 | `make signoff-2.1` (release bars) | run m03, DEF and netlist byte-equal | `SIGNOFF FAIL sse_1g25_m1: 29 passed; failed: record` (no recorded row yet) | every one passed |
+| 2.0 | 1a23fcf | `make signoff-2.0` | run g09, DEF and netlist byte-equal | `SIGNOFF PASS sse_1g25: 29 passed` | every one passed |
+| 1.0 | 06f7f00 | `make signoff-1.0` | run p18, netlists and DEF byte-equal | `SIGNOFF PASS sse: 29 passed` | every one passed |
+| 1.1 | 97c3621 | `make signoff-1.1` | run e03, netlist and DEF byte-equal | `SIGNOFF OPEN sse_realign: 29 passed; open: goals` (nets rerouted, listed) | every one passed |
+
+The commits after 9876e18 add the unit bench's synchronizer model for the
+reset margins (54a6af0, run in the workspace by `make m1-unit`), documents
+and records. `make signoff` runs the four targets in turn, which takes over
+seven hours here, so they were run one at a time. Release 2.0 was also
+judged with the release bars (`SIGNOFF PASS sse_1g25: 30 passed`) on run
+g09 in the workspace. CI holds every file and make recipe that the builds
+of releases 1.0, 1.1 and 2.0 read to release 2.0's commit 1a23fcf
+(`scripts/check_frozen.sh`).
+
+## Release 2.1
+
+Release 2.1 is a fix of release 2.0 in metal alone, on release 2.0's masks
+(specification, section 10). `rst_n` low for 17 core cycles at 800 ps
+(13.6 ns) now resets the block completely, as a reset controller built for
+release 1.0 gives it, because the core reset is held three cycles past its
+synchronizer; the minimum is derived with the crossings' path delays at the
+constraints' 0.8 ns bound. `ID` reads 0x55E0_0813, its version field split
+into the speed grade (1) over the function revision (3). The RTL, bench and
+unit bench changes are patches in `eco/m1/` on release 2.0's patched
+sources; the layout is release 2.0's routed database with eleven spare cells
+rewired by the mapping table `eco/m1/mapping.txt` and 26 nets routed with
+every other wire held (`runs/m01_reset_eco.rst`).
+
+The following table gives release 2.1's targets, release 2.0's limits, on
+run m03. Slack, IR drop in func, DRC, LVS, the frozen check and the function
+checks are from the clean checkout's sign-off; the rest from the own scripts
+of the same run.
+
+| Target | Limit | Run m03 | Check |
+|---|---|---|---|
+| Setup, func, SS / FF | met | +16.5 / +172.6 ps | sign-off |
+| Hold, func, shift, capture, SS / FF | met | +27.5 / +4.0 ps | sign-off |
+| Setup, shift, SS / FF | met | +1,444.4 / +1,772.0 ps | sign-off |
+| Setup, capture, SS / FF | met | +4,409.7 / +5,053.2 ps | sign-off |
+| Static IR drop, func, at 1 x | 2.4% per rail | VSS 1.75% (12.27 mV), worst rail, at 225.8 mW | sign-off |
+| Static IR drop, shift, at 1.25 x | 3% per rail | VDD 0.24%, VSS 0.22% at 1.25 x 14.2 mW | `make ir-shift` |
+| Core skew, insertion, SS / FF | 60 ps, 380 ps | 57.6 / 51.8 ps, 361.9 / 248.6 ps | `make clock-report` |
+| Shift group skew, SS / FF | 60 ps | 33.5, 31.7, 57.6, 47.0 / 25.9, 26.8, 51.8, 37.3 ps | `make clock-report` |
+| Group mean spread, fabric against the groups, SS / FF | 100 ps, 30 ps | 14.7 / 6.7 ps, 10.7 / 11.9 ps | `make clock-report` |
+| Scan chains, shift simulation | 32 within 5%, passes | 32 of 479 or 480 flip-flops; 0 mismatches | `make chain-check`, `make shift-sim` |
+| Hold buffers, SLVT | under 7% of area, at most 35% of cells | 4.33%, 11.23% | `make cell-share` |
+| Router, DRC, LVS | clean | 0 violations; pass; pass | sign-off |
+| Equivalence with the patched RTL | proved | sign-off equiv and rtl pass; `make m1-proof` proves both steps | sign-off, own |
+| Four-state check, RTL and layout | no control output unknown | 0 misses on both | `make m1-xcheck`, `make m1-xcheck-layout` |
+| Coverage, mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 98.99% lines, 97.53% branches; 27 of 30, 20 of 20 | sign-off |
+| Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench |
+| `rst_n` minimum at 800 ps | 17 core cycles | 17 cycles in every bench run; margin sweep at 17 cycles passes in 25 of 25 phases | bench, `make m1-unit` |
+
+The ECO's own targets (`signoff/sse_1g25_m1.toml`) are given in the
+following table, from the same sign-off.
+
+| ECO target | Limit | Run m03 |
+|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| Nets rerouted | at most 34 (26 counted before the route, 8 allowed for released held nets) | 26 |
+| Ports, pins, pin order, outline, base layers, clock tree | release 2.0's | unchanged (frozen check, 6 of 6) |
+| Changed layers | metal and via only | M1 to M7 and V1 to V6; no base layer (`make m1-masks`) |
+| Paths through changed nets, every mode | 0 ps setup at SS, 10 ps hold at FF | lowest +29.5 ps setup, +18.7 ps hold |
+| Spares used | from release 2.0's 816 | 11: four SDFHx1, AND4x1, three INVx1, BUFx4, two AO32x1 |
+| Abstract | release 2.0's | LEF equal in size and pins (`make m1-handoff`) |
+
+The used spare flip-flops keep their clock leaves and chain positions. The
+reset tree's root lost 80 ps of setup slack (to +29.5 ps on the flow's
+extraction), since a spare SDFHx1 drives it where an SDFHx4 did. The
+crossings of the reset chain take 271 ps and 191 ps on the flow's
+extraction, and sign-off's worst crossing path has +120.6 ps against the
+0.8 ns bound at SS.
+
+## Release 2.0
+
+Release 2.0 is signed off: `make signoff-2.0` in a clean checkout of commit
+f97aac1 gave `SIGNOFF PASS sse_1g25: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults`, with every own script passing. No layout
+input changed after commit 9a46f83. The following table gives release 2.0's
+targets at 800 ps against run g09.
 Slack, IR drop in func, DRC, LVS and the function checks are from its
 sign-off; the rest from the own scripts on g09 with sign-off's
 parasitics.
@@ -94,12 +175,11 @@ partial products, and the slowness stream's beat index taking
 cannot tell the grades apart by `ID` (0x02 in both), and release 2.0 needs
 a core reset of at least 18 cycles (specification, section 9.9).
 
-**Release 1.1** is commit 97c3621 and **release 1.0** commit 06f7f00; both
-are described below, unchanged. A fresh clone of commit 6fc0003 rebuilt
-their netlists and DEF byte for byte equal to runs p18 and e03
-(`runs/runs.rst`), and CI holds every file and make recipe they build from
-to release 1.1's commit. Their clean checkouts of f97aac1 rebuilt the same
-netlists and DEF again.
+Release 2.0 is commit 1a23fcf, **release 1.1** commit 97c3621 and
+**release 1.0** commit 06f7f00; all three are described here unchanged. A
+fresh clone of commit 6fc0003 rebuilt the netlists and DEF of releases 1.0
+and 1.1 byte for byte equal to runs p18 and e03 (`runs/runs.rst`), and their
+clean checkouts of f97aac1 rebuilt the same netlists and DEF again.
 
 ## Release 1.0
 
@@ -228,6 +308,31 @@ own scripts on the same layout.
 
 ## What is closed and what is open
 
+Closed for release 2.1: its specification (`doc/plan.rst`, section 10),
+the interfaces and integration notes of every release's reset and `ID`, the
+review of the change (`doc/design_review.rst`, section 7, rows M1-1 to
+M1-6), the RTL, bench and unit bench patches (`eco/m1/`), the ECO on release
+2.0's routed layout (`make m1-gds`), its hand-off views with the mask and
+spare lists (`make m1-handoff`, every check passing, the LEF equal to
+release 2.0's) and the guard that holds release 2.0's build inputs.
+
+Open for release 2.1:
+
+* The sign-off is not passed: the clean checkout's run with the release
+  bars failed on the record alone, for want of the level's row in
+  `runs/signoff.csv`. The row was written by a recorded run of the checks
+  that give the main figures; a full run of `make signoff-2.1` with the row
+  committed, and its run with the release bars, are still to be made.
+* The route took the 26 changed nets up to M7, so 13 masks change. A route
+  held to the lower layers was not tried.
+* The top-level bench cannot show the metastable and crossing-delay margins
+  of the reset, since sign-off's bench may not reach inside the design; the
+  unit bench's synchronizer model shows them (`make m1-unit`), and its sweep
+  starts the chain on core edges, so it does not reach the derivation's
+  worst case.
+* The four-state check on the layout leaves `scan_out` out: 21 chains end on
+  data registers that are never reset.
+
 Closed for release 2.0: its specification (`doc/plan.rst`, section 9), the
 review of the grade (`doc/design_review.rst`, section 6), its RTL patch, flow,
 spare cells, pin ECO and hand-off views (`make grade-handoff`, every check
@@ -321,7 +426,7 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make floorplan-image    placed layout without wires, as in this file
     make signoff-function   signoff run --only lock,design,bench,mutants,coverage
     make signoff-early      signoff run --early on the placed layout
-    make signoff            the sign-off and own scripts of all three releases (SIGNOFF_JOBS, SIGNOFF_FLAGS)
+    make signoff            the sign-off and own scripts of all four releases (SIGNOFF_JOBS, SIGNOFF_FLAGS)
     make signoff-1.0        release 1.0: its layout, sign-off, own scripts and the checks CI no longer runs
     make signoff-1.1        release 1.1: its ECO on release 1.0's layout, sign-off and own scripts
     make signoff-2.0        release 2.0: its layout, sign-off and own scripts
@@ -342,24 +447,37 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make grade-chain-check, grade-check-layout, grade-equivalence, grade-spares   checks of the grade's layout
     make grade-signoff      the grade's sign-off and own scripts (as signoff-2.0)
     make grade-handoff      release 2.0's views with their checks, the abstract against 1.0's, the spare list
-    make grade-image        the grade's layout with its spare cells, as in this file
+    make grade-image        the grade's layout with its spare cells
+    make m1-src             release 2.1's sources: eco/m1/ patches on release 2.0's sources, in a copy
+    make m1-bench           release 2.1's testbench; m1-function with mutants and coverage
+    make m1-unit            unit benches on release 2.1's RTL, with the reset margin sweep
+    make m1-gds             release 2.1's ECO on release 2.0's routed layout, to GDS in build/sse_1g25_m1/
+    make m1-paths           slack through every changed net, each mode, against the ECO's aims
+    make m1-masks           layers that differ from release 2.0's GDS; fails on a base layer
+    make m1-proof           the ECO's layout against the patched RTL, in two proofs
+    make m1-xcheck-layout   four-state check on the ECO's routed netlist
+    make m1-signoff         the ECO's sign-off and own scripts
+    make m1-handoff         release 2.1's views with their checks, the mask list and the spare list
+    make m1-image           release 2.1's layout with the used spares, as in this file
+    make signoff-2.1        release 2.1: release 2.0's layout, the ECO, sign-off and own scripts
 
 The test command of the repository is `bash .ci/run`. It holds every file
-that the builds of releases 1.0 and 1.1 read, and the commands of their make
-targets, to release 1.1's commit (`scripts/check_frozen.sh`), runs the model
-checks, the benches of releases 1.0 and 1.1 and the grade's four-state check,
-and builds and checks release 2.0: its function checks with mutants and
-coverage, its flow at full size through detailed routing, the early sign-off
-beside the routing, the floorplan, chain, spare-cell and layout checks and
-the equivalence proof. It ends with a line of passed and failed steps.
-Release 1.0's flow, unit and top-level benches, floorplan check, early
-sign-off, mutants and coverage, and release 1.1's ECO stages and layout
-checks, moved to `make signoff-1.0` and `make signoff-1.1` when the grade
-joined CI.
+that the builds of releases 1.0, 1.1 and 2.0 read, and the commands of their
+make targets, to release 2.0's commit (`scripts/check_frozen.sh`), runs the
+model checks, the benches of releases 1.0, 1.1 and 2.0 and the four-state
+checks of releases 2.0 and 2.1, runs release 2.1's function checks (its
+bench, mutants and coverage on the patched RTL), and builds and checks
+release 2.0's layout: its flow at full size through detailed routing, the
+early sign-off beside the routing, the floorplan, chain, spare-cell and
+layout checks and the equivalence proof. It ends with a line of passed and
+failed steps. Release 2.1's layout stage needs release 2.0's routed layout
+and runs in `make signoff-2.1`, not in CI. Release 1.0's flow, unit and
+top-level benches, floorplan check, early sign-off, mutants and coverage,
+and release 1.1's ECO stages and layout checks, run in `make signoff-1.0` and
+`make signoff-1.1`.
 
-`bash .ci/run` in a fresh clone of commit f97aac1 with an empty HOME passed
-all 15 steps in 1,618 s, with the grade's flow and sign-off running in
-another clone beside it.
+`bash .ci/run` in a fresh clone of commit 58e33c7 with an empty HOME passed
+all 16 steps in 1,491 s, with release 2.1's sign-off running beside it.
 
 ## Layout of the repository
 
@@ -369,8 +487,8 @@ another clone beside it.
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, generated cases |
 | `model/` | bit-accurate reference model and case generator |
 | `constraints/` | SDC for `func`, `shift`, `capture` and the flow; `1g25/` the grade's |
-| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS and view scripts; `1g25/` the grade's settings, outline, pins, spares, and links to the rest |
-| `eco/realign/`, `grade/` | release 1.1's and release 2.0's patches on the sources, and their design files |
+| `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS and view scripts; `1g25/` the grade's settings, outline, pins, spares, and links to the rest; `m1/` release 2.1's edit and finish stages |
+| `eco/realign/`, `grade/`, `eco/m1/` | patches on the sources of releases 1.1, 2.0 and 2.1, their design files, and release 2.1's spare mapping table |
 | `scripts/` | own checks: floorplan, chains, layout, clocks, cell share, shift IR |
 | `tools/` | synthesis script, tool commands and hooks, proof excerpts |
 | `signoff/` | sign-off configuration, locked limits, bump feed points, pending items |
