@@ -733,7 +733,9 @@ listed in the following table.
        gives 17 cycles with k = 3. The integration notes list the
        understatement of releases 1.0 and 2.0.
      - the derivation (specification, section 10.4), the constraints' bounds
-       on both crossings, and sign-off's slack on them in the run record
+       on both crossings, and sign-off's slack on them in the run record:
+       +120.6 ps on the worst crossing path at SS; 271.1 ps and 190.7 ps
+       for the two crossings of the chain on the flow's extraction
 
    * - M1-3
      - A ceiling on rerouted nets equal to the count before routing fails
@@ -741,7 +743,9 @@ listed in the following table.
      - serious
      - The ceiling is the counted nets plus a stated allowance, with the
        reason in the sign-off configuration.
-     - the count beside the frozen check's figure in the run record
+     - the count beside the frozen check's figure in the run record: 26
+       nets counted by the edit stage, 26 rerouted by sign-off's frozen
+       check, against the ceiling of 34
 
    * - M1-4
      - A design-wide hold repair cannot be served from spares. Release 1.1's
@@ -751,7 +755,9 @@ listed in the following table.
        the flow's extraction for every path through a changed net, and uses
        spare buffers and inverters alone.
      - the frozen check (cells added 0, base layers) and sign-off hold at FF
-       in every mode
+       in every mode: 0 cells added, removed, moved or resized, base layers
+       equal, hold +4.0 ps at FF in each mode as in release 2.0, every path
+       through a changed net at least +18.7 ps (``make m1-paths``)
 
    * - M1-5
      - The covers of M1-1 and M1-2 cannot fail. In simulation no
