@@ -289,8 +289,8 @@ The cycle-by-cycle detail is given in Sound-speed estimator interfaces,
 section 8.9. After both resets the host brings the block up as follows:
 
 #. poll ``STATUS`` until it answers OKAY, which shows the core out of reset
-   (about 10 to 12 fabric cycles after ``rst_n`` rises, and 10 to 14 in
-   release 2.1),
+   (answered at about ``hclk`` edge 10 to 12 after ``rst_n`` rises, and in
+   release 2.1 at edge 9 to 13 for an address phase at edge 4 to 7),
 #. write ``FRAME_STRIPS``, ``SOLVE``, ``MAG_THRESHOLD`` and the pair table,
 #. set ``CTRL.kernel_lock``, poll ``STATUS`` until ``kernel_granted`` is 1,
    write the forward and normal kernels, one whole line at a time, ending each

@@ -99,11 +99,12 @@ and a frame is ``FRAME_STRIPS`` strips. ``s_axis_tlast`` must be high on beat
 the first strip of every frame and only there. The block accepts a beat in
 every cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 
-``s_axis_tready`` is low while the core is in reset, while the writer has no
-free bank, and at a frame boundary while ``CTRL.run`` is 0. A new frame starts
-only while ``CTRL.run`` is 1, and a frame in progress is accepted until it ends
-after ``CTRL.run`` falls, completed, closed early or abandoned (section 2.1). Around a core reset ``s_axis_tready`` follows section
-8.9, and after the reset it stays low until ``CTRL.run`` is written 1.
+``s_axis_tready`` is low only while the core is in reset, while the writer has
+no free bank, and at a frame boundary while ``CTRL.run`` is 0. A new frame
+starts only while ``CTRL.run`` is 1, and a frame in progress is accepted until
+it ends after ``CTRL.run`` falls, completed, closed early or abandoned (section
+2.1). Around a core reset ``s_axis_tready`` follows section 8.9, and after the
+reset it stays low until ``CTRL.run`` is written 1.
 
 The writer realigns to ``s_axis_tuser`` after a beat out of place, as given in
 sections 2.1 to 2.3. Release 1.0 (``ID`` version 0x01) framed the stream by
@@ -153,18 +154,19 @@ is not free.
 2.2 Hunting
 -----------
 
-While hunting, the writer counts no beats. It discards every accepted beat
-with ``s_axis_tuser`` = 0, without setting ``STATUS.stream_error``, and takes the
+While hunting, the writer counts no beats. It discards every accepted beat with
+``s_axis_tuser`` = 0, without setting ``STATUS.stream_error``, and takes the
 first accepted beat with ``s_axis_tuser`` = 1 as beat 0 of strip 0 of a new
 frame, which it then counts as in section 2.1. ``s_axis_tready`` is prepared
 while hunting as at any frame start: it is high while ``CTRL.run`` is 1 and the
-bank to be filled is free. A fall of ``CTRL.run`` or back-pressure on
-``m_axis_tready`` therefore holds the stream, and hunting goes on when both
-have ended. The writer holds no frame in progress while it hunts, so it adds
-nothing to ``STATUS.busy`` unless one of its banks is full (``STATUS.busy`` is
-still 1 while ``CTRL.run`` is 1). Hunting ends only at a beat with
-``s_axis_tuser`` = 1 or at a core reset, after which the writer is at beat 0 of
-strip 0 and not hunting. The fabric reset does not affect the writer.
+bank to be filled is free. After a frame abandoned in strip 0, that bank is the
+one that held the abandoned frame, which is free. A fall of ``CTRL.run`` or
+back-pressure on ``m_axis_tready`` therefore holds the stream, and hunting goes
+on when both have ended. The writer holds no frame in progress while it hunts,
+so it adds nothing to ``STATUS.busy`` unless one of its banks is full
+(``STATUS.busy`` is still 1 while ``CTRL.run`` is 1). Hunting ends only at a
+beat with ``s_axis_tuser`` = 1 or at a core reset, after which the writer is at
+beat 0 of strip 0 and not hunting. The fabric reset does not affect the writer.
 
 2.3 Maps after a disturbance
 ----------------------------
@@ -276,19 +278,21 @@ and writes ignored. A sub-word or misaligned access to ``ID`` or to a
 core-side register is answered with ERROR and does not cross.
 
 The wait states of each kind of access are given in the following table, in
-fabric cycles.
+fabric cycles, for the core clock of releases 2.0 and 2.1 (800 ps) and of
+releases 1.0 and 1.1 (901 ps).
 
-==================================================  ===========  =======================================
-Access                                              Wait states  Note
-==================================================  ===========  =======================================
-``ID``, unmapped, kernel words 0 to 6               0
-ERROR decided at the address                        1            sub-word, core in reset, kernel read,
-                                                                 kernel write without the grant
-Kernel word 7 refused in the fabric                 2            check cycle, then ERROR
-Core-side register                                  5 to 7       7 only after a metastable sample
-Core-side registers back to back                    about 7.2    per access
-Kernel commit                                       6 to 8       core-side access and the check cycle
-==================================================  ===========  =======================================
+=======================================  ===========  ===========  ==========================================
+Access                                   800 ps       901 ps       Note
+=======================================  ===========  ===========  ==========================================
+``ID``, unmapped, kernel words 0 to 6    0            0
+ERROR decided at the address             1            1            sub-word, core in reset, kernel read,
+                                                                   kernel write without the grant
+Kernel word 7 refused in the fabric      2            2            check cycle, then ERROR
+Core-side register                       4 to 6       5 to 7       the highest only after a metastable sample
+Core-side registers back to back         5 or 6       about 6.2    per access, one fabric cycle more with the
+                                                                   address phase (about 7.2 at 901 ps)
+Kernel commit                            5 to 7       6 to 8       core-side access and the check cycle
+=======================================  ===========  ===========  ==========================================
 
 4.2 Register map
 ----------------
@@ -444,8 +448,9 @@ ERROR depending on when the grant reaches the fabric domain, so step 2 is
 required. On a bus with no other traffic a line takes about 16 fabric cycles
 (7 for words 0 to 6, 9 for word 7), so a load of 31 lines takes about 500
 fabric cycles (1.24 us, about 1,380 core cycles). A load delays the solve of a
-waiting frame by up to its own length, and the input stream stalls only when
-that delay and the solve together exceed the frame interval.
+waiting frame by up to its own length, and the input stream can stall by up to
+that delay, because the next frame waits for that solve's first pass (section
+8.3).
 
 6 Interrupt
 ===========
@@ -581,8 +586,10 @@ Reset end seen after ``rst_n`` rises       2 to 3 core cycles and         6 to 7
                                            2 to 3 fabric cycles           2 to 3 fabric cycles
 Always ERROR after ``rst_n`` rises         address phases at the first    address phases at the first
                                            2 ``hclk`` edges               3 ``hclk`` edges
-First OKAY of a ``STATUS`` poll            about 10 to 12 fabric          about 10 to 14 fabric
-                                           cycles after ``rst_n`` rises   cycles after ``rst_n`` rises
+First OKAY of a ``STATUS`` poll            answered at about ``hclk``     address phase at ``hclk``
+                                           edge 10 to 12 after ``rst_n``  edge 4 to 7 after ``rst_n``
+                                           rises (``clk`` at 901 ps)      rises, answered at edge 9 to
+                                                                          13 (``clk`` at 800 ps)
 =========================================  =============================  =============================
 
 After ``hresetn`` rises, the address phase at the release edge is accepted and

@@ -380,7 +380,10 @@ it follow three rules, which release 1.1 relies on:
 * A slot of the newer frame beyond the older frame's size is written once the
   first pass has read the whole older frame, when the older frame leaves the
   store. Frames of different sizes therefore follow each other without a
-  stall (section 5 and DR-9).
+  deadlock (section 5 and DR-9). A frame after a shorter one waits for the
+  shorter frame's first pass, which follows the solve before it, so after a
+  frame closed early the input stream can stall for up to the rest of that
+  solve.
 
 Release 1.0 never produced two frames of different sizes in the store, because
 ``FRAME_STRIPS`` changes only while the block is idle, nor a recurring strip
@@ -674,7 +677,11 @@ First pass (R >= 3)             781 + (R - 3) x max(256, 64 FT + 64) + 192 FT
 Initialization                  3W + 21 (renormalization and r.r)
 Full iteration                  W x NT + 11W + 139
 Last iteration (ends at x)      W x NT + 4W + 65
-Zero map                        W + 9
+Iteration stopped at pq <= 0    W x NT + W + 24
+Iteration stopped at rr' = 0    W x NT + 8W + 98
+Zero map (x never updated)      W + 9, after the initialization (rr = 0 or
+                                ``ITERATIONS`` = 0) or after iteration 1
+                                stopped at pq <= 0
 Finish                          1
 ==============================  ===============================================
 
