@@ -1,6 +1,10 @@
 --- a/tests/unit/run_control.sh
 +++ b/tests/unit/run_control.sh
-@@ -11,31 +11,43 @@
+@@ -8,34 +8,47 @@
+ root=$(cd "$(dirname "$0")/../.." && pwd)
+ out=${UNIT_BUILD_DIR:-$root/build/unit/control}
+ seeds=${UNIT_SEEDS:-"1 2 3 4"}
++lane_counts=${UNIT_LANES:-"3 4 8 10"}
  
  mkdir -p "$out"
  
@@ -19,15 +23,15 @@
 -  cat "$out/build.log"
 -  echo "run_control: build failed"
 -  exit 1
-+# Build, with the given synchronizer. The testbench becomes one large C++
-+# file, which takes minutes to compile with optimization and about 30 s
-+# without, while the runs last well under a second either way.
++# Build, with the given synchronizer and package. The testbench becomes one
++# large C++ file, which takes minutes to compile with optimization and about
++# 30 s without, while the runs last well under a second either way.
 +build() {
 +  verilator --binary --timing -j 2 --threads 1 -Wno-fatal \
 +    --x-assign unique --x-initial unique --timescale 1ns/1ps \
 +    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 +    --top-module sse_ahb_tb -Mdir "$out/$1" -o sse_ahb_tb \
-+    "$root/rtl/sse_pkg.sv" \
++    "$3" \
 +    "$2" \
 +    "$root/rtl/sse_reset_sync.sv" \
 +    "$root/rtl/sse_ahb.sv" \
@@ -39,16 +43,16 @@
 +    echo "run_control: build of $1 failed"
 +    exit 1
 +  }
- }
- 
++}
++
 +# The simulator's own closing lines start with "- "
 +passed() {
 +  last=$(grep -v '^- ' "$1" | tail -n 1)
 +  [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$1"
-+}
-+
-+build obj "$root/rtl/sse_sync.sv"
-+build model "$root/tests/unit/sse_sync_model.sv"
+ }
+ 
++build obj "$root/rtl/sse_sync.sv" "$root/rtl/sse_pkg.sv"
++build model "$root/tests/unit/sse_sync_model.sv" "$root/rtl/sse_pkg.sv"
 +
  # Runs from a random start state, one per seed
  status=0
@@ -62,10 +66,11 @@
      echo "seed $seed: pass"
    else
      grep -E "BENCH FAIL|Error|error" "$log" | head -n 20
-@@ -44,4 +56,45 @@
+@@ -43,5 +56,81 @@
+     status=1
    fi
  done
- 
++
 +# Reset margin runs on the synchronizer model: the first sample is late at
 +# the reset synchronizer as rst_n falls and at both synchronizers of the
 +# chain, both crossings take 0.8 ns, and the phase of hclk is swept over a
@@ -107,6 +112,41 @@
 +  status=1
 +fi
 +
++# Reset values at each lane count, one seed each. A count other than the
++# package's own builds on a copy of the package.
++package_lanes=$(sed -n -E 's/^ *localparam int LANES = ([0-9]+);.*/\1/p' "$root/rtl/sse_pkg.sv")
++if [ -z "$package_lanes" ]; then
++  echo "run_control: no LANES in $root/rtl/sse_pkg.sv"
++  exit 1
++fi
++
++for lanes in $lane_counts; do
++  if [ "$lanes" = "$package_lanes" ]; then
++    binary="$out/obj/sse_ahb_tb"
++  else
++    package="$out/sse_pkg_lanes_$lanes.sv"
++    sed -E "s/(localparam int LANES = )[0-9]+;/\1$lanes;/" "$root/rtl/sse_pkg.sv" > "$package"
++    if ! grep -q "localparam int LANES = $lanes;" "$package"; then
++      echo "lanes $lanes: FAIL, the package copy has no LANES = $lanes"
++      status=1
++      continue
++    fi
++    build "lanes_$lanes" "$root/rtl/sse_sync.sv" "$package"
++    binary="$out/lanes_$lanes/sse_ahb_tb"
++  fi
++
++  log="$out/reset_values_$lanes.log"
++  "$binary" +test=reset_values +seed=1 +verilator+seed+1 +verilator+rand+reset+2 > "$log" 2>&1 || true
++  values=$(sed -n "s/^reset values at LANES $lanes: //p" "$log")
++  if passed "$log" && [ -n "$values" ]; then
++    echo "lanes $lanes: pass, $values"
++  else
++    grep -E "BENCH FAIL|Error|error" "$log" | head -n 20
++    echo "lanes $lanes: FAIL, ${values:-no reset values in $log}"
++    status=1
++  fi
++done
+ 
  exit $status
 --- a/tests/unit/sse_ahb_tb.sv
 +++ b/tests/unit/sse_ahb_tb.sv
@@ -125,16 +165,35 @@
    localparam int WAIT_LIMIT     = 7;
    localparam int RELEASE_LIMIT  = 14;
  
-@@ -30,7 +35,7 @@
+@@ -30,8 +35,25 @@
    localparam logic [15:0] ADDR_PAIR          = 16'h0040;
    localparam logic [15:0] ADDR_KERNEL        = 16'h4000;
  
 -  localparam logic [31:0] ID_VALUE    = {16'h55E0, 8'(LANES), 8'h02};
+-  localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd30, 3'd0, 5'd9, 8'd8};
++  // ITERATIONS reset at each lane count, from the specification's table
++  function automatic logic [7:0] iterations_reset(input int lanes);
++    case (lanes)
++      3:       return 8'd28;
++      4:       return 8'd20;
++      5:       return 8'd15;
++      6:       return 8'd12;
++      7:       return 8'd10;
++      8:       return 8'd8;
++      9:       return 8'd7;
++      10:      return 8'd5;
++      default: return 8'd0;
++    endcase
++  endfunction
++
++  localparam logic [7:0] ITERATIONS_RESET = iterations_reset(LANES);
++
 +  localparam logic [31:0] ID_VALUE    = {16'h55E0, 8'(LANES), 4'd1, 4'd3};  // grade 1 over revision 3, was 0x02
-   localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd30, 3'd0, 5'd9, 8'd8};
++  localparam logic [31:0] SOLVE_RESET = {11'd0, 5'd30, 3'd0, 5'd9, ITERATIONS_RESET};
  
    localparam logic [2:0] SIZE_BYTE = 3'b000;
-@@ -60,19 +65,22 @@
+   localparam logic [2:0] SIZE_HALF = 3'b001;
+@@ -60,19 +82,22 @@
      end
    end
  
@@ -160,7 +219,38 @@
      forever begin
        #1.25ns hclk = 1'b1;
        #1.25ns hclk = 1'b0;
-@@ -1093,35 +1101,36 @@
+@@ -624,13 +649,20 @@
+   // Tests
+   // --------------------------------------------------------------------------
+ 
++  logic [31:0] id_read;
++  logic [31:0] solve_read;
++
+   task automatic check_reset_values();
+     read_word(ADDR_ID,            ID_VALUE,    OKAY);
++    id_read = last_rdata;
+     read_word(ADDR_CTRL,          32'd0,       OKAY);
+     read_word(ADDR_STATUS,        32'd0,       OKAY);
+     read_word(ADDR_IRQ_ENABLE,    32'd0,       OKAY);
+     read_word(ADDR_FRAME_STRIPS,  32'd32,      OKAY);
+-    read_word(ADDR_SOLVE,         SOLVE_RESET, OKAY);
++    add(ADDR_SOLVE, 1'b0, SIZE_WORD, 32'd0, OKAY, 1'b0, 32'd0);
++    execute();
++    solve_read = last_rdata;
++    expect_equal($sformatf("SOLVE after reset at LANES %0d", LANES), solve_read, SOLVE_RESET);
+     read_word(ADDR_MAG_THRESHOLD, 32'd0,       OKAY);
+     read_word(ADDR_FRAME_COUNT,   32'd0,       OKAY);
+     read_word(ADDR_PAIR + 16'd0,  {6'd0, 10'd256, 9'd0, 3'd1, 1'b0, 3'd0}, OKAY);
+@@ -640,7 +672,7 @@
+     expect_equal("run port",          32'(run),           32'd0);
+     expect_equal("kernel_lock port",  32'(kernel_lock),   32'd0);
+     expect_equal("frame_strips port", 32'(frame_strips),  32'd32);
+-    expect_equal("iterations port",   32'(iterations),    32'd8);
++    expect_equal("iterations port",   32'(iterations),    32'(ITERATIONS_RESET));
+     expect_equal("forward_taps port", 32'(forward_taps),  32'd9);
+     expect_equal("normal_taps port",  32'(normal_taps),   32'd30);
+     expect_equal("irq",               32'(irq),           32'd0);
+@@ -1093,35 +1125,36 @@
        end
        repeat (3) core_step();
  
@@ -205,7 +295,7 @@
        while (!m_axis_tvalid && first_valid < 40) begin
          core_step();
          first_valid++;
-@@ -1130,13 +1139,13 @@
+@@ -1130,13 +1163,13 @@
        expect_equal("beats taken at m_axis before the state left reset", 32'(out_beats), 32'(out_held));
        expect_equal("beats taken against beats written", 32'(written_beats), 32'(in_beats));
        expect_equal("s_axis_tready before run", 32'(s_axis_tready), 32'd0);
@@ -222,7 +312,7 @@
      write_word(ADDR_CTRL, 32'd1, OKAY);
      map_valid = 1'b0;
      repeat (2) core_step();
-@@ -1154,9 +1163,12 @@
+@@ -1154,9 +1187,12 @@
      core_step();
      expect_equal("s_axis_tready after edge 2 of a one-edge pulse", 32'(s_axis_tready), 32'd1);
      expect_equal("m_axis_tvalid after edge 2 of a one-edge pulse", 32'(m_axis_tvalid), 32'd1);
@@ -236,7 +326,7 @@
        core_step();
        expect_equal($sformatf("s_axis_tready after edge %0d of a one-edge pulse", edge_count),
                     32'(s_axis_tready), 32'd0);
-@@ -1352,6 +1364,116 @@
+@@ -1352,6 +1388,116 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -353,8 +443,22 @@
    // Sequence
    // --------------------------------------------------------------------------
  
-@@ -1373,17 +1495,23 @@
+@@ -1364,6 +1510,10 @@
+   initial begin
+     int cycles;
+ 
++    if (ITERATIONS_RESET == 8'd0) begin
++      fail($sformatf("no ITERATIONS reset value for LANES %0d", LANES));
++    end
++
+     // Power-up, both resets together
+     fork
+       core_reset(RST_N_CYCLES);
+@@ -1371,19 +1521,27 @@
+     join
+     wait_core_ready(cycles);
      check_reset_values();
++    $display("reset values at LANES %0d: ID %h, SOLVE %h", LANES, id_read, solve_read);
      armed = 1;
  
 -    test_registers();
@@ -368,6 +472,7 @@
 -    test_fabric_reset_sweep();
 -    test_both_resets();
 -    test_pin_reset();
++    // Test reset_values is the power-up check alone
 +    if (TEST == "reset_margin") begin
 +      test_reset_margin();
 +    end else if (TEST == "all") begin
@@ -382,7 +487,7 @@
 +      test_fabric_reset_sweep();
 +      test_both_resets();
 +      test_pin_reset();
-+    end else begin
++    end else if (TEST != "reset_values") begin
 +      fail($sformatf("no test %s", TEST));
 +    end
  
