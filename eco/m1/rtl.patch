@@ -41,3 +41,24 @@
 +  assign rst = ~running;
  
  endmodule
+--- a/rtl/sse_cdc.sv
++++ b/rtl/sse_cdc.sv
+@@ -59,8 +59,17 @@
+   localparam logic [4:0] INDEX_MAG_THRESHOLD = 5'd6;
+   localparam logic [4:0] INDEX_FRAME_COUNT   = 5'd7;
+ 
++  // Default ITERATIONS: the most iterations whose solve of a full frame at
++  // the reset tap counts, 25,892 + 5,387 (I - 1) cycles, fits the frame time
++  // of 32 strips at 16,384 / LANES cycles each
++  function automatic logic [7:0] default_iterations(int lanes);
++    int frame_cycles;
++    frame_cycles = 32 * 16384 / lanes;
++    return 8'((frame_cycles - 25892) / 5387 + 1);
++  endfunction
++
+   localparam logic [5:0] STRIPS_RESET        = 6'd32;
+-  localparam logic [7:0] ITERATIONS_RESET    = 8'd8;
++  localparam logic [7:0] ITERATIONS_RESET    = default_iterations(LANES);
+   localparam logic [4:0] FORWARD_TAPS_RESET  = 5'd9;
+   localparam logic [4:0] NORMAL_TAPS_RESET   = 5'd30;
+   localparam logic [4:0] FORWARD_TAPS_MAX    = 5'd25;
