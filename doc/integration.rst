@@ -727,8 +727,13 @@ Stream pins fall at                 ``clk`` edge 3 after ``rst_n``  ``clk`` edge
                                     falls                           falls
 Stream pins can rise from           ``clk`` edge 4 after ``rst_n``  ``clk`` edge 8 after ``rst_n``
                                     rises                           rises
-First OKAY after ``rst_n`` rises    about 10 to 12 fabric cycles    about 10 to 14 fabric cycles
+First OKAY after ``rst_n`` rises    at about ``hclk`` edge 10 to    at ``hclk`` edge 9 to 13, for
+                                    12 (measured at 901 ps)         an address phase at edge 4 to 7
 ``ID``                              0x55E0_0802                     0x55E0_0813
+``SOLVE`` reset, LANES other        0x001E_0908 (ITERATIONS 8)      ITERATIONS of the specification's
+than 8                                                              table, 0x001E_091C at 3 lanes
+Shift and capture SDC               ``test_mode`` held at 1         clock mux selects held at the
+                                                                    shift clocks, ``test_mode`` timed
 ==================================  ==============================  ==============================
 
 From release 2.1, bits [7:4] of ``ID`` hold the speed grade (0 at 1.11 GHz,

@@ -289,8 +289,9 @@ ERROR decided at the address             1            1            sub-word, cor
                                                                    kernel write without the grant
 Kernel word 7 refused in the fabric      2            2            check cycle, then ERROR
 Core-side register                       4 to 6       5 to 7       the highest only after a metastable sample
-Core-side registers back to back         5 or 6       about 6.2    per access, one fabric cycle more with the
-                                                                   address phase (about 7.2 at 901 ps)
+Core-side registers back to back         5 or 6                    per access at 800 ps; at 901 ps about 7.2
+                                                                   fabric cycles an access with its address
+                                                                   phase
 Kernel commit                            5 to 7       6 to 8       core-side access and the check cycle
 =======================================  ===========  ===========  ==========================================
 
@@ -311,7 +312,7 @@ Address         Name                Access    Reset         Fields
                                                             [4] kernel_granted
 0x000C          ``IRQ_ENABLE``      RW        0             [1] frame_done, [2] stream_error
 0x0010          ``FRAME_STRIPS``    RW cfg    32            [5:0] strips a frame, 1 to 32
-0x0014          ``SOLVE``           RW cfg    0x001E_0908   [7:0] ITERATIONS 0 to 255 (reset 8), [12:8]
+0x0014          ``SOLVE``           RW cfg    0x001E_0908   [7:0] ITERATIONS 0 to 255 (reset I), [12:8]
                                                             FORWARD_TAPS 1 to 25 (reset 9), [20:16]
                                                             NORMAL_TAPS 1 to 31 (reset 30)
 0x0018          ``MAG_THRESHOLD``   RW cfg    0             [18:0] magnitude threshold
@@ -321,9 +322,11 @@ Address         Name                Access    Reset         Fields
 0x4000-0x5FFF   ``KERNEL``          WO        none          line = haddr[12:5], word = haddr[4:2]
 ==============  ==================  ========  ============  ============================================
 
-The reset value of ``ITERATIONS`` is derived for LANES = 8 in the
-specification, section 4.9. Unlisted bits read as 0 and ignore writes, and
-writes to ``ID`` and ``FRAME_COUNT`` are ignored with OKAY.
+The reset value I of ``ITERATIONS`` follows LANES by the table of the
+specification, section 4.9 (28 at 3 lanes, 8 at 8 lanes), and the ``SOLVE``
+reset value in the table is the one at 8 lanes. Releases 1.0 to 2.0 reset
+``ITERATIONS`` to 8 at every LANES. Unlisted bits read as 0 and ignore
+writes, and writes to ``ID`` and ``FRAME_COUNT`` are ignored with OKAY.
 
 Up to release 2.0, bits [7:0] of ``ID`` hold a single version number. From
 release 2.1 they hold the speed grade in bits [7:4] (0 at 1.11 GHz, 1 at

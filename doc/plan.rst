@@ -704,7 +704,9 @@ iteration count, the reset value of ``ITERATIONS``, is the largest I for which
 a full-frame solve at the reset tap counts (FT = 9, NT = 30) fits one frame
 time, so that the correlator never waits. The following table gives it for
 each lane count. At the planned 8 lanes it is 8, and the reset value of
-``SOLVE`` is 0x001E_0908. It must be derived again if LANES changes.
+``SOLVE`` is 0x001E_0908. The host interface computes it from LANES by this
+rule, 25,892 + 5,387 (I - 1) cycles against 32 strips of 16,384 / LANES
+cycles, from release 2.1 on. Releases 1.0 to 2.0 hold 8 at every LANES.
 
 =====  ===========  ======  =====================  ==========
 LANES  Frame time   I       Solve at I (cycles)    Spare
