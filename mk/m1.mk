@@ -155,8 +155,11 @@ $(M1_GDS): $(M1_FINAL_DIR)/gds.sha
 # ps: the grade's routed repair margin of 5 ps, doubled because spare
 # buffers are the only repair
 M1_HOLD_AIM := 10
+
+# Plain OpenSTA, for the test-mode clock check
+STA_RUN := sta -exit
 M1_MODES    := func shift capture
-M1_MODE_SDC := constraints/1g25/func.sdc constraints/shift.sdc constraints/capture.sdc
+M1_MODE_SDC := constraints/1g25/func.sdc constraints/m1/shift.sdc constraints/m1/capture.sdc
 M1_PATHS    := $(foreach mode,$(M1_MODES),$(M1_CHECK_DIR)/paths_$(mode).txt)
 
 .PHONY: m1-paths m1-timing m1-masks m1-spares m1-proof m1-chain-check m1-check-layout
@@ -182,11 +185,11 @@ m1-timing: $(M1_DEF)
 	@for layout in start eco; do \
 	  final=$$([ $$layout = start ] && echo $(M1_START)/final || echo $(M1_FINAL_DIR)); \
 	  for mode in $(M1_MODES); do \
-	    sdc=$$([ $$mode = func ] && echo 1g25/func || echo $$mode); \
+	    sdc=$$([ $$mode = func ] && echo 1g25/func || echo m1/$$mode); \
 	    out=$(M1_CHECK_DIR)/timing_$${layout}_$$mode.txt; \
 	    MODE=$$sdc FINAL_ODB=$$final/sse.odb SPEF_FILE=$$final/sse.spef \
 	      $(PNR_RUN) scripts/mode_timing.tcl > $$out.log 2>&1 || { tail -20 $$out.log; exit 1; }; \
-	    sed -n '/^mode /,$$p' $$out.log | sed "s|^1g25/func|func     |" > $$out; \
+	    sed -n '/^mode /,$$p' $$out.log | sed -e "s|^1g25/func|func     |" -e "s|^m1/||" > $$out; \
 	  done; \
 	done
 	@grep -h -v "^mode " $(M1_TIMING)
@@ -230,6 +233,24 @@ $(M1)/equiv/proved: $(M1_DEF) $(M1_NETLIST) $(M1_MAPPING) scripts/rename_spares.
 	@grep -h "Verdict" $(M1)/equiv/layout/equiv.log
 	@touch $@
 
+# Every register clocked and every endpoint timed in the test modes, read
+# in plain OpenSTA, which passes no rising edge through a clock gate whose
+# SE is held at 1. Release 2.0's test constraints fail it.
+M1_TEST_CLOCKS := $(foreach mode,shift capture,$(foreach corner,SS FF,$(M1_CHECK_DIR)/test_clocks_$(mode)_$(corner).txt))
+
+.PHONY: m1-test-clocks
+
+m1-test-clocks: $(M1_TEST_CLOCKS)
+
+$(M1_TEST_CLOCKS): $(M1_CHECK_DIR)/test_clocks_%.txt: $(M1_DEF) constraints/m1/shift.sdc constraints/m1/capture.sdc scripts/test_clocks.tcl
+	@mkdir -p $(M1_CHECK_DIR)
+	CORNER=$(word 2,$(subst _, ,$*)) MODE_SDC=constraints/m1/$(word 1,$(subst _, ,$*)).sdc \
+	  NETLIST=$(M1_FINAL_DIR)/sse.v REPORT=$@.report \
+	  $(STA_RUN) scripts/test_clocks.tcl > $@.log 2>&1; status=$$?; \
+	  grep "^test_clocks" $@.log; test $$status = 0 && test "$$(tail -n 1 $@.log)" = PASS \
+	  || { tail -5 $@.log; exit 1; }
+	@grep "^test_clocks" $@.log > $@
+
 # The four-state reset check on the ECO's layout netlist
 .PHONY: m1-xcheck-layout
 
@@ -259,7 +280,7 @@ m1-signoff: m1-src m1-synth m1-gds
 	  $(MAKE) -k m1-own-checks || status=1; exit $$status
 
 # In this order: the shift IR reads the shift simulation's activity
-m1-own-checks: m1-xcheck m1-xcheck-layout m1-unit m1-paths m1-masks m1-spares m1-proof
+m1-own-checks: m1-xcheck m1-xcheck-layout m1-unit m1-paths m1-test-clocks m1-masks m1-spares m1-proof
 	$(MAKE) -k chain-check shift-sim check-layout clock-report cell-share ir-shift $(M1_OWN_VARS)
 
 # ----------------------------------------------------------------------------
@@ -284,9 +305,24 @@ $(M1_FUNC_SDC): $(M1_HANDOFF)/func_%.sdc: $(M1_DEF) constraints/1g25/func.sdc $(
 	  $(PNR_RUN) $(GRADE_FLOW)/resolve_sdc.tcl > $(M1_HANDOFF_LOGS)/resolve_func_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(M1_HANDOFF_LOGS)/resolve_func_$*.log; exit 1; }
 
-m1-handoff: m1-gds m1-masks m1-spares $(M1_FUNC_SDC)
+# The test modes from release 2.1's own constraints, which hold the clock
+# mux selects in place of test_mode
+M1_TEST_SDC := $(foreach mode,shift capture,$(foreach corner,SS FF,$(M1_HANDOFF)/$(mode)_$(corner).sdc))
+
+$(M1_TEST_SDC): $(M1_HANDOFF)/%.sdc: $(M1_DEF) constraints/m1/shift.sdc constraints/m1/capture.sdc flow/resolve_sdc.tcl flow/settings.tcl flow/load.tcl
+	@mkdir -p $(M1_HANDOFF_LOGS)
+	MODE_SDC=constraints/m1/$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) \
+	  OUTPUT_SDC=$@ PORT_SLACKS=$(M1_HANDOFF_LOGS)/$*_original.tsv LAYOUT_NAME=$(M1) \
+	  THREADS=4 FINAL_ODB=$(M1_FINAL_DIR)/sse.odb SPEF_FILE=$(M1_FINAL_DIR)/sse.spef \
+	  $(PNR_RUN) flow/resolve_sdc.tcl > $(M1_HANDOFF_LOGS)/resolve_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(M1_HANDOFF_LOGS)/resolve_$*.log; exit 1; }
+
+m1-handoff: m1-gds m1-masks m1-spares $(M1_FUNC_SDC) $(M1_TEST_SDC)
 	$(MAKE) handoff-lef $(GRADE_OWN_VARS)
-	$(MAKE) handoff $(M1_OWN_VARS) $(addprefix -o ,$(M1_FUNC_SDC))
+	$(MAKE) handoff $(M1_OWN_VARS) $(addprefix -o ,$(M1_FUNC_SDC) $(M1_TEST_SDC))
+	for mode in shift capture; do for corner in SS FF; do \
+	  ! grep -q "set_case_analysis .*test_mode" $(M1_HANDOFF)/$${mode}_$$corner.sdc \
+	  || { echo "m1 handoff: $${mode}_$$corner.sdc holds test_mode"; exit 1; }; done; done
 	grep -q "create_clock .*-period 800" $(M1_HANDOFF)/func_SS.sdc
 	python3 scripts/compare_lef.py --lef $(M1_HANDOFF)/sse.lef --reference $(M1_START_LEF) \
 	  > $(M1_HANDOFF_LOGS)/lef_reference.txt; status=$$?; cat $(M1_HANDOFF_LOGS)/lef_reference.txt; exit $$status

@@ -34,11 +34,11 @@ sdc  = ["constraints/1g25/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/m1/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/m1/capture.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
