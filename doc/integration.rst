@@ -104,6 +104,14 @@ AHB-Lite and ``irq``      ``fabric_clk``  1.25 ns each way                4 ns, 
 ``scan_out[c]``           none            0.9 ns, no hold check           4 ns, clock of group c/8        4 ns, clock of group c/8
 ========================  ==============  ==============================  ==============================  ==============================
 
+From release 2.1 the shift and capture constraints hold the clock mux
+selects in place of ``test_mode``, so that a timer which passes no edge
+through a clock gate with SE held at 1 still clocks every register.
+``test_mode`` is then a 4 ns input against ``shift_clk0`` in both modes, with
+setup over two shift cycles into the gates of groups 1 to 3. The SDCs of
+releases 1.0 to 2.0 hold ``test_mode``, and in such a timer they leave 3,714
+endpoints behind the gates untimed.
+
 ``hresetn`` is timed as an AHB-Lite input. The 0.9 ns bounds ignore clock
 latency. In shift the test controller holds the functional inputs steady and
 strobes no functional output, so those ports have two shift cycles for setup

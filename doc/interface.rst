@@ -482,7 +482,8 @@ current netlist.
 In shift, ``test_mode`` and ``scan_en`` are 1 and the four shift clocks run at
 10 ns, each rising 2.5 ns after the previous group's. In capture they pulse
 aligned. The test controller drives and samples every port with a 4 ns budget
-in both modes.
+in both modes. ``test_mode`` is set before the first shift of a test and held
+until its last unload, and never changes while a shift clock pulses.
 
 8 Shared resources and ordering
 ===============================

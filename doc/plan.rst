@@ -951,7 +951,10 @@ by a maximum delay of 0.9 ns that ignores clock latency, with a hold false
 path, each with its reason (DR-15). In shift and capture, ``scan_in[c]`` and
 ``scan_out[c]`` are timed against the clock of group c/8 and every other port
 against ``shift_clk0``. The flow's own SDC leaves ``test_mode`` free, so that
-repair sees gated flip-flops in test as well (DR-20).
+repair sees gated flip-flops in test as well (DR-20). From release 2.1 the
+shift and capture constraints hold the clock mux selects at the shift
+clocks in place of ``test_mode``, which is timed as a test input, because a
+timer may pass no rising edge through a clock gate whose SE is held at 1.
 
 6.6 Resets
 ----------
