@@ -150,12 +150,17 @@ Run     Change                       Stage    WNS (ps)  TNS (ps)  Hold (ps)   Ov
 m01     reset stretch and ID bits    GDS      +0.6      0         +5.2        0         0      10          24
 m02     m01, spare buffer for slew   GDS      +0.6      0         +5.2        0         0      11          25
 m03     m02, chain 5 kept            GDS      +0.6      0         +5.2        0         0      11          26
+m04     m03, test constraints        GDS      +0.6      0         +5.2        0         0      11          26
 ======  ===========================  =======  ========  ========  ==========  ========  =====  ==========  ============
 
 The record of m01 to m03 is ``m01_reset_eco.rst``. m01 left four pins over
 the slew limit on one spare flip-flop's output, and m02's hand-off chain
-check found chain 5's output taken from the new reset register. Run m03 is
-the layout of release 2.1, and its sign-off is in ``signoff.rst``.
+check found chain 5's output taken from the new reset register. Run m04 is
+m03's layout, unchanged, timed with release 2.1's shift and capture
+constraints, which hold the clock mux selects in place of ``test_mode``, and
+judged with the ``ITERATIONS`` reset derived from LANES
+(``m04_test_modes.rst``). It is the layout of release 2.1, and its sign-off
+is in ``signoff.rst``.
 
 Grade RTL freeze
 ----------------
