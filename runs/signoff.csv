@@ -47,8 +47,8 @@ sse_1g25_m1,bench_strip_cycles,2048
 sse_1g25_m1,cell_area_um2,14023
 sse_1g25_m1,core_area_um2,85852.2
 sse_1g25_m1,die_area_um2,88454.7
-sse_1g25_m1,excepted_endpoints,3228
-sse_1g25_m1,exceptions,19
+sse_1g25_m1,excepted_endpoints,3264
+sse_1g25_m1,exceptions,23
 sse_1g25_m1,hold_slack_ns,0.004007
 sse_1g25_m1,max_delays_ns,0.8
 sse_1g25_m1,multicycles,3
@@ -57,7 +57,7 @@ sse_1g25_m1,power_mw,225.818
 sse_1g25_m1,setup_slack_ns,0.016467
 sse_1g25_m1,strip_lane_cycles,16384
 sse_1g25_m1,synth_cells,75893
-sse_1g25_m1,timed_endpoints,117174
+sse_1g25_m1,timed_endpoints,117210
 sse_1g25_m1,wire_length_um,808319
 sse_realign,bench_cycles,267682
 sse_realign,bench_frame_cycles,65536
