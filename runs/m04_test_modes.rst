@@ -96,7 +96,9 @@ The ECO's own path check (``make m1-paths``) on the new constraints passes
 in every mode, with the same lowest figures as m03's. ``make m1-handoff``
 wrote the shift and capture SDCs from them, and each, read again, gave the
 original's port slacks within 0.000 ps (976 ports in shift, 978 in
-capture).
+capture). The script, run on the hand-off netlist with the hand-off
+``shift_SS.sdc`` and ``capture_SS.sdc``, found no unclocked pin and no
+unconstrained endpoint either.
 
 2 ITERATIONS reset value
 ------------------------
