@@ -5,6 +5,73 @@
 Sign-off excerpts
 =================
 
+Release 2.1, run m04, in a clean checkout of commit b2b2fb6
+-----------------------------------------------------------
+
+A fresh clone of commit ac563db, outside the project's workspace with an
+empty build folder and an empty HOME, built release 2.0's layout and the
+ECO (``make grade-gds``, then ``make m1-src m1-synth m1-gds``). The clone
+was then brought to commit b2b2fb6, which adds only the recorded exception
+figures, and ran release 2.1's target with the release bars::
+
+    make signoff-2.1 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
+
+Every layout stage was found up to date by its content stamps. Release
+2.0's DEF is byte-equal to run g09's, and the ECO's DEF and layout netlist
+to run m03's, in the workspace and in the clean checkout of 9876e18. The
+sign-off took 2,857 s::
+
+    PASS  bench        20 of 20 items passed, 88 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  crossings    9 of 9 items passed, 255 s
+    PASS  frozen       6 of 6 items passed, 367 s
+    PASS  slack        54 of 54 items passed, 1428 s
+    PASS  lvs          7 of 7 items passed, 1440 s
+    PASS  ir           2 of 2 items passed, 1843 s
+    PASS  mutants      2 of 2 items passed, 1956 s
+    PASS  drc          3 of 3 items passed, 2495 s
+    PASS  exceptions   3 of 3 items passed, 2560 s
+    PASS  constrained  26 of 26 items passed, 2560 s
+    PASS  clocks       36 of 36 items passed, 2560 s
+    PASS  rtl          7 of 7 items passed, 2605 s
+    PASS  routing      6 of 6 items passed, 2857 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sse_1g25_m1: 30 passed; not applicable: lock, antenna, levels, faults
+
+The shift and capture modes read release 2.1's constraints, which hold the
+clock mux selects in place of ``test_mode`` (run m04). The worst slack by
+mode and corner equals the clean checkout of 9876e18's, and is given in the
+following table.
+
+=======  ==============  ==============  ===========  ===========
+Mode     Setup SS (ps)   Setup FF (ps)   Hold SS      Hold FF
+=======  ==============  ==============  ===========  ===========
+func     +16.5           +172.6          +27.5        +4.0
+shift    +1,444.4        +1,772.0        +27.5        +4.0
+capture  +4,409.7        +5,053.2        +27.5        +4.0
+=======  ==============  ==============  ===========  ===========
+
+Static IR drop in func is 1.75% (12.27 mV) at 225.8 mW, coverage 98.99% of
+lines and 97.53% of branches, and mutants 90% (27 of 30) and 100% in
+control logic. The frozen check gave 0 cells added, removed, moved and
+resized and 26 nets rerouted against the ceiling of 34. The timer judged
+117,210 endpoints (117,174 with release 2.0's test constraints), under 23
+exceptions (19).
+
+Every own script of the target passed after it, on the same layout: the
+four-state checks of the RTL and of the routed netlist (0 misses), the unit
+benches (``SOLVE`` after reset 0x001E_091C, 0x001E_0914, 0x001E_0908 and
+0x001E_0905 at 3, 4, 8 and 10 lanes, and the reset margin sweep), the paths
+through the changed nets in each mode, the test-mode clock check (0
+unclocked pins and 0 unconstrained endpoints in shift and capture at SS and
+FF), the mask comparison, the spare list, both steps of the proof, the
+chain check, the shift simulation, the layout check, the clock report (core
+skew 57.6 and 51.8 ps, insertion 361.9 and 248.6 ps at SS and FF), the cell
+shares (4.33% hold buffers, 11.23% SLVT) and the shift IR drop (0.24% on
+VDD, 0.22% on VSS). The target took 4,276 s and exited 0. Release 2.1 is
+signed off.
+
 Release 2.1, run m03, in a clean checkout of commit 9876e18
 -----------------------------------------------------------
 

@@ -33,39 +33,35 @@ layout `sse_floorplan.png` and `sse_layout.png`, release 1.1's
 
 ## Status
 
-**Release 2.1 is not signed off yet; releases 1.0 and 2.0 are signed off,
-and release 1.1 is open on its one listed goal.** Release 2.1 (commit
-9876e18 for its layout and sign-off inputs) was judged in a fresh clone of
-that commit with an empty build folder by
-`make signoff-2.1 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, which rebuilt
-release 2.0's layout byte for byte (run g09), ran the ECO (run m03,
-byte-equal to the workspace's), the sign-off command with the release bars
-and then the own scripts. Every check of the command passed but the record,
-since `runs/signoff.csv` had no row for the new level, which the command
-asks a recorded run to write first:
+**Releases 2.1, 2.0 and 1.0 are signed off, and release 1.1 is open on its
+one listed goal.** Release 2.1 (commit b2b2fb6 for its layout, constraints
+and sign-off inputs) was judged in a fresh clone with an empty build folder
+and an empty HOME: the clone built release 2.0's layout byte for byte (run
+g09) and the ECO (run m03's layout) at commit ac563db, was brought to
+b2b2fb6, which adds only recorded figures, and ran
+`make signoff-2.1 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`, which found every
+layout stage up to date, ran the sign-off command with the release bars and
+then every own script:
 
-    SIGNOFF FAIL sse_1g25_m1 (not signed off): 29 passed; failed: record; not applicable: lock, antenna, levels, faults
+    SIGNOFF PASS sse_1g25_m1: 30 passed; not applicable: lock, antenna, levels, faults
 
-A recorded run on the same layout in the workspace then wrote the row
-(`runs/signoff.rst`); a sign-off with the row committed is the step that
-remains. Releases 1.0, 1.1 and 2.0 were signed off in clean checkouts of
-commit f97aac1. The following table gives the verdicts.
+The figures of this file for release 2.1 come from that run (run m04,
+`runs/signoff.rst`). Releases 1.0, 1.1 and 2.0 were signed off in clean
+checkouts of commit f97aac1. The following table gives the verdicts.
 
 | Release | Commit | Target | Layout | Verdict | Own scripts |
 |---|---|---|---|---|---|
-| 2.1 | 9876e18 | `make signoff-2.1` (release bars) | run m03, DEF and netlist byte-equal | `SIGNOFF FAIL sse_1g25_m1: 29 passed; failed: record` (no recorded row yet) | every one passed |
+| 2.1 | b2b2fb6 | `make signoff-2.1` (release bars) | run m04 (m03's layout), DEF and netlist byte-equal | `SIGNOFF PASS sse_1g25_m1: 30 passed` | every one passed |
 | 2.0 | 1a23fcf | `make signoff-2.0` | run g09, DEF and netlist byte-equal | `SIGNOFF PASS sse_1g25: 29 passed` | every one passed |
 | 1.0 | 06f7f00 | `make signoff-1.0` | run p18, netlists and DEF byte-equal | `SIGNOFF PASS sse: 29 passed` | every one passed |
 | 1.1 | 97c3621 | `make signoff-1.1` | run e03, netlist and DEF byte-equal | `SIGNOFF OPEN sse_realign: 29 passed; open: goals` (nets rerouted, listed) | every one passed |
 
-The commits after 9876e18 add the unit bench's synchronizer model for the
-reset margins (54a6af0, run in the workspace by `make m1-unit`), documents
-and records. `make signoff` runs the four targets in turn, which takes over
-seven hours here, so they were run one at a time. Release 2.0 was also
-judged with the release bars (`SIGNOFF PASS sse_1g25: 30 passed`) on run
-g09 in the workspace. CI holds every file and make recipe that the builds
-of releases 1.0, 1.1 and 2.0 read to release 2.0's commit 1a23fcf
-(`scripts/check_frozen.sh`).
+The commits after b2b2fb6 hold records and documents. `make signoff` runs
+the four targets in turn, which takes over six hours here, so they were run
+one at a time. Release 2.0 was also judged with the release bars
+(`SIGNOFF PASS sse_1g25: 30 passed`) on run g09 in the workspace. CI holds
+every file and make recipe that the builds of releases 1.0, 1.1 and 2.0 read
+to release 2.0's commit 1a23fcf (`scripts/check_frozen.sh`).
 
 ## Release 2.1
 
@@ -81,15 +77,24 @@ sources; the layout is release 2.0's routed database with eleven spare cells
 rewired by the mapping table `eco/m1/mapping.txt` and 26 nets routed with
 every other wire held (`runs/m01_reset_eco.rst`).
 
-The following table gives release 2.1's targets, release 2.0's limits, on
-run m03. Slack, IR drop in func, DRC, LVS, the frozen check and the function
-checks are from the clean checkout's sign-off; the rest from the own scripts
-of the same run.
+Release 2.1 also resets `ITERATIONS` to the value that the specification
+derives for LANES (28 at 3 lanes, 8 at 8), where earlier releases hold 8 at
+every lane count; at 8 lanes nothing changes in the netlist or layout. Its
+shift and capture constraints (`constraints/m1/`) hold the clock mux
+selects in place of `test_mode`, which leaves the clock gates' SE free, so
+that a timer which passes no edge through a gate with SE held at 1 still
+clocks every register. Run m04 is run m03's layout timed and judged with
+both changes (`runs/m04_test_modes.rst`).
 
-| Target | Limit | Run m03 | Check |
+The following table gives release 2.1's targets, release 2.0's limits, on
+run m04 (run m03's layout). Slack, IR drop in func, DRC, LVS, the frozen
+check and the function checks are from the clean checkout's sign-off; the
+rest from the own scripts of the same run.
+
+| Target | Limit | Run m04 | Check |
 |---|---|---|---|
 | Setup, func, SS / FF | met | +16.5 / +172.6 ps | sign-off |
-| Hold, func, shift, capture, SS / FF | met | +27.5 / +4.0 ps | sign-off |
+| Hold, func, shift, capture, SS / FF | met | +27.5 / +4.0 ps, gated registers included | sign-off |
 | Setup, shift, SS / FF | met | +1,444.4 / +1,772.0 ps | sign-off |
 | Setup, capture, SS / FF | met | +4,409.7 / +5,053.2 ps | sign-off |
 | Static IR drop, func, at 1 x | 2.4% per rail | VSS 1.75% (12.27 mV), worst rail, at 225.8 mW | sign-off |
@@ -105,11 +110,13 @@ of the same run.
 | Coverage, mutants on the patched RTL | 90%; 26 of 30, 14 of 20 | 98.99% lines, 97.53% branches; 27 of 30, 20 of 20 | sign-off |
 | Strip interval x lanes | at most 16,384 | 2,048 x 8 = 16,384 | bench |
 | `rst_n` minimum at 800 ps | 17 core cycles | 17 cycles in every bench run; margin sweep at 17 cycles passes in 25 of 25 phases | bench, `make m1-unit` |
+| `SOLVE` after reset at LANES 3, 4, 8, 10 | the specification's table | 0x001E_091C, 0x001E_0914, 0x001E_0908, 0x001E_0905 | `make m1-unit` |
+| Registers clocked and endpoints timed in shift and capture, SS and FF, in plain OpenSTA | none left out | 0 unclocked pins, 0 unconstrained endpoints (3,714 with release 2.0's constraints) | `make m1-test-clocks` |
 
 The ECO's own targets (`signoff/sse_1g25_m1.toml`) are given in the
 following table, from the same sign-off.
 
-| ECO target | Limit | Run m03 |
+| ECO target | Limit | Run m04 |
 |---|---|---|
 | Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
 | Nets rerouted | at most 34 (26 counted before the route, 8 allowed for released held nets) | 26 |
@@ -308,23 +315,31 @@ own scripts on the same layout.
 
 ## What is closed and what is open
 
-Closed for release 2.1: its specification (`doc/plan.rst`, section 10),
-the interfaces and integration notes of every release's reset and `ID`, the
-review of the change (`doc/design_review.rst`, section 7, rows M1-1 to
-M1-6), the RTL, bench and unit bench patches (`eco/m1/`), the ECO on release
-2.0's routed layout (`make m1-gds`), its hand-off views with the mask and
-spare lists (`make m1-handoff`, every check passing, the LEF equal to
-release 2.0's) and the guard that holds release 2.0's build inputs.
+Closed for release 2.1: the sign-off with the release bars and every own
+script (`make signoff-2.1`), its specification (`doc/plan.rst`, section
+10), the interfaces and integration notes of every release's reset and
+`ID`, the review of the change (`doc/design_review.rst`, section 7, rows
+M1-1 to M1-6), the RTL, bench and unit bench patches (`eco/m1/`), the
+`ITERATIONS` reset derived from LANES, the test constraints that hold the
+clock mux selects (`constraints/m1/`), the ECO on release 2.0's routed
+layout (`make m1-gds`), its hand-off views with the mask and spare lists
+(`make m1-handoff`, every check passing, the LEF equal to release 2.0's,
+the shift and capture SDCs from release 2.1's constraints) and the guard
+that holds release 2.0's build inputs.
 
-Open for release 2.1:
+Left open for release 2.1, with their reasons:
 
-* The sign-off is not passed: the clean checkout's run with the release
-  bars failed on the record alone, for want of the level's row in
-  `runs/signoff.csv`. The row was written by a recorded run of the checks
-  that give the main figures; a full run of `make signoff-2.1` with the row
-  committed, and its run with the release bars, are still to be made.
 * The route took the 26 changed nets up to M7, so 13 masks change. A route
   held to the lower layers was not tried.
+* The shift multicycle on `test_mode` into the clock gates of groups 1 to 3
+  rests on the test protocol (`test_mode` static through a test, interface
+  document, section 7). No proof or bench assertion covers it, since the
+  shift simulation ties `test_mode` to 1.
+* Sign-off's constraint check passes release 2.0's test constraints, since
+  its own timer passes the clock through a gate with SE held at 1 and so
+  leaves no register unclocked. It cannot show that a timer which follows
+  the gate's arcs as written leaves 3,714 endpoints untimed with them;
+  `make m1-test-clocks` checks that instead.
 * The top-level bench cannot show the metastable and crossing-delay margins
   of the reset, since sign-off's bench may not reach inside the design; the
   unit bench's synchronizer model shows them (`make m1-unit`), and its sweep
@@ -400,6 +415,20 @@ Open for release 2.0:
 * The pin ECO leaves the grade's pins FIXED where release 1.0's are PLACED;
   their positions, layers and sizes are equal.
 
+Releases 1.0 to 2.0, as they are:
+
+* Their shift and capture constraints hold `test_mode` at 1. Sign-off's
+  timer passes the clock through the clock gates with SE held, so their
+  sign-off hold figures in shift and capture include the gated flip-flops:
+  on release 2.0's cells, release 2.0's constraints gave the same 67,848
+  shift checks as release 2.1's less the 36 new `test_mode` checks at the
+  gates (`runs/m04_test_modes.rst`). Their hand-off SDCs, read in a timer
+  that follows the gates' arcs as written (plain OpenSTA), leave 3,714
+  endpoints behind the gates untimed, shown on release 2.0's layout;
+  releases 1.0 and 1.1 were not run.
+* They reset `ITERATIONS` to 8 at every LANES, which is right only at the 8
+  lanes they are built with.
+
 The design is one level, so flat timing across a hierarchy does not apply.
 
 ## Building and checking
@@ -456,6 +485,7 @@ ASAP7 comes from the installed flow's platform folder (`$FLOW_HOME`).
     make m1-masks           layers that differ from release 2.0's GDS; fails on a base layer
     make m1-proof           the ECO's layout against the patched RTL, in two proofs
     make m1-xcheck-layout   four-state check on the ECO's routed netlist
+    make m1-test-clocks     every register clocked and endpoint timed in shift and capture, in plain OpenSTA
     make m1-signoff         the ECO's sign-off and own scripts
     make m1-handoff         release 2.1's views with their checks, the mask list and the spare list
     make m1-image           release 2.1's layout with the used spares, as in this file
@@ -466,7 +496,8 @@ that the builds of releases 1.0, 1.1 and 2.0 read, and the commands of their
 make targets, to release 2.0's commit (`scripts/check_frozen.sh`), runs the
 model checks, the benches of releases 1.0, 1.1 and 2.0 and the four-state
 checks of releases 2.0 and 2.1, runs release 2.1's function checks (its
-bench, mutants and coverage on the patched RTL), and builds and checks
+bench, mutants and coverage on the patched RTL) and unit benches, and
+builds and checks
 release 2.0's layout: its flow at full size through detailed routing, the
 early sign-off beside the routing, the floorplan, chain, spare-cell and
 layout checks and the equivalence proof. It ends with a line of passed and
@@ -486,7 +517,7 @@ all 16 steps in 1,491 s, with release 2.1's sign-off running beside it.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | top-level testbench, unit benches, scan and four-state benches, generated cases |
 | `model/` | bit-accurate reference model and case generator |
-| `constraints/` | SDC for `func`, `shift`, `capture` and the flow; `1g25/` the grade's |
+| `constraints/` | SDC for `func`, `shift`, `capture` and the flow; `1g25/` the grade's; `m1/` release 2.1's shift and capture |
 | `flow/` | floorplan, grid, pins, scan, placement, clock tree, routing, GDS and view scripts; `1g25/` the grade's settings, outline, pins, spares, and links to the rest; `m1/` release 2.1's edit and finish stages |
 | `eco/realign/`, `grade/`, `eco/m1/` | patches on the sources of releases 1.1, 2.0 and 2.1, their design files, and release 2.1's spare mapping table |
 | `scripts/` | own checks: floorplan, chains, layout, clocks, cell share, shift IR |
