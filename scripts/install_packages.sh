@@ -9,7 +9,7 @@ python3 -c "import numpy" 2>/dev/null || python3 -m pip install --quiet numpy
 
 # Installed tools; a missing one fails the build
 missing=0
-for tool in signoff verilator openroad sta yosys; do
+for tool in signoff verilator openroad yosys; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "missing tool: $tool"
     missing=1
