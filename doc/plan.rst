@@ -1792,7 +1792,9 @@ controller built for release 1.0 counts 17 core cycles, which at 800 ps is
 drives.
 
 The ports, pins, clocks and modes, every other register and the interfaces
-between the units stay as in release 2.0. A fabric reset alone, both resets
+between the units stay as in release 2.0, but for the reset value of
+``ITERATIONS`` at lane counts other than 8 (section 4.9) and the test
+modes' constraints (section 6.5). A fabric reset alone, both resets
 in either order, and a core reset during any activity (a core-side access
 waiting, a kernel load with its staging line, a map leaving, the writer's
 realignment hunt) end as sections 6.6 and 6.7 give for release 2.0. The
@@ -1817,6 +1819,8 @@ Stream pins can rise from                         edge 4                      ed
 Minimum ``rst_n`` low time                        18 core cycles (14.4 ns)    17 core cycles (13.6 ns)
 Minimum ``hresetn`` low time                      5 fabric cycles (12.5 ns)   5 fabric cycles (12.5 ns)
 ``ID``                                            0x55E0_0802                 0x55E0_0813
+``ITERATIONS`` reset at LANES other than 8        8                           section 4.9 table
+Shift and capture constraints hold                ``test_mode`` at 1          clock mux selects
 ================================================  ==========================  ==========================
 
 10.3 Core reset
