@@ -507,8 +507,8 @@ top-level benches, floorplan check, early sign-off, mutants and coverage,
 and release 1.1's ECO stages and layout checks, run in `make signoff-1.0` and
 `make signoff-1.1`.
 
-`bash .ci/run` in a fresh clone of commit 58e33c7 with an empty HOME passed
-all 16 steps in 1,491 s, with release 2.1's sign-off running beside it.
+`bash .ci/run` in a fresh clone of commit 6e85087 with an empty HOME passed
+all 17 steps in 780 s.
 
 ## Layout of the repository
 
